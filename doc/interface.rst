@@ -1,0 +1,429 @@
+RF ingress canceller: interface
+================================
+
+This is the behaviour that the block shows at its ports and registers. The
+reference model (``model/ric_model.py``) implements exactly this text, and the
+testbench checks the RTL against it. Figures that verification needs are given
+here once.
+
+The block ``ric_top`` takes one 48-bit word per cycle from the FEQ and returns
+every accepted word to the trellis decoder exactly L = 20 cycles later. Data
+tones come back with the predicted ingress subtracted, reference tones come
+back unchanged, and configuration packets come back as their response.
+
+Ports
+-----
+
+``ric_top``
+~~~~~~~~~~~
+
+============  =====  =========  ==================================================
+Port          Width  Direction  Use
+============  =====  =========  ==================================================
+clk           1      in         clock, 85 MHz (11.764 ns)
+rst_n         1      in         asynchronous reset, active low
+in_valid      1      in         input word valid
+in_data       48     in         input word
+out_valid     1      out        output word valid
+out_data      48     out        output word
+scan_en       1      in         scan shift enable
+scan_in       18     in         scan chain inputs
+scan_out      18     out        scan chain outputs
+============  =====  =========  ==================================================
+
+Every input is sampled on the rising edge of ``clk``. ``out_valid`` and
+``out_data`` are driven by registers. There is no backpressure in either
+direction.
+
+``ric_part``
+~~~~~~~~~~~~
+
+============  =====  =========  ==================================================
+Port          Width  Direction  Use
+============  =====  =========  ==================================================
+clk           1      in         clock tap
+rst_n         1      in         synchronous reset, active low
+sp_in_valid   1      in         word valid from the top
+sp_in_data    48     in         word, in the stream layout
+sp_in_side    40     in         per-word sideband from the top
+sp_out_valid  1      out        merged output valid to the top
+sp_out_data   48     out        merged output word
+ch_in_valid   1      in         output valid of the column neighbour
+ch_in_data    48     in         output word of the column neighbour
+ch_out_valid  1      out        own output valid to the column neighbour
+ch_out_data   48     out        own output word
+scan_en       1      in         scan shift enable
+scan_in       4      in         scan chain inputs
+scan_out      4      out        scan chain outputs
+============  =====  =========  ==================================================
+
+All partition outputs are driven directly by registers, and all partition
+inputs except ``clk`` are captured directly by registers. ``sp_out_data`` and
+``ch_out_data`` are zero while their valid is low, so the merge at the top and
+in the partition is an OR of its sources. The partition passes a ``ch_in``
+word to ``sp_out`` unchanged. Scan chains are
+stitched after synthesis. Until then ``scan_out`` is tied low and
+``scan_in`` is unread.
+
+Word layout
+-----------
+
+Both streams use this layout.
+
+=======  =====  ===================================================
+Bits     Field  Meaning
+=======  =====  ===================================================
+47:36    I      in-phase sample, two's complement
+35:24    Q      quadrature sample, two's complement
+23:10    tone   tone index, 0 to 16383
+9:6      line   line number, 0 to 15
+5:2      bits   bit load of the tone, 0 to 15
+1        ref    reference tone (carries only ingress)
+0        cfg    configuration packet
+=======  =====  ===================================================
+
+A word with ``cfg`` set is a configuration packet, whatever its ``ref`` bit.
+Any other word is a tone word, either a reference tone (``ref`` set) or a data
+tone. A partition serves the lines whose number modulo 4 equals its index, so
+``u_part0`` serves lines 0, 4, 8 and 12.
+
+Latency
+-------
+
+A word sampled at ``in_*`` on rising edge n is presented on ``out_*`` so that
+the decoder samples it on edge n + 20. The latency is the same for every kind
+of word, so output words never collide and need no arbitration. Dropped words
+(see below) produce no output word. In an idle output cycle ``out_valid`` is
+low and ``out_data`` is zero.
+
+Inside the block the cycles are shared out as follows, counted as the edge on
+which a register captures the word.
+
+=========================================  ======
+Register                                   Edge
+=========================================  ======
+input port register (top)                  n
+partition input register (sp_in sampled)   n + 4
+own result, drives ``ch_out``              n + 15
+chain capture in the neighbour (ch_in)     n + 16
+partition output register (``sp_out``)    n + 17
+top spine register                         n + 18
+output port register                       n + 19
+=========================================  ======
+
+So at the partition's ports: a word sampled from ``sp_in`` on edge m is
+sampled from ``sp_out`` on edge m + 14 and from ``ch_out`` on edge m + 12, and
+a word sampled from ``ch_in`` on edge k is sampled from ``sp_out`` on edge
+k + 2. The partition merges its own delayed result with the chain input into
+``sp_out``. Because the two partitions of a column serve different lines and at
+most one word enters per cycle, at most one of the two is valid in a cycle.
+
+Sideband
+~~~~~~~~
+
+The top classifies every word before it reaches a partition and sends the
+outcome with it on ``sp_in_side``. Configuration packets and dropped words
+never enter a partition.
+
+=======  ==========  =========================================================
+Bits     Field       Meaning
+=======  ==========  =========================================================
+9:0      ord         data tone: its ordinal (0 to 1023); reference: its slot
+10       sym_start   the word starts a new symbol of its line
+11       pass        the word passes unchanged, with no computation
+12       restart     clear the line's high-water mark before treating the word
+13       cancel      cancel enable of the line
+14       adapt       adapt enable of the line
+18:15    step        step size k of the line
+34:19    recip_m     reciprocal mantissa R of the line
+39:35    recip_e     reciprocal exponent X of the line
+=======  ==========  =========================================================
+
+In the partition, ``sym_start`` empties the line's reference store before the
+word is treated. A reference with ``pass`` clear is stored in slot ``ord``,
+and the line then holds ``ord`` + 1 references. A data tone with ``pass``
+clear is computed at ordinal ``ord`` over the references that the line holds.
+
+Stream rules
+------------
+
+The FEQ sends tone words tone-major across the lines, one slot per line for
+each tone index. The block depends on two spacing rules, which it checks for
+every tone word against the tone words that it has accepted earlier.
+
+1. A tone word is dropped if an accepted tone word of the same partition
+   (line numbers equal modulo 4) was sampled 1, 2 or 3 edges earlier.
+2. A tone word is dropped if an accepted tone word of the same line was
+   sampled 1 to 15 edges earlier.
+
+A dropped word gives no output word and adds one to its line's error counter.
+Spacing is measured from accepted words only, so a dropped word does not push
+out the next one. Configuration packets are not bound by either rule, are
+never dropped, and do not count as tone words for the rules.
+
+Symbols
+-------
+
+Each line's tone words form symbols. A tone word starts a new symbol of its
+line in three cases:
+
+* it is the line's first tone word since reset;
+* it is a reference tone, and the line's previous tone word was a data tone;
+* the line's previous tone word was of the same kind (reference or data), and
+  this word's tone index is not above the previous word's index.
+
+A data tone after a reference tone never starts a symbol. The line's
+"previous tone word" is the last tone word of that line on the input, whether
+it was accepted or dropped. So an ordinary symbol (references ascending, then
+data tones ascending) is one symbol, and so are symbols that carry only
+references or only data tones.
+
+For each line the top keeps, within the current symbol:
+
+* the reference count, the number of accepted reference tones (saturates at 15);
+* the data count, the number of accepted data tones (saturates at 2047);
+* the pass state, set when a word of the symbol is dropped.
+
+A new symbol clears both counts and the reference power, and sets the pass
+state to whether the word that starts it is dropped. A dropped word sets the
+pass state of its symbol. Dropped words do not advance the counts.
+
+Each accepted tone word is then treated as follows.
+
+================================  ===========================================
+Word                              Treatment
+================================  ===========================================
+any word while pass state is set  passes unchanged, no computation
+reference, count 0 to NREF-1      stored in slot = count, adds to the power
+reference, count NREF to 7        passes unchanged, not stored, no error
+reference, count 8 or more        passes unchanged, not stored, one error
+data tone, count 0 to 1023        computed with ordinal = count
+data tone, count 1024 or more     passes unchanged, one error
+================================  ===========================================
+
+NREF, the number of references held per line, is 8 in this release (package
+``ric_pkg``). It can be set from 6 to 12 at build time; with NREF above 8 the
+slots beyond 8 are never filled, since the stream carries at most 8
+references a symbol. A word that passes unchanged leaves the coefficients and
+the high-water mark of its line as they are. The counts and the surplus errors
+advance in the pass state as well.
+
+A reference tone always leaves the block unchanged.
+
+Prediction and cleaning
+-----------------------
+
+A data tone that is computed has line l, ordinal n (0 to 1023), input sample
+y = (yI, yQ) and bit load b. The partition holds the m references stored so
+far in the line's current symbol, at tone indices t0 < t1 < ... < t(m-1).
+They ascend strictly, because a reference whose index is not above the
+previous one starts a new symbol.
+
+Reference select. With m of 4 or less, all m references are selected and the
+missing terms are zero. With m above 4 the four nearest references to the data
+tone's index t are selected, a tie in distance going to the lower index. They
+are always four adjacent slots s to s+3, with::
+
+    s = number of j in 0 .. m-5 with 2t > t(j) + t(j+4)
+
+The selected references r0 to r3 are taken in slot order (ascending tone
+index).
+
+Coefficients. Each line has an SRAM of 2048 words of 64 bits. Ordinal n uses
+word 2n for coefficients w0 and w1 and word 2n+1 for w2 and w3. A coefficient
+is a complex number of two signed 16-bit parts with 13 fraction bits (value
+W / 8192).
+
+================  ==========  =========================
+SRAM word bits    Word 2n     Word 2n+1
+================  ==========  =========================
+63:48             w0 real     w2 real
+47:32             w0 imag     w2 imag
+31:16             w1 real     w3 real
+15:0              w1 imag     w3 imag
+================  ==========  =========================
+
+If n is at or above the line's high-water mark, all four coefficients read as
+zero, whatever the SRAM holds.
+
+Prediction, with products and sums exact::
+
+    accI = sum over j of (wj.re * rj.I - wj.im * rj.Q)
+    accQ = sum over j of (wj.re * rj.Q + wj.im * rj.I)
+    pI   = (accI + 4096) >> 13          arithmetic shift
+    pQ   = (accQ + 4096) >> 13
+    eI   = sat12(yI - pI)               saturate to -2048 .. 2047
+    eQ   = sat12(yQ - pQ)
+
+The output word is the input word with I and Q replaced by (eI, eQ) when the
+line's cancel enable is set, and the input word unchanged when it is clear.
+
+Slicer. The FEQ scales every tone so that its constellation spans the 12-bit
+range. A bit load b is split as bI = ceil(b/2) bits on I and bQ = floor(b/2)
+bits on Q. An axis with k bits (1 to 8) has 2^k levels at the odd multiples
+of 2^(11-k), so the decision keeps the top k bits of the sample and sets the
+next bit::
+
+    d = (e with bits 11-k .. 0 cleared) | 2^(11-k)     for k = 1 .. 8
+    d = 0                                               for k = 0
+
+For example, at b = 4 (k = 2 on each axis) the levels are -1536, -512, 512 and
+1536, and a sample of 700 decides 512. At b = 15 the I axis has 256 levels
+spaced 16 apart (-2040 to 2040).
+
+Error. epsI = eI - dI and epsQ = eQ - dQ.
+
+Coefficient update
+------------------
+
+The update runs for a computed data tone when the line's adapt enable is set
+and b is not 0. Tones with bit load 0 carry no constellation and never adapt.
+
+The top attaches to every tone word the reciprocal of the line's reference
+power as a mantissa R (16 bits) and exponent X (5 bits), so that 1/P is about
+R / 2^(16+X) (see below). With step size k (register CTRL) the update is
+normalized LMS with mu = 2^-k::
+
+    uI  = (epsI * R + 32768) >> 16
+    uQ  = (epsQ * R + 32768) >> 16
+    sh  = max(0, X + k - 13)
+    vj.re = uI * rj.I + uQ * rj.Q                 (eps times conj(rj))
+    vj.im = uQ * rj.I - uI * rj.Q
+    dj  = vj                                      if sh = 0
+    dj  = (vj + 2^(sh-1)) >> sh                   otherwise, per part
+    wj' = sat16(wj + dj)                          per part
+
+In exact arithmetic this is w += mu * eps * conj(r) / P in the coefficients'
+units. For a very weak reference set (X + k below 13) the shift is held at
+zero, which limits the gain to keep the loop stable. Missing references
+(rj = 0) give dj = 0.
+
+Write-back. The tone writes words 2n and 2n+1 of its line's SRAM when it
+adapts, or when n is at or above the line's high-water mark. The words hold
+wj' where the tone adapts and wj otherwise (zero above the mark). A later tone
+of the line always reads what earlier tones wrote, whatever the spacing that
+the stream rules allow; the partition forwards write-backs that are still
+buffered.
+
+High-water mark
+---------------
+
+Each line has a high-water mark, 0 to 1024, of coefficient ordinals written
+since its restart. Reset clears every mark. When a computed data tone's
+ordinal equals the mark, the mark rises by one after the tone. A restart
+(register RESTART) clears the mark when the line's next accepted tone word
+reaches the partition, before that word is treated. The SRAMs power up with
+random contents, and no output ever depends on them.
+
+Reference power and reciprocal
+------------------------------
+
+For each line the top sums the power of the stored references of the current
+symbol::
+
+    P = sum over stored references of (I*I + Q*Q)          (27 bits)
+
+If P is 0 then R = 0 and X = 0. Otherwise, with z the position of P's leading
+one (0 to 26)::
+
+    Pn = floor(P * 2^15 / 2^z)                             (2^15 .. 2^16-1)
+    R  = min(65535, floor(2^31 / Pn))
+    X  = z
+
+A new symbol clears P, R and X. After each stored reference the reciprocal is
+recomputed within 14 cycles, so every data tone of the line uses the
+reciprocal over all references stored before it (rule 2 keeps a data tone at
+least 16 cycles behind its line's last reference).
+
+Configuration packets
+---------------------
+
+A packet reads or writes one register of the line in its line field.
+
+=======  =========  ====================================================
+Bits     Field      Meaning
+=======  =========  ====================================================
+47:32    wdata      write data; in the response, the read data
+27:24    addr       register address
+23       write      1 for a write, 0 for a read
+9:6      line       line number
+0        cfg        1
+=======  =========  ====================================================
+
+Other bits are not interpreted. The response is the packet word with bits
+47:32 replaced by the register's value as of the packet's entry, that is
+after every earlier word and before the packet's own write. It leaves exactly
+L cycles after the packet, in the output stream. A write takes effect for
+every word that enters after the packet.
+
+Registers, one set per line:
+
+=====  ========  ======  =======  ===============================================
+Addr   Name      Access  Reset    Contents
+=====  ========  ======  =======  ===============================================
+0x0    CTRL      RW      0x0013   bit 0 cancel enable, bit 1 adapt enable,
+                                  bits 7:4 step size k (mu = 2^-k)
+0x1    RESTART   RW      0x0000   a write sets the restart request; bit 0 reads
+                                  it; it clears when the line's next accepted
+                                  tone word takes it to the partition
+0x2    ERRORS    RW      0x0000   error count, saturating at 0xFFFF; a write
+                                  clears it
+0x3    REFCOUNT  RO      0x0000   reference count of the current symbol
+0x4    RECIPM    RO      0x0000   reciprocal mantissa R
+0x5    RECIPE    RO      0x0000   reciprocal exponent X in bits 4:0
+other  none      RO      0x0000   reads as zero, writes are ignored
+=====  ========  ======  =======  ===============================================
+
+Unused bits read as zero. Writes to read-only registers are ignored. A word
+entering in the cycle after a write sees the new value.
+
+Where requests meet
+-------------------
+
+=================================================  ===========================================
+Case                                               Outcome
+=================================================  ===========================================
+register write, then a tone of the line next       the tone uses the new value
+  cycle
+tones of the line already inside when a CTRL       they keep the value they entered with
+  write enters
+RESTART write while tones of the line are inside   those tones are unaffected; the mark
+                                                   clears with the next accepted tone word
+RESTART write and a dropped word                   the request waits for an accepted word
+read of ERRORS in the cycle after a dropped word   includes that word's error
+write to ERRORS and an error in the same cycle     cannot happen (one word a cycle)
+read of RECIPM or RECIPE within 16 cycles after    returns the value before or after that
+  a stored reference of the line                   reference; the order is free
+read of REFCOUNT after a reference                 includes that reference
+coefficient read and a buffered write-back of      the read takes the buffered data
+  the same address
+two partitions' outputs and a response at the      at most one is valid in a cycle, by the
+  output merge                                     fixed latency; no arbitration
+=================================================  ===========================================
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It resets a two-stage synchronizer
+at the top, whose output is the synchronous reset of every other register,
+delivered to the partitions through a register pipeline.
+
+Reset clears every valid bit in every pipeline, the per-line registers to
+their reset values, the symbol and rule history, the reference stores, the
+reciprocals, the high-water marks and the write-back buffers. It does not
+clear the SRAMs. While the block is in reset, ``in_valid`` is ignored and
+``out_valid`` is low.
+
+The minimum reset length is 4 rising edges of ``clk`` with ``rst_n`` low.
+Driven synchronously (changing just after an edge), with ``rst_n`` rising
+after edge k, words sampled on edges up to k + 2 are ignored and the first
+word that can be accepted is sampled on edge k + 3. Words already inside when
+reset is asserted are lost, and no output word appears for them. In shift mode
+the tester holds ``rst_n`` high.
+
+Scan
+----
+
+Full scan with muxed scan flops. Partition k carries chains 4k to 4k+3 on
+``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``, and the top carries chains 16
+and 17. ``scan_en`` high selects shift; clock gates are transparent then.
