@@ -330,7 +330,8 @@ one (0 to 26)::
     R  = min(65535, floor(2^31 / Pn))
     X  = z
 
-A new symbol clears P, R and X. After each stored reference the reciprocal is
+A new symbol clears P, R and X, and a computation still running for the
+previous symbol never lands. After each stored reference the reciprocal is
 recomputed within 14 cycles, so every data tone of the line uses the
 reciprocal over all references stored before it (rule 2 keeps a data tone at
 least 16 cycles behind its line's last reference).
@@ -417,8 +418,12 @@ clear the SRAMs. While the block is in reset, ``in_valid`` is ignored and
 The minimum reset length is 4 rising edges of ``clk`` with ``rst_n`` low.
 Driven synchronously (changing just after an edge), with ``rst_n`` rising
 after edge k, words sampled on edges up to k + 2 are ignored and the first
-word that can be accepted is sampled on edge k + 3. Words already inside when
-reset is asserted are lost, and no output word appears for them. In shift mode
+word that can be accepted is sampled on edge k + 3. Assertion acts at once on
+the synchronizer's output: with ``rst_n`` falling just after edge j, the
+outputs sampled on edge j + 1 still show the word that the output register
+loaded on edge j, and from edge j + 2 on ``out_valid`` stays low until words
+accepted after reset come out. Words still inside when reset is asserted are
+lost. In shift mode
 the tester holds ``rst_n`` high.
 
 Scan

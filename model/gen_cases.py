@@ -1,0 +1,774 @@
+"""Test cases for the ric_top testbench, with expected outputs from the reference model."""
+
+import argparse
+import cmath
+import math
+import random
+import sys
+import time
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from ric_model import (CTRL, ERRORS, LATENCY, PACKET_OTHER_MASK, RECIPE, RECIPM, REFCOUNT, RESTART,
+                       RicTop, packet_word, saturate, tone_word, word_iq)
+
+SYMBOL_PERIOD = 21250
+ROW = 16
+TAIL = LATENCY + 4
+REF_TONES = (420, 445, 825, 850, 890, 915, 1650, 3250)
+NOTCHES = ((417, 464), (811, 928), (1623, 1693), (3246, 3328))
+SEEDS = {"workload": 101, "packets": 202, "reset": 303, "restart": 404, "shapes": 505,
+         "rules": 606, "refs": 707, "long": 808, "random": 909}
+
+
+class Trace:
+    """Per-edge inputs of one run, with the clean points and measured symbols."""
+
+    def __init__(self, name):
+        self.name = name
+        self.rst_n = []
+        self.valid = []
+        self.data = []
+        self.clean = {}
+        self.marks = []
+        self.ref_edges = {line: [] for line in range(16)}
+
+    def extend(self, edge):
+        while len(self.data) <= edge:
+            self.rst_n.append(1)
+            self.valid.append(0)
+            self.data.append(0)
+
+    def free(self, edge):
+        return edge >= len(self.data) or not self.valid[edge]
+
+    def put(self, edge, word, clean=None):
+        self.extend(edge)
+        assert not self.valid[edge], f"{self.name}: edge {edge} taken"
+        self.valid[edge] = 1
+        self.data[edge] = word
+        if not word & 1 and word >> 1 & 1:
+            self.ref_edges[word >> 6 & 15].append(edge)
+        if clean is not None:
+            self.clean[edge] = clean
+
+    def drop_word(self, edge):
+        self.valid[edge] = 0
+        self.data[edge] = 0
+        self.clean.pop(edge, None)
+
+    def hold_reset(self, first, edges):
+        """Hold rst_n low on edges first .. first + edges - 1; return k, the last of them."""
+        self.extend(first + edges - 1)
+        for edge in range(first, first + edges):
+            self.rst_n[edge] = 0
+        return first + edges - 1
+
+    def recip_read_allowed(self, edge, line):
+        return not any(edge - 20 <= ref_edge < edge for ref_edge in self.ref_edges[line])
+
+    def finish(self):
+        self.extend(len(self.data) + TAIL - 1)
+
+
+# Signals
+
+def level(rng, levels_log2):
+    if levels_log2 == 0:
+        return 0
+    index = rng.randrange(1 << levels_log2)
+    return (2 * index + 1 - (1 << levels_log2)) << (11 - levels_log2)
+
+
+def grid_point(rng, bits):
+    return complex(level(rng, (bits + 1) // 2), level(rng, bits // 2))
+
+
+class Scene:
+    """Narrowband ingress on every line: a carrier between tones whose leakage falls off as the
+    inverse of the distance, seen through a smooth FEQ scaling, with a new amplitude each symbol."""
+
+    def __init__(self, rng, gain=25000.0, noise=1.0):
+        self.rng = rng
+        self.gain = gain
+        self.noise = noise
+        self.carrier = [860.4 + line + 0.05 * (line % 5) for line in range(16)]
+        self.slope = [0.0031 + 0.0002 * line for line in range(16)]
+        self.amplitude = [0j] * 16
+        self.next_symbol()
+
+    def next_symbol(self):
+        for line in range(16):
+            magnitude = self.gain * self.rng.uniform(0.6, 1.0)
+            self.amplitude[line] = cmath.rect(magnitude, self.rng.uniform(0.0, 2 * math.pi))
+
+    def leakage(self, line, tone):
+        offset = tone - self.carrier[line]
+        sinc = math.sin(math.pi * offset) / (math.pi * offset)
+        return sinc * (0.7 + tone / 4000) * cmath.exp(1j * self.slope[line] * tone)
+
+    def peak(self, line, tone):
+        return self.gain * abs(self.leakage(line, tone))
+
+    def received(self, line, tone, point=0j):
+        value = point + self.amplitude[line] * self.leakage(line, tone)
+        value += complex(self.rng.gauss(0.0, self.noise), self.rng.gauss(0.0, self.noise))
+        return saturate(round(value.real), 12), saturate(round(value.imag), 12)
+
+    def ref_word(self, line, tone):
+        return tone_word(*self.received(line, tone), tone, line, 0, ref=1)
+
+    def data_word(self, line, tone, bits):
+        point = grid_point(self.rng, bits)
+        clean = (int(point.real), int(point.imag))
+        return tone_word(*self.received(line, tone, point), tone, line, bits), clean
+
+
+def data_tones(count, first=40, spacing=3):
+    tones = []
+    tone = first
+    while len(tones) < count:
+        if not any(low <= tone <= high for low, high in NOTCHES):
+            tones.append(tone)
+        tone += spacing
+    return tones
+
+
+def place_rows(trace, start, sequences, make_word):
+    """Tone-major rows: the r-th word of line l goes to edge start + 16 r + l.
+
+    sequences maps a line to its list of (tone, ref); returns the edge after the last row."""
+    rows = max((len(sequence) for sequence in sequences.values()), default=0)
+    for line, sequence in sequences.items():
+        for row, (tone, ref) in enumerate(sequence):
+            word, clean = make_word(line, tone, ref)
+            trace.put(start + ROW * row + line, word, clean)
+    return start + ROW * rows
+
+
+def symbol_sequence(refs, data):
+    return [(tone, 1) for tone in refs] + [(tone, 0) for tone in data]
+
+
+def scene_words(scene, rng, bits_of=None):
+    def make_word(line, tone, ref):
+        if ref:
+            return scene.ref_word(line, tone), None
+        bits = bits_of(line, tone) if bits_of else rng.randrange(16)
+        word, _ = scene.data_word(line, tone, bits)
+        return word, None
+    return make_word
+
+
+def random_packet(rng, trace, edge, line=None, addr=None, write=None):
+    line = rng.randrange(16) if line is None else line
+    if addr is None:
+        addr = rng.choice((CTRL, CTRL, RESTART, ERRORS, ERRORS, REFCOUNT, RECIPM, RECIPE, rng.randrange(16)))
+    if write is None:
+        write = rng.random() < 0.5
+    if addr in (RECIPM, RECIPE) and not trace.recip_read_allowed(edge, line):
+        addr = REFCOUNT
+    wdata = rng.randrange(1 << 16)
+    if addr == CTRL and write:
+        wdata = (wdata & ~0xF3) | rng.choice((0x3, 0x3, 0x1, 0x2, 0x0)) | rng.randrange(16) << 4
+    return packet_word(line, addr, int(write), wdata, rng.randrange(1 << 48) & PACKET_OTHER_MASK)
+
+
+def read_registers(trace, edge, lines, addrs):
+    for line in lines:
+        for addr in addrs:
+            if addr in (RECIPM, RECIPE):
+                assert trace.recip_read_allowed(edge, line)
+            trace.put(edge, packet_word(line, addr, 0))
+            edge += 1
+    return edge
+
+
+def ctrl_value(cancel, adapt, step):
+    return cancel | adapt << 1 | step << 4
+
+
+# Runs
+
+def workload(rng):
+    """Three full 16-line symbols, one every 21,250 cycles, with narrowband ingress on every line."""
+    trace = Trace("workload")
+    scene = Scene(rng)
+    k = trace.hold_reset(0, 5)
+
+    steps = [1] * 12 + [0, 0, 2, 2]
+    edge = k + 3
+    for line in range(16):
+        trace.put(edge, packet_word(line, CTRL, 1, ctrl_value(1, 1, steps[line])))
+        edge += 1
+    read_registers(trace, edge, range(16), [CTRL])
+
+    tones = data_tones(1024)
+    bit_loads = {}
+    for line in range(16):
+        for tone in tones:
+            budget = 4 * scene.noise + 0.8 * scene.peak(line, tone)
+            bits = 12
+            while bits > 2 and (1 << (11 - (bits + 1) // 2)) < budget:
+                bits -= 1
+            bits = bits - tone // 320 - rng.choice((0, 0, 1))
+            bit_loads[line, tone] = max(2, min(12, bits))
+
+    def make_word(line, tone, ref):
+        if ref:
+            return scene.ref_word(line, tone), None
+        return scene.data_word(line, tone, bit_loads[line, tone])
+
+    sequence = symbol_sequence(REF_TONES, tones)
+    first = 64
+    for symbol in range(3):
+        start = first + symbol * SYMBOL_PERIOD
+        scene.next_symbol()
+        end = place_rows(trace, start, {line: sequence for line in range(16)}, make_word)
+        trace.marks.append((start, end - 1))
+        read_registers(trace, end + 4, range(16), [ERRORS, REFCOUNT, RECIPM, RECIPE])
+    trace.finish()
+    return trace
+
+
+def packets(rng):
+    """Packets in every free cycle, back to back and next to tones of their own line."""
+    trace = Trace("packets")
+    scene = Scene(rng, gain=8000.0)
+    k = trace.hold_reset(0, 4)
+    first = k + 3
+    start = first + 2
+
+    # Lines 0 to 7 carry tones, slots 8 to 15 of every row are free
+    tones = data_tones(60, first=40, spacing=5)
+    half = {line: symbol_sequence(REF_TONES[:6], tones) for line in range(8)}
+    for symbol in range(3):
+        scene.next_symbol()
+        end = place_rows(trace, start, half, scene_words(scene, rng))
+
+        # Dropped words followed by a read of ERRORS (DR-2)
+        drop_row = 10 + 20 * symbol
+        base = start + ROW * drop_row
+        tone, ref = half[1][drop_row]
+        trace.put(base + 9, tone_word(100, -100, tone + 1, 1, 4, ref))
+        trace.put(base + 10, packet_word(1, ERRORS, 0))
+        base = start + ROW * 2
+        tone, ref = half[2 + symbol][2]
+        trace.put(base + 10 + symbol, tone_word(-50, 70, tone + 1, 2 + symbol, 0, ref))
+        trace.put(base + 11 + symbol, packet_word(2 + symbol, ERRORS, 0))
+
+        # A write to line 0 in the cycle before its next tone, a packet of line 7 after its tone
+        rows = len(half[0])
+        for row in range(rows):
+            base = start + ROW * row
+            if row + 1 < rows:
+                addr = rng.choice((CTRL, CTRL, CTRL, RESTART, ERRORS))
+                trace.put(base + 15, random_packet(rng, trace, base + 15, line=0, addr=addr, write=True))
+            trace.put(base + 8, random_packet(rng, trace, base + 8, line=7))
+        start = end + 8
+
+    # All 16 lines, then back-to-back packets from the cycle after line 15's last tone
+    scene.next_symbol()
+    full = {line: symbol_sequence(REF_TONES[:4], tones[:10]) for line in range(16)}
+    end = place_rows(trace, start, full, scene_words(scene, rng))
+    for edge in range(end, end + 48):
+        trace.put(edge, random_packet(rng, trace, edge, line=15 if edge == end else None))
+
+    for edge in range(first, end + 48):
+        if trace.free(edge):
+            trace.put(edge, random_packet(rng, trace, edge))
+    trace.finish()
+    return trace
+
+
+def reset_run(rng):
+    """Reset at its minimum length and longer, in mid-symbol, with traffic up to and after it."""
+    trace = Trace("reset")
+    scene = Scene(rng)
+    k = trace.hold_reset(0, 4)
+    edge = k + 3
+    for line in range(16):
+        trace.put(edge + line, packet_word(line, CTRL, 1, ctrl_value(1, 1, rng.choice((0, 1, 2, 3)))))
+
+    tones = data_tones(80, first=40, spacing=4)
+    sequences = {line: symbol_sequence(REF_TONES, tones) for line in range(16)}
+    make_word = scene_words(scene, rng, lambda line, tone: rng.randrange(2, 13))
+    start = edge + 32
+    symbol_starts = []
+    for symbol in range(5):
+        scene.next_symbol()
+        symbol_starts.append(start)
+        start = place_rows(trace, start, sequences, make_word) + 40
+
+    # Minimum reset in the data tones of symbol 2: a packet write on edge k + 2 is ignored and
+    # a read of the same register on edge k + 3 is accepted
+    k = trace.hold_reset(symbol_starts[1] + ROW * 40 + 5, 4)
+    for edge in (k + 2, k + 3):
+        trace.drop_word(edge)
+    line = (k + 3) % ROW
+    trace.put(k + 2, packet_word(line, CTRL, 1, ctrl_value(0, 0, 9)))
+    trace.put(k + 3, packet_word(line, CTRL, 0))
+    reads = symbol_starts[2] - 36
+    read_registers(trace, reads, range(16), [ERRORS, REFCOUNT])
+
+    # Longer reset in the references of symbol 4, with a tone on edge k + 3
+    k = trace.hold_reset(symbol_starts[3] + ROW * 3 + 9, 9)
+    assert trace.valid[k + 3]
+    reads = symbol_starts[4] - 36
+    read_registers(trace, reads, range(16), [ERRORS, REFCOUNT])
+    trace.finish()
+    return trace
+
+
+def restart_run(rng):
+    """Restart in mid-symbol, then a short symbol and a full-length one (DR-3)."""
+    trace = Trace("restart")
+    scene = Scene(rng)
+    k = trace.hold_reset(0, 4)
+    start = k + 3
+    trace.put(start, packet_word(7, RESTART, 1, 1))
+    start += 8
+    lines = range(12)
+    make_word = scene_words(scene, rng, lambda line, tone: rng.randrange(1, 16))
+
+    # Symbol 1, restarts of lines 0, 5 and 10 in its data tones
+    scene.next_symbol()
+    long_tones = data_tones(120, spacing=5)
+    sequences = {line: symbol_sequence(REF_TONES, long_tones) for line in lines}
+    for line, row in ((0, 50), (5, 60), (10, 70)):
+        edge = start + ROW * row + 12
+        trace.put(edge, packet_word(line, RESTART, 1, 1))
+        trace.put(edge + 1, packet_word(line, RESTART, 0))
+
+    # Restart request held across a dropped word of line 3
+    base = start + ROW * 90
+    trace.put(base + 12, packet_word(3, RESTART, 1, 1))
+    trace.put(base + 13, tone_word(40, 40, sequences[3][90][0] + 1, 3, 6))
+    trace.put(base + 14, packet_word(3, RESTART, 0))
+    trace.put(base + 15, packet_word(3, ERRORS, 0))
+    trace.put(base + ROW + 12, packet_word(3, RESTART, 0))
+    end = place_rows(trace, start, sequences, make_word)
+
+    # Restart of line 7 taken by the first reference of symbol 2
+    trace.put(end - 4, packet_word(7, RESTART, 1, 1))
+
+    # Symbol 2 is short, symbol 3 is full length
+    scene.next_symbol()
+    short = {line: symbol_sequence(REF_TONES, long_tones[:30]) for line in lines}
+    end = place_rows(trace, end, short, make_word)
+    scene.next_symbol()
+    full = {line: symbol_sequence(REF_TONES, data_tones(1024)) for line in lines}
+    trace.put(end + ROW * 200 + 13, packet_word(11, RESTART, 1, 1))
+    end = place_rows(trace, end, full, make_word)
+    read_registers(trace, end, lines, [RESTART, ERRORS])
+    trace.finish()
+    return trace
+
+
+def shapes(rng):
+    """Symbol boundaries of every shape: DR-1, reference-only (DR-4), data-only, equal indices."""
+    trace = Trace("shapes")
+    scene = Scene(rng)
+    k = trace.hold_reset(0, 4)
+    start = k + 3
+
+    data = data_tones(24, spacing=7)
+    ordinary = symbol_sequence(REF_TONES, data)
+    refs_only = symbol_sequence(REF_TONES, [])
+    data_only = symbol_sequence([], data)
+    short_data = symbol_sequence([], data[:10])
+    ref_after_data = symbol_sequence([], range(40, 400, 30)) + symbol_sequence(REF_TONES, [])
+    equal_refs = symbol_sequence(REF_TONES[:3] + REF_TONES[2:], data)
+    equal_data = symbol_sequence(REF_TONES, data[:12] + data[11:])
+    data_above = symbol_sequence(REF_TONES[:6], range(1000, 1480, 20))
+    one_ref = symbol_sequence([1650], data)
+    descending = symbol_sequence([], (300, 200, 100)) + symbol_sequence([3250, 1650], (900, 800))
+
+    plans = [
+        [ordinary, ordinary, ordinary],
+        [refs_only, refs_only, refs_only, ordinary, ordinary],
+        [data_only, data_only, ordinary, ordinary],
+        [short_data, ordinary, data_only, ordinary],
+        [ref_after_data, data_only, ordinary],
+        [equal_refs, ordinary, equal_refs],
+        [equal_data, ordinary, equal_data],
+        [data_above, ordinary, data_above],
+        [one_ref, ordinary, one_ref],
+        [descending, ordinary, descending, ordinary],
+        [refs_only, data_only, ordinary],
+        [ordinary, refs_only, ordinary],
+        [data_only, refs_only, data_only, ordinary],
+        [ordinary, data_above, equal_refs],
+        [one_ref, data_only, refs_only, ordinary],
+        [equal_data, descending, ordinary],
+    ]
+    sequences = {}
+    for line, plan in enumerate(plans):
+        sequences[line] = [word for symbol in plan for word in symbol]
+    end = place_rows(trace, start, sequences, scene_words(scene, rng, lambda line, tone: rng.randrange(16)))
+    read_registers(trace, end, range(16), [REFCOUNT, ERRORS])
+    trace.finish()
+    return trace
+
+
+def rules(rng):
+    """Rule 1 and rule 2 violations and the symbols after them (DR-5)."""
+    trace = Trace("rules")
+    scene = Scene(rng)
+    k = trace.hold_reset(0, 4)
+    start = k + 3
+    make_word = scene_words(scene, rng, lambda line, tone: rng.randrange(1, 13))
+
+    # Lines 0 to 11 with violating words in slots 12 to 15
+    lines = range(12)
+    sequence = symbol_sequence(REF_TONES[:6], data_tones(40, spacing=5))
+    violations = [
+        (2, 12, 2, 1),     # reference, rule 2
+        (3, 12, 13, 1),    # reference, rule 1 after line 9
+        (3, 14, 13, 1),    # accepted 2 cycles after a dropped word, then line 1 breaks rule 1
+        (8, 12, 15, 0),    # data, rule 1 after line 11
+        (9, 15, 12, 0),    # accepted, then line 0 breaks rule 1
+        (12, 13, 5, 0),    # data, rule 2
+        (14, 12, 14, 0),   # data, rule 1 after line 10
+    ]
+    chosen = (violations[0::2], violations[1::2], violations)
+    for symbol in range(3):
+        scene.next_symbol()
+        base = start
+        for row, slot, line, ref in chosen[symbol]:
+            tone = sequence[row][0] + 1 if line < 12 else 3000 + ROW * row + slot
+            trace.put(base + ROW * row + slot, tone_word(rng.randrange(-600, 600), rng.randrange(-600, 600),
+                                                         tone, line, rng.randrange(16), ref))
+        trace.put(base + ROW * 12 + 14, packet_word(5, ERRORS, 0))
+        trace.put(base + ROW * 20 + 12, packet_word(2, REFCOUNT, 0))
+        trace.put(base + ROW * 20 + 13, packet_word(2, RECIPM, 0))
+        start = place_rows(trace, start, {line: sequence for line in lines}, make_word) + 32
+
+    # A dropped reference that starts a symbol clears the reciprocal of line 4
+    scene.next_symbol()
+    trace.put(start + ROW * 3 + 12, tone_word(300, 300, 400, 4, 0, 1))
+    trace.put(start + ROW * 5 + 12, packet_word(4, RECIPM, 0))
+    trace.put(start + ROW * 5 + 13, packet_word(4, RECIPE, 0))
+    trace.put(start + ROW * 5 + 14, packet_word(4, REFCOUNT, 0))
+    start = place_rows(trace, start, {line: sequence for line in lines}, make_word) + 32
+    read_registers(trace, start - 30, range(16), [ERRORS])
+
+    # The FEQ starts symbol 2 one cycle early, so each line's first reference comes 15 cycles
+    # after its last data tone. Line 15 has one data tone fewer to leave that cycle free.
+    lines = range(16)
+    sequence = symbol_sequence(REF_TONES, data_tones(30, spacing=9))
+    sequences = {line: sequence for line in lines}
+    sequences[15] = sequence[:-1]
+    for symbol in range(3):
+        scene.next_symbol()
+        end = place_rows(trace, start, sequences, make_word)
+        start = end - 1 if symbol == 0 else end + 40
+    read_registers(trace, start - 40, lines, [ERRORS])
+    trace.finish()
+    return trace
+
+
+def refs_run(rng):
+    """Symbols with 0 to 17 references, surplus errors and ties in distance."""
+    trace = Trace("refs")
+    scene = Scene(rng)
+    k = trace.hold_reset(0, 4)
+    start = k + 3
+    even_refs = (420, 446, 826, 850, 890, 916, 1650, 3250)
+    counts = (0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 15, 16, 17, 8)
+
+    def ref_set(count):
+        if count > 8:
+            return list(even_refs) + [3262 + 12 * j for j in range(count - 8)]
+        if count == 1:
+            return [1650]
+        return [even_refs[round(j * 7 / (count - 1))] for j in range(count)]
+
+    def data_set(refs):
+        held = refs[:8]
+        tones = set()
+        for j in range(len(held) - 4):
+            middle = (held[j] + held[j + 4]) // 2
+            tones.update((middle - 1, middle, middle + 1))
+        spread = iter(range(40, 3400, 100))
+        while len(tones) < 32:
+            tones.add(next(spread) + rng.randrange(40))
+        return sorted(tones)[:32]
+
+    make_word = scene_words(scene, rng, lambda line, tone: rng.randrange(16))
+    ref_rows = max(counts)
+    for symbol in range(4):
+        scene.next_symbol()
+        for line in range(16):
+            refs = ref_set(counts[(line + 5 * symbol) % 16])
+            for row, tone in enumerate(refs):
+                trace.put(start + ROW * row + line, make_word(line, tone, 1)[0])
+            for row, tone in enumerate(data_set(refs)):
+                trace.put(start + ROW * (ref_rows + row) + line, make_word(line, tone, 0)[0])
+
+        # REFCOUNT reads in the free slots of the last reference row
+        for slot in range(16):
+            edge = start + ROW * (ref_rows - 1) + slot
+            if trace.free(edge):
+                trace.put(edge, packet_word((slot + 1) % 16, REFCOUNT, 0))
+        end = start + ROW * (ref_rows + 32)
+        start = read_registers(trace, end, range(16), [ERRORS, REFCOUNT, RECIPM, RECIPE]) + 8
+
+    # Weak references (X + k below 13) on lines 0 to 3: cancelling a full-scale error would take
+    # a coefficient far beyond its range, so the coefficients saturate within a few symbols.
+    for line in range(4):
+        trace.put(start + line, packet_word(line, CTRL, 1, ctrl_value(1, 1, line)))
+    start += 8
+    weak = {line: symbol_sequence(even_refs, (100, 1200, 1900, 2600)) for line in range(4)}
+
+    def weak_word(line, tone, ref):
+        if ref:
+            return tone_word(7, 5, tone, line, 0, 1), None
+        return tone_word(2000, -2000, tone, line, 2), None
+
+    for symbol in range(8):
+        start = place_rows(trace, start, weak, weak_word)
+    trace.finish()
+    return trace
+
+
+def long_run(rng):
+    """Symbols with more than 1024 data tones on four lines, then a short symbol."""
+    trace = Trace("long")
+    scene = Scene(rng)
+    k = trace.hold_reset(0, 4)
+    start = k + 3
+    lengths = {0: 1040, 5: 1025, 10: 1024, 15: 1030}
+    make_word = scene_words(scene, rng, lambda line, tone: rng.randrange(2, 16))
+
+    scene.next_symbol()
+    tones = list(range(40, 40 + 3 * 1040, 3))
+    sequences = {line: symbol_sequence(REF_TONES, tones[:count]) for line, count in lengths.items()}
+    end = place_rows(trace, start, sequences, make_word)
+    read_registers(trace, end - ROW * 4 + 1, lengths, [ERRORS, REFCOUNT])
+
+    scene.next_symbol()
+    sequences = {line: symbol_sequence(REF_TONES, tones[:16]) for line in lengths}
+    end = place_rows(trace, end + 16, sequences, make_word)
+    read_registers(trace, end, lengths, [ERRORS, REFCOUNT, RECIPM, RECIPE])
+    trace.finish()
+    return trace
+
+
+class LineSource:
+    """Random symbols of one line: references and data tones, mostly ascending."""
+
+    def __init__(self, rng, line):
+        self.rng = rng
+        self.line = line
+        self.mode = rng.choice(("scene", "scene", "scene", "full scale", "full scale", "weak references"))
+        self.queue = []
+
+    def plan_symbol(self):
+        rng = self.rng
+        refs = sorted(rng.sample(range(300, 3400), rng.choice((0, 1, 2, 3, 4, 5, 6, 7, 8, 8, 8, 9, 11))))
+        count = rng.choice((0, 3, 10, 20, 40, 60))
+        data = sorted(rng.sample(range(30, 4000), count))
+        if count > 4 and rng.random() < 0.1:
+            data[count // 2] = data[count // 2 - 1]
+        if len(refs) > 3 and rng.random() < 0.1:
+            refs[2] = refs[1]
+        self.queue = symbol_sequence(refs, data)
+
+    def next(self, scene):
+        while not self.queue:
+            self.plan_symbol()
+            scene.next_symbol()
+        tone, ref = self.queue.pop(0)
+        rng = self.rng
+        bits = 0 if ref else rng.randrange(16)
+        if self.mode == "weak references" and ref:
+            return tone_word(rng.randrange(-8, 9), rng.randrange(-8, 9), tone, self.line, bits, ref)
+        if self.mode != "scene":
+            return tone_word(rng.randrange(-2048, 2048), rng.randrange(-2048, 2048), tone, self.line, bits, ref)
+        if ref:
+            return scene.ref_word(self.line, tone)
+        return scene.data_word(self.line, tone, bits)[0]
+
+
+def random_run(rng):
+    """Random traffic and packets, with the occasional rule violation and reset."""
+    trace = Trace("random")
+    scene = Scene(rng, gain=rng.uniform(3000.0, 30000.0))
+    sources = [LineSource(rng, line) for line in range(16)]
+    last_line = [-100] * 16
+    last_part = [-100] * 4
+    length = 15000
+    resets = {3000: 4, 9000: 6}
+
+    edge = trace.hold_reset(0, 5) + 1
+    while edge < length:
+        if edge in resets:
+            k = trace.hold_reset(edge, resets[edge])
+            for reset_edge in range(edge, k + 3):
+                if rng.random() < 0.5:
+                    trace.put(reset_edge, sources[reset_edge % 16].next(scene))
+            edge = k + 3
+            continue
+        draw = rng.random()
+        if draw < 0.12:
+            trace.put(edge, random_packet(rng, trace, edge))
+        elif draw < 0.25:
+            trace.extend(edge)
+            trace.data[edge] = rng.randrange(1 << 48)
+        else:
+            legal = [line for line in range(16)
+                     if edge - last_line[line] >= 16 and edge - last_part[line % 4] >= 4]
+            if rng.random() < 0.01 or not legal:
+                line = rng.randrange(16)
+            else:
+                line = rng.choice(legal)
+            trace.put(edge, sources[line].next(scene))
+            last_line[line] = edge
+            last_part[line % 4] = edge
+        edge += 1
+    trace.finish()
+    return trace
+
+
+RUNS = {
+    "workload": workload,
+    "packets": packets,
+    "reset": reset_run,
+    "restart": restart_run,
+    "shapes": shapes,
+    "rules": rules,
+    "refs": refs_run,
+    "long": long_run,
+    "random": random_run,
+}
+
+
+# Model run and files
+
+def simulate(trace):
+    model = RicTop(record=True)
+    expect = [model.step(*inputs) for inputs in zip(trace.rst_n, trace.valid, trace.data)]
+    return model, expect
+
+
+def write_case(root, trace, expect):
+    folder = root / trace.name
+    folder.mkdir(parents=True, exist_ok=True)
+    stim = [f"{rst_n << 49 | valid << 48 | data:013x}" for rst_n, valid, data in
+            zip(trace.rst_n, trace.valid, trace.data)]
+    checked = [f"{int(known) << 51 | valid << 48 | data:013x}" for valid, data, known in expect]
+    meta = [len(stim), len(trace.marks)] + [edge for mark in trace.marks for edge in mark]
+    (folder / "stim.hex").write_text("\n".join(stim) + "\n")
+    (folder / "expect.hex").write_text("\n".join(checked) + "\n")
+    (folder / "meta.hex").write_text("".join(f"{value:x}\n" for value in meta))
+    if trace.clean:
+        points = [trace.clean.get(edge, (0, 0)) for edge in range(len(stim))]
+        (folder / "clean.hex").write_text("".join(f"{i & 0xFFF:03x}{q & 0xFFF:03x}\n" for i, q in points))
+
+
+def measure(trace, model, expect):
+    """Residual ingress (output minus clean point) and decision hit rate per marked symbol."""
+    figures = []
+    for first, last in trace.marks:
+        ingress = residual = 0.0
+        right = total = 0
+        for edge in range(first, last + 1):
+            if edge not in trace.clean:
+                continue
+            clean = trace.clean[edge]
+            received = word_iq(trace.data[edge])
+            output = word_iq(expect[edge + LATENCY][1])
+            ingress += (received[0] - clean[0]) ** 2 + (received[1] - clean[1]) ** 2
+            residual += (output[0] - clean[0]) ** 2 + (output[1] - clean[1]) ** 2
+            right += model.log[edge].decision == clean
+            total += 1
+        figures.append((math.sqrt(ingress / total), math.sqrt(residual / total), right / total))
+    return figures
+
+
+class Coverage:
+    def __init__(self):
+        self.items = Counter()
+
+    def add(self, trace, model, expect):
+        for result in model.log.values():
+            side = result.side
+            self.items[f"bit load {result.bits}"] += 1
+            self.items[f"cancel {side.cancel}"] += 1
+            self.items[f"adapt {side.adapt}"] += 1
+            if side.adapt and result.bits:
+                self.items[f"step {side.step}"] += 1
+            self.items[f"held {min(len(result.held), 9)}"] += 1
+            held = result.held
+            if any(2 * result.tone == held[j] + held[j + 4] for j in range(len(held) - 4)):
+                self.items["tie in distance"] += 1
+            raw = (result.sample[0] - result.prediction[0], result.sample[1] - result.prediction[1])
+            if raw != result.cleaned:
+                self.items["cleaned sample saturated"] += 1
+            if result.updated and any(abs(part) >= 32767 for pair in result.updated for part in pair):
+                self.items["coefficient at its limit"] += 1
+            if side.adapt and result.bits and held and side.recip_e + side.step < 13:
+                self.items["gain clamp"] += 1
+            if result.ordinal >= result.mark:
+                self.items["read above the mark"] += 1
+            if result.ordinal == 1023:
+                self.items["ordinal 1023"] += 1
+        self.items.update(model.events)
+        for valid, data in zip(trace.valid, trace.data):
+            if valid and data & 1:
+                access = "write" if data >> 23 & 1 else "read"
+                addr = data >> 24 & 15
+                self.items[f"{access} {min(addr, 6)}"] += 1
+        self.items["open outputs"] += sum(1 for _, _, known in expect[1:] if not known)
+
+    def required(self):
+        return ([f"bit load {b}" for b in range(16)] + [f"step {k}" for k in range(16)]
+                + [f"held {m}" for m in range(9)] + ["cancel 0", "cancel 1", "adapt 0", "adapt 1"]
+                + [f"{access} {addr}" for access in ("read", "write") for addr in range(7)]
+                + ["tie in distance", "gain clamp", "cleaned sample saturated", "coefficient at its limit",
+                   "read above the mark", "ordinal 1023", "dropped ref", "dropped data",
+                   "surplus ref", "surplus data", "restart taken", "passed in pass state"])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, required=True, help="folder that receives one folder per run")
+    parser.add_argument("--run", action="append", choices=sorted(RUNS), help="make only this run")
+    args = parser.parse_args()
+
+    began = time.time()
+    coverage = Coverage()
+    total = 0
+    for name in args.run or RUNS:
+        trace = RUNS[name](random.Random(SEEDS[name]))
+        model, expect = simulate(trace)
+        write_case(args.out, trace, expect)
+        coverage.add(trace, model, expect)
+        total += len(trace.data)
+        words = sum(trace.valid)
+        print(f"{name:9} {len(trace.data):7} cycles {words:7} words  "
+              + " ".join(f"{key}={value}" for key, value in sorted(model.events.items())))
+        figures = measure(trace, model, expect)
+        for symbol, (ingress, residual, right) in enumerate(figures):
+            print(f"          symbol {symbol}: ingress rms {ingress:7.2f}  residual rms {residual:7.2f}"
+                  f"  decisions right {100 * right:7.3f}%")
+
+        # The canceller must visibly converge, or the workload proves little
+        for before, after in zip(figures, figures[1:]):
+            if after[1] > 0.8 * before[1] or after[2] < 0.99:
+                sys.exit(f"{name}: residual ingress does not fall clearly from symbol to symbol")
+
+    print(f"total     {total:7} cycles in {time.time() - began:.1f} s")
+    if coverage.items["open outputs"]:
+        sys.exit(f"outputs left open by the specification: {coverage.items['open outputs']}")
+    if not args.run:
+        missing = [item for item in coverage.required() if not coverage.items[item]]
+        if missing:
+            sys.exit("not covered: " + ", ".join(missing))
+
+
+if __name__ == "__main__":
+    main()

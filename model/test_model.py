@@ -1,0 +1,185 @@
+"""Checks of the reference model against examples worked by hand."""
+
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from ric_model import (CTRL, ERRORS, REFCOUNT, RECIPM, RECIPE, RESTART, Partition, RicTop, Sideband,
+                       UnknownCoefficient, decide, packet_word, reciprocal, select_refs, tone_word, word_iq)
+
+results = []
+
+
+def check(name, got, expected):
+    results.append(got == expected)
+    if got != expected:
+        print(f"FAIL {name}: got {got}, expected {expected}")
+
+
+class Bench:
+    """Drives RicTop edge by edge and collects outputs by the edge of their input word."""
+
+    def __init__(self, reset_edges=4):
+        self.model = RicTop(record=True)
+        self.outputs = []
+        for _ in range(reset_edges):
+            self.clock(0)
+        self.idle(2)
+
+    def clock(self, rst_n=1, word=None):
+        edge = self.model.edge
+        self.outputs.append(self.model.step(rst_n, word is not None, word or 0))
+        return edge
+
+    def idle(self, count):
+        for _ in range(count):
+            self.clock()
+
+    def put(self, word):
+        return self.clock(1, word)
+
+    def output_of(self, edge):
+        while len(self.outputs) <= edge + 20:
+            self.clock()
+        return self.outputs[edge + 20]
+
+    def read(self, line, addr):
+        edge = self.put(packet_word(line, addr, 0))
+        return self.output_of(edge)[1] >> 32
+
+
+# Slicer example and the extreme levels at b = 15
+
+check("b=4 sample 700", decide(700, 2), 512)
+check("b=4 levels", sorted({decide(e, 2) for e in range(-2048, 2048)}), [-1536, -512, 512, 1536])
+check("b=15 I levels", sorted({decide(e, 8) for e in range(-2048, 2048)})[::255], [-2040, 2040])
+check("b=15 I spacing", decide(17, 8) - decide(0, 8), 16)
+check("k=0", decide(-900, 0), 0)
+
+# Reference select with five references at 100 to 500
+
+held = [(100 * n, n, 0) for n in range(1, 6)]
+check("tie goes to lower index", select_refs(held, 300), (0, [(1, 0), (2, 0), (3, 0), (4, 0)]))
+check("one above the tie", select_refs(held, 301)[0], 1)
+check("two references", select_refs(held[:2], 900), (0, [(1, 0), (2, 0), (0, 0), (0, 0)]))
+wide = [(100 * n, n, 0) for n in range(1, 9)]
+check("eight references, tone 560", select_refs(wide, 560)[0], 3)
+check("eight references, tone 550 tie", select_refs(wide, 550)[0], 3)
+
+# Reciprocal: P = 3072 gives z = 11, Pn = 49152, R = floor(2^31 / 49152)
+
+check("P = 3072", reciprocal(3072), (43690, 11))
+check("P = 2^15 clamps R", reciprocal(1 << 15), (65535, 15))
+check("P = 10^6", reciprocal(10 ** 6), (34359, 19))
+check("P = 0", reciprocal(0), (0, 0))
+
+# Update and prediction at the partition's sideband, line 0 with one reference of 1024 + 0j.
+# P = 2^20 gives R = 65535, X = 20. At k = 1, sh = 8 and the update is eps * 8 in coefficient units.
+
+part = Partition()
+ref = tone_word(1024, 0, 500, 0, 0, ref=1)
+part.process(ref, Sideband(ordinal=0, sym_start=1, restart=1))
+data = tone_word(600, -300, 510, 0, 2)
+side = Sideband(ordinal=0, cancel=1, adapt=1, step=1, recip_m=65535, recip_e=20)
+out = part.process(data, side)
+check("first symbol passes the sample", word_iq(out), (600, -300))
+check("decision at b = 2", part.last.decision, (1024, -1024))
+check("updated w0", part.last.updated[0], (-1696, 2896))
+check("mark after ordinal 0", part.mark[0], 1)
+
+part.process(ref, Sideband(ordinal=0, sym_start=1))
+out = part.process(data, side)
+check("second symbol prediction", part.last.prediction, (-212, 362))
+check("second symbol output", word_iq(out), (812, -662))
+
+side.cancel = 0
+part.process(ref, Sideband(ordinal=0, sym_start=1))
+out = part.process(data, side)
+check("cancel off passes the sample", word_iq(out), (600, -300))
+
+part.process(ref, Sideband(ordinal=0, sym_start=1, restart=1))
+part.process(data, Sideband(ordinal=5, cancel=1))
+check("restart clears the mark, ordinal above it leaves it", part.mark[0], 0)
+
+# A read below the mark of a word never written since reset is a model error
+
+part = Partition()
+part.mark[0] = 3
+try:
+    part.process(data, Sideband(ordinal=1, sym_start=1))
+    check("unwritten word raises", False, True)
+except UnknownCoefficient:
+    check("unwritten word raises", True, True)
+
+# Symbol starts (DR-1): references 420 to 3250 and then data at 40 form one symbol
+
+bench = Bench()
+ref_tones = [420, 440, 830, 870, 900, 1650, 2350, 3250]
+for tone in ref_tones:
+    bench.put(tone_word(200, -100, tone, 0, 0, ref=1))
+    bench.idle(15)
+first_data = bench.put(tone_word(300, 300, 40, 0, 6))
+check("REFCOUNT after data at 40", bench.read(0, REFCOUNT), 8)
+check("data at 40 is ordinal 0", bench.model.log[first_data].ordinal, 0)
+check("data at 40 has all references", len(bench.model.log[first_data].held), 8)
+bench.idle(15)
+second_data = bench.put(tone_word(300, 300, 41, 0, 6))
+check("data at 41 has all references", len(bench.model.log[second_data].held), 8)
+check("data at 41 is ordinal 1", bench.model.log[second_data].ordinal, 1)
+bench.idle(15)
+bench.put(tone_word(200, -100, 420, 0, 0, ref=1))
+check("reference after data starts a symbol", bench.read(0, REFCOUNT), 1)
+
+# Reference-only symbols (DR-4): tone 420 after 3250 starts a symbol, no surplus errors
+
+for tone in ref_tones[1:] + ref_tones:
+    bench.idle(15)
+    bench.put(tone_word(200, -100, tone, 0, 0, ref=1))
+check("REFCOUNT after reference-only symbols", bench.read(0, REFCOUNT), 8)
+check("no surplus errors", bench.read(0, ERRORS), 0)
+bench.idle(20)
+power = 8 * (200 * 200 + 100 * 100)
+check("RECIPM over eight references", bench.read(0, RECIPM), reciprocal(power)[0])
+check("RECIPE over eight references", bench.read(0, RECIPE), reciprocal(power)[1])
+
+# Stream rules and the error counter (DR-2)
+
+bench = Bench()
+first = bench.put(tone_word(5, 5, 100, 0, 2))
+dropped = bench.put(tone_word(5, 5, 100, 4, 2))
+errors_read = bench.put(packet_word(4, ERRORS, 0))
+check("accepted word leaves after 20 cycles", bench.output_of(first)[:2], (1, tone_word(5, 5, 100, 0, 2)))
+check("dropped word gives no output", bench.output_of(dropped), (0, 0, True))
+check("ERRORS right after the drop", bench.output_of(errors_read)[1] >> 32, 1)
+bench.idle(10)
+bench.put(tone_word(5, 5, 101, 4, 2))
+bench.idle(5)
+bench.put(packet_word(0, RESTART, 1, 1))
+check("RESTART held across a rule 2 drop", bench.read(0, RESTART), 1)
+bench.put(tone_word(5, 5, 102, 0, 2))
+check("RESTART cleared by an accepted word", bench.read(0, RESTART), 0)
+
+# Packets: the response carries the value before its own write
+
+bench = Bench()
+edge = bench.put(packet_word(3, CTRL, 1, 0xFFFF))
+check("write response holds the reset value", bench.output_of(edge)[1] >> 32, 0x0013)
+check("CTRL unused bits read as zero", bench.read(3, CTRL), 0x00F3)
+check("other lines keep their reset value", bench.read(4, CTRL), 0x0013)
+
+# Reset: rst_n rises after edge k, a word on edge k + 2 is ignored, one on edge k + 3 is accepted
+
+bench = Bench()
+for _ in range(4):
+    k = bench.clock(0, tone_word(1, 1, 100, 1, 2))
+ignored = bench.put(tone_word(1, 1, 100, 2, 2))
+ignored = bench.put(tone_word(1, 1, 100, 3, 2))
+accepted = bench.put(tone_word(1, 1, 100, 5, 2))
+check("edge k + 2 ignored", (ignored - k, bench.output_of(ignored)), (2, (0, 0, True)))
+check("edge k + 3 accepted", (accepted - k, bench.output_of(accepted)[0]), (3, 1))
+
+passed = results.count(True)
+failed = len(results) - passed
+print(f"{passed} passed, {failed} failed")
+sys.exit(1 if failed else 0)
