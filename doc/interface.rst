@@ -99,17 +99,17 @@ low and ``out_data`` is zero.
 Inside the block the cycles are shared out as follows, counted as the edge on
 which a register captures the word.
 
-=========================================  ======
-Register                                   Edge
-=========================================  ======
-input port register (top)                  n
-partition input register (sp_in sampled)   n + 4
-own result, drives ``ch_out``              n + 15
-chain capture in the neighbour (ch_in)     n + 16
-partition output register (``sp_out``)    n + 17
-top spine register                         n + 18
-output port register                       n + 19
-=========================================  ======
+============================================  ======
+Register                                      Edge
+============================================  ======
+input port register (top)                     n
+partition input register (``sp_in`` sampled)  n + 4
+own result, drives ``ch_out``                 n + 15
+chain capture in the neighbour (``ch_in``)    n + 16
+partition output register (``sp_out``)        n + 17
+top spine register                            n + 18
+output port register                          n + 19
+============================================  ======
 
 So at the partition's ports: a word sampled from ``sp_in`` on edge m is
 sampled from ``sp_out`` on edge m + 14 and from ``ch_out`` on edge m + 12, and
@@ -206,7 +206,8 @@ NREF, the number of references held per line, is 8 in this release (package
 slots beyond 8 are never filled, since the stream carries at most 8
 references a symbol. A word that passes unchanged leaves the coefficients and
 the high-water mark of its line as they are. The counts and the surplus errors
-advance in the pass state as well.
+advance in the pass state as well, so a reference in the pass state counts in
+REFCOUNT but is neither stored nor added to the reference power.
 
 A reference tone always leaves the block unchanged.
 
@@ -364,10 +365,10 @@ Addr   Name      Access  Reset    Contents
 =====  ========  ======  =======  ===============================================
 0x0    CTRL      RW      0x0013   bit 0 cancel enable, bit 1 adapt enable,
                                   bits 7:4 step size k (mu = 2^-k)
-0x1    RESTART   RW      0x0000   a write sets the restart request; bit 0 reads
+0x1    RESTART   RW      0x0000   any write sets the restart request; bit 0 reads
                                   it; it clears when the line's next accepted
                                   tone word takes it to the partition
-0x2    ERRORS    RW      0x0000   error count, saturating at 0xFFFF; a write
+0x2    ERRORS    RW      0x0000   error count, saturating at 0xFFFF; any write
                                   clears it
 0x3    REFCOUNT  RO      0x0000   reference count of the current symbol
 0x4    RECIPM    RO      0x0000   reciprocal mantissa R
@@ -381,26 +382,32 @@ entering in the cycle after a write sees the new value.
 Where requests meet
 -------------------
 
-=================================================  ===========================================
-Case                                               Outcome
-=================================================  ===========================================
-register write, then a tone of the line next       the tone uses the new value
-  cycle
-tones of the line already inside when a CTRL       they keep the value they entered with
-  write enters
-RESTART write while tones of the line are inside   those tones are unaffected; the mark
-                                                   clears with the next accepted tone word
-RESTART write and a dropped word                   the request waits for an accepted word
-read of ERRORS in the cycle after a dropped word   includes that word's error
-write to ERRORS and an error in the same cycle     cannot happen (one word a cycle)
-read of RECIPM or RECIPE within 16 cycles after    returns the value before or after that
-  a stored reference of the line                   reference; the order is free
-read of REFCOUNT after a reference                 includes that reference
-coefficient read and a buffered write-back of      the read takes the buffered data
-  the same address
-two partitions' outputs and a response at the      at most one is valid in a cycle, by the
-  output merge                                     fixed latency; no arbitration
-=================================================  ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - register write, then a tone of the line in the next cycle
+     - the tone uses the new value
+   * - tones of the line already inside when a CTRL write enters
+     - they keep the value they entered with
+   * - RESTART write while tones of the line are inside
+     - those tones are unaffected, and the mark clears with the next accepted tone word
+   * - RESTART write and a dropped word
+     - the request waits for an accepted tone word
+   * - read of ERRORS in the cycle after a dropped word
+     - includes that word's error
+   * - write to ERRORS and an error in the same cycle
+     - cannot happen, since one word enters a cycle
+   * - read of RECIPM or RECIPE within 16 cycles after a stored reference of the line
+     - returns the value before or after that reference (before a reference that starts a symbol, the previous symbol's value or zero); the order is free
+   * - read of REFCOUNT after a reference
+     - includes that reference
+   * - coefficient read and a buffered write-back of the same address
+     - the read takes the buffered data
+   * - two partitions' outputs and a response at the output merge
+     - at most one is valid in a cycle, by the fixed latency, so there is no arbitration
 
 Reset
 -----

@@ -149,13 +149,13 @@ wires placed by script so that the four branches are equal by construction.
 Each partition builds its own tree from its tap, and the top's own registers
 hang off the root, balanced to the partitions' mean insertion.
 
-==============================  ========  =============
-Item                            Target    First estimate
-==============================  ========  =============
-insertion to any flop or SRAM   5.1 ns    3.4 to 4.2 ns
-four tap arrivals, both corners 60 ps     equal branches
-skew across the block           0.7 ns    0.4 ns
-==============================  ========  =============
+================================  ========  ==============
+Item                              Target    First estimate
+================================  ========  ==============
+insertion to any flop or SRAM     5.1 ns    3.4 to 4.2 ns
+four tap arrivals, both corners   60 ps     equal branches
+skew across the block             0.7 ns    0.4 ns
+================================  ========  ==============
 
 The chain hops join leaves of different H-tree arms, so most of their clock
 path is not common to both ends, and 5% OCV takes about 0.25 ns of hold
