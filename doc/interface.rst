@@ -58,7 +58,7 @@ scan_out      4      out        scan chain outputs
 ============  =====  =========  ==================================================
 
 All partition outputs are driven directly by registers, and all partition
-inputs except ``clk`` are captured directly by registers. ``sp_out_data`` and
+inputs except ``clk`` and ``scan_en`` are captured directly by registers. ``sp_out_data`` and
 ``ch_out_data`` are zero while their valid is low, so the merge at the top and
 in the partition is an OR of its sources. The partition passes a ``ch_in``
 word to ``sp_out`` unchanged. Scan chains are

@@ -1,0 +1,79 @@
+# RF ingress canceller partition, placed four times in the top
+include = "signoff/ric_part.limits.toml"
+design = "designs/ric_part.json"
+
+[files]
+synth = "build/ric_part/synth/ric_part.v"
+def = "build/ric_part/pnr/final.def"
+gds = "build/ric_part/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ric_part.sdc"]
+vars = { RIC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ric_part.sdc"]
+vars = { RIC_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 4 chains by the layout flow; until then scan_out is tied low and scan_in is unread"
+
+# Port budgets, as derived in constraints/ric_part.sdc
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "sp_in_*"
+input_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+input_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "sp_out_*"
+output_pct = [0.0, 40.0]
+load_ff = 40
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 40.0]
+load_ff = 40
+
+[[timing.port]]
+name = "ch_in_*"
+modes = ["func"]
+input_ns = [-0.25, 6.47]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "ch_in_*"
+modes = ["shift"]
+input_ns = [-0.25, 22.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "ch_out_*"
+output_pct = [0.0, 55.0]
+load_ff = 10

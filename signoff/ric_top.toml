@@ -1,0 +1,50 @@
+# RF ingress canceller top level, around four copies of ric_part
+include = "signoff/ric_top.limits.toml"
+design = "design.json"
+
+# The partition's abstract and timing views; -D part_views=FOLDER points at another build of them
+[vars]
+part_views = "build/ric_part/views"
+
+[files]
+synth = "build/ric_top/synth/ric_top.v"
+def = "build/ric_top/pnr/final.def"
+gds = "build/ric_top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+# The partition's own GDS, so that the levels check sees the one that its run signed off
+[[macro]]
+name = "ric_part"
+lef = "$part_views/ric_part.lef"
+gds = "build/ric_part/final.gds"
+lib = { slow = "$part_views/ric_part_slow.lib", typical = "$part_views/ric_part_typ.lib", fast = "$part_views/ric_part_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ric_top.sdc"]
+vars = { RIC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ric_top.sdc"]
+vars = { RIC_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 18 chains by the layout flows of both levels; until then scan_out is tied low and scan_in is unread"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the tester holds rst_n high during shift, and the reset synchronizer's flops shift through plain scan muxes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is an outside pin that only clears the two-stage reset synchronizer at the spine's south end"
