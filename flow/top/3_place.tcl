@@ -1,0 +1,60 @@
+# ric_top placement of the spine's cells with scan stitching
+set flow [file dirname [file dirname [file normalize [info script]]]]
+source $flow/top/settings.tcl
+source $flow/common/load.tcl
+source $flow/common/checks.tcl
+source $flow/common/scan.tcl
+
+read_sdc_checked $::env(SDC_FILE)
+set_routing_layers -signal $signal_layers
+
+# Synthesis buffers go, since they were chosen before the cells had places
+remove_buffers
+
+# The top's own chains use the scan ports that no partition takes
+proc feeds_partition {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+set scan_inputs {}
+set scan_outputs {}
+foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+  set net [[$block findBTerm $port] getNet]
+  if {[string match {scan_in\[*} $port] && ($net eq "NULL" || ![feeds_partition $net])} {
+    lappend scan_inputs $port
+  }
+  if {[string match {scan_out\[*} $port] && ($net eq "NULL" || ![feeds_partition $net])} {
+    lappend scan_outputs $port
+  }
+}
+
+# First placement, by wire length, gives the scan order
+global_placement -density $place_density
+set lengths [scan_stitch $scan_inputs $scan_outputs $scan_lane_axis sg13g2_buf_2]
+puts "scan chain lengths: $lengths"
+flow_check scan_chains [expr {[llength $scan_inputs] == $scan_chains && [llength $lengths] == 2 * $scan_chains}] "$lengths"
+
+# Timing-driven placement from there
+global_placement -timing_driven -skip_initial_place -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+check_macros 1
+check_unconstrained $results/3_place.unconstrained.rpt
+check_supplies {VDD VSS}
+
+estimate_parasitics -placement
+source $flow/common/report.tcl
+report_stage $results/3_place
+
+write_db $results/3_place.odb
+write_def $results/3_place.def
+write_verilog $results/3_place.v
+write_checks $results/3_place.checks

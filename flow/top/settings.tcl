@@ -1,0 +1,59 @@
+# ric_top flow settings
+
+set design ric_top
+set threads 5
+set sram_master RM_IHPSG13_1P_2048x64_c2_bm_bist
+
+# Floorplan: partitions by column and row, in the orientation that turns
+# the spine edge to the spine and the chain edge to the column neighbour
+set part_master ric_part
+set partitions {
+  u_part0 {east south R0}
+  u_part1 {east north MX}
+  u_part2 {west south MY}
+  u_part3 {west north R180}
+}
+set target_utilization 0.50
+set utilization_tolerance 0.02
+set core_margin_x 0.96
+set core_margin_y 3.78
+set column_channel_min 20.0
+set column_channel_max 30.0
+set part_halo_spine 5.0
+set port_layers {Metal2 Metal4}
+set port_spacing 2
+set port_margin 10.0
+set clock_pin_layer TopMetal1
+
+# Tracks: x and y pitch, and the offset where it is not zero
+set track_pitches {
+  Metal1 {0.48 0.42}
+  Metal2 {0.48 0.42}
+  Metal3 {0.48 0.42}
+  Metal4 {0.48 0.42}
+  Metal5 {0.48 0.42}
+  TopMetal1 {2.28 2.28 1.46}
+  TopMetal2 {4.0 4.0 2.0}
+}
+set signal_layers Metal2-TopMetal1
+
+# Scan, the top's own chains
+set scan_flop_map {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chains 2
+set scan_lane_axis y
+
+# Power grid
+set rail_width 0.44
+set spine_tm1_width 2.2
+set spine_tm1_pitch 37.8
+set tm2_width 5.0
+set tm2_pitch 60.0
+set tm2_offset 15.0
+
+# Placement
+set place_density 0.60
