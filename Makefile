@@ -6,7 +6,7 @@ BUILD ?= build
 -include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: help vectors
+.PHONY: help vectors model-check vectors-check signoff-bench ci
 
 help:
 	@echo "targets: vectors sim synth place-part place-top eqcheck early floorplan-check ci"
@@ -14,3 +14,27 @@ help:
 # Test vectors from the reference model
 vectors:
 	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# Model checks, and the committed vectors against a fresh run of their generator
+model-check:
+	$(PYTHON) model/test_model.py
+
+vectors-check:
+	rm -rf $(BUILD)/cases
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases > /dev/null
+	diff -r -q -x README.rst -x floorplan_bad tests/cases $(BUILD)/cases
+
+# Sign-off's design, bench, coverage and mutant checks at both levels
+SIGNOFF_JOBS ?= 8
+
+signoff-bench:
+	@status=0; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/ric_part.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/part_bench || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/ric_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/top_bench || status=1; \
+	exit $$status
+
+# Continuous integration, in the order that fails soonest
+CI_STEPS := model-check vectors-check signoff-bench synth ci-flow eqcheck early
+
+ci:
+	scripts/ci_steps.sh $(CI_STEPS)
