@@ -37,7 +37,8 @@
       "+test=rules",
       "+test=refs",
       "+test=long",
-      "+test=random"
+      "+test=random",
+      "+test=directed"
     ]
   },
   "spec": "doc/interface.rst",

@@ -40,7 +40,8 @@
       "+test=rules",
       "+test=refs",
       "+test=long",
-      "+test=random"
+      "+test=random",
+      "+test=directed"
     ]
   },
   "spec": "doc/interface.rst",

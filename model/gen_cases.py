@@ -12,7 +12,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from ric_model import (CTRL, ERRORS, LATENCY, PACKET_OTHER_MASK, RECIPE, RECIPM, REFCOUNT, RESTART,
-                       RicTop, packet_word, saturate, tone_word, word_iq)
+                       RicTop, decide, nlms_update, packet_word, reciprocal, saturate, tone_word, with_iq,
+                       word_iq)
 
 SYMBOL_PERIOD = 21250
 ROW = 16
@@ -20,7 +21,7 @@ TAIL = LATENCY + 4
 REF_TONES = (420, 445, 825, 850, 890, 915, 1650, 3250)
 NOTCHES = ((417, 464), (811, 928), (1623, 1693), (3246, 3328))
 SEEDS = {"workload": 101, "packets": 202, "reset": 303, "restart": 404, "shapes": 505,
-         "rules": 606, "refs": 707, "long": 808, "random": 909}
+         "rules": 606, "refs": 707, "long": 808, "random": 909, "directed": 1010}
 
 
 class Trace:
@@ -633,6 +634,176 @@ def random_run(rng):
     return trace
 
 
+def place_words(trace, start, plan, readbacks=None):
+    """Tone-major rows of ready words: the r-th entry of line l goes to edge start + 16 r + l.
+
+    None leaves a slot empty. The edges of data tones are added to readbacks when it is given."""
+    rows = max(len(words) for words in plan.values())
+    for line, words in plan.items():
+        for row, word in enumerate(words):
+            if word is None:
+                continue
+            edge = start + ROW * row + line
+            trace.put(edge, word)
+            if readbacks is not None and not word >> 1 & 1:
+                readbacks.append(edge)
+    return start + ROW * rows
+
+
+def random_refs(rng, line, tones, scale):
+    return [tone_word(rng.randint(-scale, scale), rng.randint(-scale, scale), tone, line, 0, 1) for tone in tones]
+
+
+def random_data(rng, line, tones, scale=2047, bits=(1, 4)):
+    return [tone_word(rng.randint(-scale, scale), rng.randint(-scale, scale), tone, line, rng.randint(*bits))
+            for tone in tones]
+
+
+def gain_flip_sample(rng, refs, axis, bit):
+    """A sample of bit load 1 for a fresh ordinal whose update changes when the given bit of R
+    flips in the gain of one axis, with no coefficient saturated either way, or None."""
+    recip_m, recip_e = reciprocal(sum(i * i + q * q for i, q in refs))
+    flipped = recip_m ^ 1 << bit
+    for _ in range(20000):
+        sample = [rng.choice((-1024, 1024)) + rng.randint(-8, 8), rng.randint(-8, 8)]
+        sample[axis] = rng.randint(-2048, 2047)
+        error = (sample[0] - decide(sample[0], 1), sample[1] - decide(sample[1], 0))
+        gains = [((part * recip_m + 32768) >> 16, (part * flipped + 32768) >> 16) for part in error]
+        if gains[axis][0] == gains[axis][1]:
+            continue
+        updated = nlms_update([(0, 0)] * 4, refs, error, recip_m, recip_e, 0)
+        if all(abs(part) < 30000 for pair in updated for part in pair):
+            return tuple(sample)
+    return None
+
+
+def directed(rng):
+    """Cases aimed at faults that the other runs leave unseen: forwarding of a buffered write-back,
+    bank select, low bits of the reciprocal, both shift clamps and a reciprocal in flight."""
+    trace = Trace("directed")
+    lines = range(16)
+    readbacks = []
+    k = trace.hold_reset(0, 4)
+    edge = k + 3
+
+    def configure(edge, ctrl_of):
+        for line in lines:
+            trace.put(edge, packet_word(line, RESTART, 1, 1))
+            trace.put(edge + 1, packet_word(line, CTRL, 1, ctrl_of(line)))
+            edge += 2
+        return edge + ROW
+
+    # Forwarding. Tone A adapts at ordinal 0, and B, a one-tone data-only symbol, follows 16 cycles
+    # later on lines 0 to 7 and 17 cycles later on lines 8 to 15, while A's odd word is still
+    # buffered. B has no references, so it writes back what it read, and the next symbol reads it.
+    edge = configure(edge, lambda line: ctrl_value(1, 1, 0))
+    edge = place_words(trace, edge, {line: random_refs(rng, line, REF_TONES[:4], 600)
+                                     + random_data(rng, line, [100]) for line in lines})
+    edge = place_words(trace, edge, {line: random_refs(rng, line, REF_TONES[:4], 600)
+                                     + random_data(rng, line, [100]) for line in lines})
+    for line in lines:
+        trace.put(edge + line + (0 if line < 8 else 1), random_data(rng, line, [60])[0])
+    edge = place_words(trace, edge + 2 * ROW, {line: random_refs(rng, line, REF_TONES[:4], 1000)
+                                               + random_data(rng, line, [100]) for line in lines}, readbacks)
+
+    # Bank select. The second symbol holds back the data tones of each line by one row per bank
+    # index (line // 4), so the four lines of a partition read different ordinals in each row.
+    edge = configure(edge, lambda line: ctrl_value(1, 1, 0))
+    tones = data_tones(8, first=200, spacing=11)
+    plan = {line: random_refs(rng, line, REF_TONES[:4], 600) + random_data(rng, line, tones) for line in lines}
+    edge = place_words(trace, edge, plan)
+    plan = {line: random_refs(rng, line, REF_TONES[:4], 600) + [None] * (line >> 2) + random_data(rng, line, tones)
+            for line in lines}
+    edge = place_words(trace, edge, plan, readbacks)
+
+    # Low bits of R. Weak references keep the shift at 0, and each tone's update changes when bit
+    # 0, 1 or 2 of R flips in the gain of I or of Q. The read-back references are the same
+    # vectors scaled up, so the change adds up in the prediction.
+    edge = configure(edge, lambda line: ctrl_value(1, 1, 0))
+    tones = data_tones(6, first=300, spacing=17)
+    adapt_plan = {}
+    read_plan = {}
+    for line in lines:
+        # R close to 2^16 leaves no sample for bit 0, so such reference sets are drawn again
+        samples = [None]
+        while None in samples:
+            refs = [(rng.randint(-24, 24), rng.randint(-24, 24)) for _ in range(4)]
+            power = sum(i * i + q * q for i, q in refs)
+            if 1 << 10 <= power < 1 << 13:
+                samples = [gain_flip_sample(rng, refs, axis, bit) for axis in (0, 1) for bit in (0, 1, 2)]
+        scale = round(3 * 8192 / power)
+        adapt_plan[line] = ([tone_word(i, q, tone, line, 0, 1) for (i, q), tone in zip(refs, REF_TONES)]
+                            + [tone_word(i, q, tone, line, 1) for (i, q), tone in zip(samples, tones)])
+        read_plan[line] = ([tone_word(scale * i, scale * q, tone, line, 0, 1)
+                            for (i, q), tone in zip(refs, REF_TONES)] + random_data(rng, line, tones))
+    edge = place_words(trace, edge, adapt_plan)
+    edge = place_words(trace, edge, read_plan, readbacks)
+
+    # Shift clamps. Lines 0 to 7 have full-scale references and X + k from 38 to 41, where the
+    # update rounds to zero. Lines 8 to 15 have weak references and X + k from 9 to 14.
+    full_scale = {0: (8, 13), 1: (8, 14), 2: (8, 15), 3: (4, 15), 4: (4, 14), 5: (2, 15), 6: (3, 15), 7: (8, 12)}
+    weak = {8: ((10, 8), 0), 9: ((14, 10), 1), 10: ((20, 14), 0), 11: ((28, 20), 0),
+            12: ((20, 14), 2), 13: ((10, 8), 3), 14: ((28, 20), 1), 15: ((28, 20), 2)}
+    steps = {line: step for line, (_, step) in {**full_scale, **weak}.items()}
+    edge = configure(edge, lambda line: ctrl_value(1, 1, steps[line]))
+    tones = data_tones(6, first=500, spacing=13)
+    adapt_plan = {}
+    read_plan = {}
+    for line, (count, _) in full_scale.items():
+        refs = [tone_word(-2048, -2048, tone, line, 0, 1) for tone in REF_TONES[:count]]
+        # A positive Q error makes both parts of every product negative, the case that a missing
+        # clamp would round down to -1
+        data = []
+        for position, tone in enumerate(tones):
+            sign = -1 if position % 3 == 2 else 1
+            data.append(tone_word(rng.choice((-1024, 1024)) + rng.randint(-40, 40), sign * rng.randint(200, 2000),
+                                  tone, line, 1))
+        adapt_plan[line] = refs + data
+        read_refs = [tone_word(-2048, 2047, tone, line, 0, 1) for tone in REF_TONES[:4]]
+        read_plan[line] = read_refs + random_data(rng, line, tones)
+    for line, ((i, q), _) in weak.items():
+        adapt_plan[line] = ([tone_word(i, q, tone, line, 0, 1) for tone in REF_TONES[:4]]
+                            + random_data(rng, line, tones, scale=600, bits=(1, 3)))
+        read_plan[line] = random_refs(rng, line, REF_TONES[:4], 150) + random_data(rng, line, tones)
+    edge = place_words(trace, edge, adapt_plan)
+    edge = place_words(trace, edge, read_plan, readbacks)
+
+    # Reciprocal of a dropped symbol. A dropped reference starts a symbol 1 to 15 cycles after a
+    # stored one on lines 1 to 15, which must cancel the reciprocal still in flight.
+    edge += ROW
+    for line in range(1, 16):
+        trace.put(edge, tone_word(rng.randint(-900, 900), rng.randint(-900, 900), 445, line, 0, 1))
+        trace.put(edge + line, tone_word(rng.randint(-900, 900), rng.randint(-900, 900), 420, line, 0, 1))
+        edge = read_registers(trace, edge + 36, [line], [RECIPM, RECIPE]) + 2
+
+    # Reset while write-backs are buffered and forwarded, as in the forwarding case above, then
+    # three short symbols on every line that write and read ordinal 0
+    edge = configure(edge, lambda line: ctrl_value(1, 1, 0))
+    edge = place_words(trace, edge, {line: random_refs(rng, line, REF_TONES[:4], 600)
+                                     + random_data(rng, line, [100]) for line in lines})
+    edge = place_words(trace, edge, {line: random_refs(rng, line, REF_TONES[:4], 600)
+                                     + random_data(rng, line, [100]) for line in lines})
+    for line in range(8):
+        trace.put(edge + line, random_data(rng, line, [60])[0])
+    k = trace.hold_reset(edge + 8, 4)
+    edge = k + 3 + ROW
+    edge = configure(edge, lambda line: ctrl_value(1, 1, 0))
+    for symbol in range(3):
+        plan = {line: random_refs(rng, line, REF_TONES[:4], 600) + random_data(rng, line, [100]) for line in lines}
+        edge = place_words(trace, edge, plan, readbacks if symbol == 2 else None)
+    trace.finish()
+
+    # Read-back tones carry their own prediction, so that the cleaned sample stays off the rails
+    # and any change in the coefficients shows in full. No later tone reads their ordinals, so
+    # their own updates change nothing that was settled.
+    model, _ = simulate(trace)
+    assert model.events["dropped ref"] == 15 and not model.events["dropped data"], model.events
+    for edge in readbacks:
+        prediction = model.log[edge].prediction
+        trace.data[edge] = with_iq(trace.data[edge], saturate(prediction[0], 12), saturate(prediction[1], 12))
+    return trace
+
+
 RUNS = {
     "workload": workload,
     "packets": packets,
@@ -643,6 +814,7 @@ RUNS = {
     "refs": refs_run,
     "long": long_run,
     "random": random_run,
+    "directed": directed,
 }
 
 
