@@ -5,6 +5,7 @@ BUILD ?= build
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include checks/checks.mk
 
 .PHONY: help vectors model-check vectors-check signoff-bench ci
 
@@ -22,7 +23,7 @@ model-check:
 vectors-check:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases > /dev/null
-	diff -r -q -x README.rst -x floorplan_bad tests/cases $(BUILD)/cases
+	diff -r -q -x README.rst -x '*_bad' tests/cases $(BUILD)/cases
 
 # Sign-off's design, bench, coverage and mutant checks at both levels
 SIGNOFF_JOBS ?= 8

@@ -1,0 +1,197 @@
+# Checks of what the sign-off leaves unmeasured
+
+-include tools/checks_tools.mk
+
+PYTHON ?= python3
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECKS_OUT := $(BUILD)/checks
+CHECK_PIN ?=
+CHECK_TIMEOUT ?= 3600
+
+.PHONY: checks checks-bad checks-placed check-scan check-scan-part check-scan-top check-scan-bad \
+  check-reset-x check-reset-x-bad check-flat check-flat-placed check-flat-bad flat-reports flat-reports-placed \
+  check-targets check-targets-placed check-targets-bad check-em check-em-bad
+
+checks: check-scan check-reset-x check-flat check-targets check-em
+checks-bad: check-scan-bad check-reset-x-bad check-flat-bad check-targets-bad check-em-bad
+checks-placed: check-scan check-reset-x check-flat-placed check-targets-placed
+
+# Kit views
+CHECK_LEF_DIR := $(PLATFORM_DIR)/lef
+CHECK_SRAM := RM_IHPSG13_1P_2048x64_c2_bm_bist
+CHECK_LEFS := $(CHECK_LEF_DIR)/sg13g2_tech.lef $(CHECK_LEF_DIR)/sg13g2_stdcell.lef $(CHECK_LEF_DIR)/$(CHECK_SRAM).lef
+CHECK_PART_LEF = $(or $(wildcard $(BUILD)/ric_part/views/ric_part.lef),$(BUILD)/ric_part/pnr/ric_part.lef)
+
+# Layouts and the sign-off's outputs. The final layout of a level is the DEF that its sign-off
+# configuration names, with the netlist and parasitics that the flow writes beside it.
+signoff_def = $(shell $(PYTHON) -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["def"])' $(1))
+CHECK_PART_PNR := $(BUILD)/ric_part/pnr
+CHECK_TOP_PNR := $(BUILD)/ric_top/pnr
+CHECK_PART_FINAL := $(call signoff_def,signoff/ric_part.toml)
+CHECK_TOP_FINAL := $(call signoff_def,signoff/ric_top.toml)
+CHECK_PART_SIGNOFF := $(BUILD)/signoff/ric_part
+CHECK_TOP_SIGNOFF := $(BUILD)/signoff/ric_top
+
+# Netlists: the sign-off's own where it has run, else the flow's final one, else the placed one
+CHECK_PART_NETLIST = $(firstword $(wildcard $(CHECK_PART_SIGNOFF)/layout/final.v $(CHECK_PART_FINAL:.def=.v)) $(CHECK_PART_PNR)/3_place.v)
+CHECK_TOP_NETLIST = $(firstword $(wildcard $(CHECK_TOP_SIGNOFF)/layout/final.v $(CHECK_TOP_FINAL:.def=.v)) $(CHECK_TOP_PNR)/3_place.v)
+
+# $(call check_spef,LEVEL,CORNER): the sign-off's extraction of the corner, else the flow's single one
+check_spef = $(firstword $(wildcard $(CHECK_$(1)_SIGNOFF)/parasitics/$(CHECK_CORNER_NAME_$(2)).spef $(CHECK_$(1)_FINAL:.def=.spef)))
+CHECK_PARTITIONS := u_part0 u_part1 u_part2 u_part3
+CHECK_SUPPLIES := VDD VSS
+
+# $(call expect_failure,NAME,COMMAND): a bad case must end in failed items, never in a crash
+define expect_failure
+@mkdir -p $(CHECKS_OUT)/bad
+@$(2) > $(CHECKS_OUT)/bad/$(1).log 2>&1; status=$$?; \
+	result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CHECKS_OUT)/bad/$(1).log | tail -1); \
+	if [ $$status -ne 0 ] && echo "$$result" | grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$'; then \
+	  echo "$(1): $$result, as it must"; \
+	else \
+	  tail -20 $(CHECKS_OUT)/bad/$(1).log; echo "$(1): the bad case did not fail its checks (exit $$status)"; exit 1; \
+	fi
+endef
+
+# Scan shift through every chain
+SCAN_TB := checks/scan_shift_tb.sv
+
+check-scan: check-scan-part check-scan-top
+
+check-scan-part:
+	@mkdir -p $(CHECKS_OUT)/scan_part
+	@echo "scan shift: $(CHECK_PART_NETLIST)"
+	@$(call check_sim_files,$(CHECKS_OUT)/scan_part/files.f,$(SCAN_TB) $(CHECK_PART_NETLIST))
+	@$(CHECK_PIN) $(PYTHON) scripts/scan_shift.py --top ric_part --chains 4 --netlist $(CHECK_PART_NETLIST) \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --work $(CHECKS_OUT)/scan_part --timeout $(CHECK_TIMEOUT) \
+	  --simulate '$(call check_sim,$(CHECKS_OUT)/scan_part/files.f,scan_shift_tb,,{plusargs})'
+
+check-scan-top:
+	@mkdir -p $(CHECKS_OUT)/scan_top
+	@echo "scan shift: $(CHECK_TOP_NETLIST) with $(CHECK_PART_NETLIST)"
+	@$(call check_sim_files,$(CHECKS_OUT)/scan_top/files.f,$(SCAN_TB) $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST))
+	@$(CHECK_PIN) $(PYTHON) scripts/scan_shift.py --top ric_top --chains 18 \
+	  --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_PART_NETLIST) \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --work $(CHECKS_OUT)/scan_top --timeout $(CHECK_TIMEOUT) \
+	  --simulate '$(call check_sim,$(CHECKS_OUT)/scan_top/files.f,scan_shift_tb,SCAN_TOP,{plusargs})'
+
+SCAN_BAD := tests/cases/scan_shift_bad/ric_part.v
+SCAN_BAD_COMMAND = $(CHECK_PIN) $(PYTHON) scripts/scan_shift.py --top ric_part --chains 4 --netlist $(SCAN_BAD) \
+  $(addprefix --lef ,$(CHECK_LEFS)) --work $(CHECKS_OUT)/bad/scan_shift --timeout 600 \
+  --simulate '$(call check_sim,$(CHECKS_OUT)/bad/scan_shift/files.f,scan_shift_tb,,{plusargs})'
+
+check-scan-bad:
+	@mkdir -p $(CHECKS_OUT)/bad/scan_shift
+	@$(call check_sim_files,$(CHECKS_OUT)/bad/scan_shift/files.f,$(SCAN_TB) $(SCAN_BAD))
+	$(call expect_failure,scan_shift_bad,$(SCAN_BAD_COMMAND))
+
+# Control outputs known after a minimum reset from an unknown start
+RESET_X_TB := checks/reset_x_tb.sv
+RESET_X_STIM := tests/cases/reset/stim.hex
+RESET_X_COMMAND = timeout $(CHECK_TIMEOUT) $(CHECK_PIN) $(call check_sim,$(1),reset_x_tb,,+stim=$(RESET_X_STIM))
+
+check-reset-x:
+	@mkdir -p $(CHECKS_OUT)/reset_x
+	@$(call check_sim_files,$(CHECKS_OUT)/reset_x/files.f,$(TOP_RTL) $(RESET_X_TB))
+	@$(call RESET_X_COMMAND,$(CHECKS_OUT)/reset_x/files.f) > $(CHECKS_OUT)/reset_x/run.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) |^[0-9]+ stimulus lines' $(CHECKS_OUT)/reset_x/run.log; \
+	result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CHECKS_OUT)/reset_x/run.log | tail -1); \
+	echo "$${result:-no result}"; test $$status -eq 0 && echo "$$result" | grep -qE '^[0-9]+ passed, 0 failed$$' \
+	  || { grep -m5 -E 'ERROR|error' $(CHECKS_OUT)/reset_x/run.log; echo "check-reset-x failed (exit $$status)"; exit 1; }
+
+RESET_X_BAD := tests/cases/reset_x_bad/ric_reset_sync.sv
+
+check-reset-x-bad:
+	@mkdir -p $(CHECKS_OUT)/bad/reset_x
+	@$(call check_sim_files,$(CHECKS_OUT)/bad/reset_x/files.f,$(filter-out rtl/common/ric_reset_sync.sv,$(TOP_RTL)) $(RESET_X_BAD) $(RESET_X_TB))
+	$(call expect_failure,reset_x_bad,$(call RESET_X_COMMAND,$(CHECKS_OUT)/bad/reset_x/files.f))
+
+# Flat timing of both levels, one session a mode and corner
+CHECK_MODES := func shift
+CHECK_CORNERS := slow fast
+CHECK_CORNER_NAME_slow := slow_1p08V_125C
+CHECK_CORNER_NAME_fast := fast_1p32V_m40C
+
+# $(call flat_session,FOLDER,MODE,CORNER,TOP_NETLIST,PART_NETLIST,TOP_SPEF,PART_SPEF,CLOCK_TREE,SDC)
+flat_session = env PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) RIC_MODE=$(2) CORNER=$(3) \
+  SDC_FILE=$(or $(strip $(9)),constraints/ric_top.sdc) PARTITIONS="$(CHECK_PARTITIONS)" TOP_NETLIST=$(strip $(4)) PART_NETLIST=$(strip $(5)) \
+  TOP_SPEF=$(strip $(6)) PART_SPEF=$(strip $(7)) CLOCK_TREE=$(strip $(8)) REPORT=$(1)/$(2)_$(3).rpt \
+  timeout $(CHECK_TIMEOUT) $(CHECK_PIN) $(call check_timer,checks/flat_timing.tcl) > $(1)/$(2)_$(3).log 2>&1 \
+  || { tail -5 $(1)/$(2)_$(3).log; rm -f $(1)/$(2)_$(3).rpt; };
+
+# Routed and extracted: both levels' final netlists and parasitics
+FLAT_OUT := $(CHECKS_OUT)/flat
+flat-reports:
+	@mkdir -p $(FLAT_OUT)
+	@rm -f $(FLAT_OUT)/*.rpt
+	@echo "flat timing: $(CHECK_TOP_NETLIST) with $(CHECK_PART_NETLIST)"
+	@$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(FLAT_OUT),$(mode),$(corner),\
+	  $(CHECK_TOP_NETLIST),$(CHECK_PART_NETLIST),$(call check_spef,TOP,$(corner)),$(call check_spef,PART,$(corner)),1))) true
+
+check-flat: flat-reports
+	@$(PYTHON) scripts/flat_timing.py --routed $(wildcard $(FLAT_OUT)/*.rpt)
+
+# Placed netlists without parasitics and with ideal clocks, to try the check before routing
+FLAT_PLACED_OUT := $(CHECKS_OUT)/flat_placed
+flat-reports-placed:
+	@mkdir -p $(FLAT_PLACED_OUT)
+	@rm -f $(FLAT_PLACED_OUT)/*.rpt
+	@echo "flat timing: $(CHECK_TOP_PNR)/3_place.v and $(CHECK_PART_PNR)/3_place.v, no parasitics, ideal clocks"
+	@$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(FLAT_PLACED_OUT),$(mode),$(corner),\
+	  $(CHECK_TOP_PNR)/3_place.v,$(CHECK_PART_PNR)/3_place.v,,,0))) true
+
+check-flat-placed: flat-reports-placed
+	@$(PYTHON) scripts/flat_timing.py $(wildcard $(FLAT_PLACED_OUT)/*.rpt)
+
+FLAT_BAD_SDC := tests/cases/flat_timing_bad/ric_top.sdc
+
+check-flat-bad:
+	@mkdir -p $(CHECKS_OUT)/bad/flat
+	@rm -f $(CHECKS_OUT)/bad/flat/*.rpt
+	@$(call flat_session,$(CHECKS_OUT)/bad/flat,func,slow,$(CHECK_TOP_PNR)/3_place.v,$(CHECK_PART_PNR)/3_place.v,,,0,$(FLAT_BAD_SDC)) true
+	$(call expect_failure,flat_timing_bad,$(PYTHON) scripts/flat_timing.py --modes func --corners slow $(CHECKS_OUT)/bad/flat/func_slow.rpt)
+
+# Targets of the block
+TARGET_INPUTS = $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_LEF)) \
+  --part-floorplan-def $(CHECK_PART_PNR)/1_floorplan.def --part-floorplan-log $(CHECK_PART_PNR)/1_floorplan.log
+
+check-targets: flat-reports
+	@$(PYTHON) scripts/block_targets.py --routed $(TARGET_INPUTS) \
+	  --part-def $(CHECK_PART_FINAL) --top-def $(CHECK_TOP_FINAL) \
+	  $(addprefix --flat-report ,$(wildcard $(FLAT_OUT)/func_*.rpt))
+
+check-targets-placed: flat-reports-placed
+	@$(PYTHON) scripts/block_targets.py $(TARGET_INPUTS) \
+	  --part-def $(CHECK_PART_PNR)/3_place.def --top-def $(CHECK_TOP_PNR)/3_place.def \
+	  $(addprefix --flat-report ,$(wildcard $(FLAT_PLACED_OUT)/func_*.rpt))
+
+TARGETS_BAD := tests/cases/block_targets_bad
+
+check-targets-bad:
+	$(call expect_failure,block_targets_bad,$(PYTHON) scripts/block_targets.py \
+	  $(addprefix --lef ,$(CHECK_LEFS) $(TARGETS_BAD)/ric_part.lef) \
+	  --part-floorplan-def $(TARGETS_BAD)/part_floorplan.def --part-floorplan-log $(TARGETS_BAD)/part_floorplan.log \
+	  --part-def $(TARGETS_BAD)/part.def --top-def $(TARGETS_BAD)/top.def \
+	  --flat-report $(TARGETS_BAD)/func_slow.rpt --flat-report $(TARGETS_BAD)/func_fast.rpt)
+
+# Supply grid currents of the sign-off's static IR run against the technology LEF's limits,
+# on the sign-off's own copy of the layout where it has one
+EM_PART_DEF = $(firstword $(wildcard $(CHECK_PART_SIGNOFF)/layout/final.def) $(CHECK_PART_FINAL))
+EM_TOP_DEF = $(firstword $(wildcard $(CHECK_TOP_SIGNOFF)/layout/final.def) $(CHECK_TOP_FINAL))
+
+check-em:
+	@status=0; \
+	echo "grid currents of ric_part: $(CHECK_PART_SIGNOFF)/ir on $(EM_PART_DEF)"; \
+	$(PYTHON) scripts/em_check.py --def $(EM_PART_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
+	  $(foreach net,$(CHECK_SUPPLIES),$(CHECK_PART_SIGNOFF)/ir/$(net).current.csv) || status=1; \
+	echo "grid currents of ric_top: $(CHECK_TOP_SIGNOFF)/ir on $(EM_TOP_DEF)"; \
+	$(PYTHON) scripts/em_check.py --def $(EM_TOP_DEF) $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_LEF)) \
+	  $(foreach net,$(CHECK_SUPPLIES),$(CHECK_TOP_SIGNOFF)/ir/$(net).current.csv) || status=1; \
+	exit $$status
+
+EM_BAD := tests/cases/em_check_bad
+
+check-em-bad:
+	$(call expect_failure,em_check_bad,$(PYTHON) scripts/em_check.py --def $(EM_BAD)/grid.def \
+	  $(addprefix --lef ,$(CHECK_LEFS)) $(EM_BAD)/VDD.current.csv)

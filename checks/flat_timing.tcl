@@ -1,0 +1,137 @@
+# Flat timing of ric_top with the partitions' netlists linked in, one mode and corner a session
+
+set corner $::env(CORNER)
+set mode $::env(RIC_MODE)
+set report $::env(REPORT)
+set partitions $::env(PARTITIONS)
+
+# Kit views of the corner. The SRAM's Liberty comes from the kit, like the flow's.
+set lef_dir $::env(PLATFORM_DIR)/lef
+set lib_dir $::env(PLATFORM_DIR)/lib
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set sram RM_IHPSG13_1P_2048x64_c2_bm_bist
+set suffix [dict get {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+} $corner]
+
+read_lef $lef_dir/sg13g2_tech.lef
+read_lef $lef_dir/sg13g2_stdcell.lef
+read_lef $lef_dir/$sram.lef
+read_liberty $lib_dir/sg13g2_stdcell_[lindex $suffix 0].lib
+read_liberty $sram_lib_dir/${sram}_[lindex $suffix 1].lib
+
+# Both levels' netlists, linked with the hierarchy kept so that each SPEF lands on its instance
+read_verilog $::env(PART_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier ric_top
+
+# Extracted parasitics of each level, the partition's once for every instance
+proc read_parasitics {partitions} {
+  set files {}
+  if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
+    read_spef $::env(TOP_SPEF)
+    lappend files $::env(TOP_SPEF)
+  }
+  if {[info exists ::env(PART_SPEF)] && $::env(PART_SPEF) ne ""} {
+    foreach instance $partitions {
+      read_spef -path $instance $::env(PART_SPEF)
+    }
+    lappend files $::env(PART_SPEF)
+  }
+  return $files
+}
+set spef_files [read_parasitics $partitions]
+set parasitics [lindex {none partial extracted} [llength $spef_files]]
+
+# The SDC places its port budgets at the mean clock arrival once the tree is built
+set clocks ideal
+if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "1"} {
+  set ::clock_tree_built 1
+  set clocks propagated
+}
+read_sdc $::env(SDC_FILE)
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# The SDC's port loads count only once the parasitics are read again
+set unannotated "none read"
+if {[llength $spef_files]} {
+  read_parasitics $partitions
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "unexpected annotation report: $annotation"
+  }
+  set unannotated "$missing $partial"
+}
+
+set out [open $report w]
+puts $out "mode $mode"
+puts $out "corner $corner"
+puts $out "parasitics $parasitics"
+puts $out "netlists $::env(TOP_NETLIST) $::env(PART_NETLIST)"
+puts $out "spef $spef_files"
+puts $out "unannotated $unannotated"
+puts $out "clocks $clocks"
+puts $out "cells [llength [get_cells -hierarchical *]]"
+
+# Slack
+puts $out [format "setup_wns %.4f" [worst_slack -max]]
+puts $out [format "setup_tns %.4f" [total_negative_slack -max]]
+puts $out [format "hold_wns %.4f" [worst_slack -min]]
+puts $out [format "hold_tns %.4f" [total_negative_slack -min]]
+
+# Clock arrival at every flop and SRAM clock pin, once there is a tree to propagate through.
+# Late is the derated maximum, and mid lies halfway between early and late, as the sign-off
+# counts latency.
+puts $out "sinks [llength [all_registers -clock_pins]]"
+if {$clocks eq "ideal"} {
+  puts $out "arrivals none"
+} else {
+  set late_max {-1e9 none}
+  set late_min {1e9 none}
+  set mid_max {-1e9 none}
+  set mid_min {1e9 none}
+  set sinks 0
+  foreach pin [all_registers -clock_pins -rise_clock clk] {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} continue
+    set mid [expr {($late + $early) / 2.0}]
+    set name [get_full_name $pin]
+    if {$late > [lindex $late_max 0]} { set late_max [list $late $name] }
+    if {$late < [lindex $late_min 0]} { set late_min [list $late $name] }
+    if {$mid > [lindex $mid_max 0]} { set mid_max [list $mid $name] }
+    if {$mid < [lindex $mid_min 0]} { set mid_min [list $mid $name] }
+    incr sinks
+  }
+  puts $out "arrivals $sinks"
+  puts $out [format "late_max %.4f %s" {*}$late_max]
+  puts $out [format "late_min %.4f %s" {*}$late_min]
+  puts $out [format "mid_max %.4f %s" {*}$mid_max]
+  puts $out [format "mid_min %.4f %s" {*}$mid_min]
+
+  # Tap arrival: the partition's clock port, read at the cells inside that it drives
+  foreach instance $partitions {
+    set late {}
+    set mid {}
+    foreach pin [get_pins -of_objects [get_nets $instance/clk]] {
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_hierarchical]} continue
+      set pin_late [get_property $pin arrival_max_rise]
+      set pin_early [get_property $pin arrival_min_rise]
+      if {$pin_late eq "" || $pin_early eq ""} continue
+      lappend late $pin_late
+      lappend mid [expr {($pin_late + $pin_early) / 2.0}]
+    }
+    if {[llength $late]} {
+      puts $out [format "tap %s %.4f %.4f %d" $instance [tcl::mathfunc::max {*}$late] [tcl::mathfunc::max {*}$mid] [llength $late]]
+    } else {
+      puts $out "tap $instance none"
+    }
+  }
+}
+
+puts $out "done"
+close $out
