@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by reading only the requirements and the plan and working concrete cases
-through them. A second round of cases on the streams and the slicer followed.
+through them (DR rows). A second round of cases on the streams and the slicer
+followed (SR rows). The revised plan, with the interface specification, was
+then reviewed the same way, by a reviewer who had no part in it (RP rows).
 Each row gives the failing case, the fix that went into the specification
 (doc/interface.rst) or the plan (doc/plan.rst), and the test or run that
 covers it. Runs named in the last column are testbench runs (``+test=NAME``)
@@ -104,3 +106,43 @@ Findings
        12-bit range, with 2^k levels at the odd multiples of 2^(11-k) on an
        axis of k bits. Tones with bit load 0 never adapt.
      - ``workload``, ``random`` (bit loads 0 to 15)
+   * - RP-1
+     - With bI = ceil(b/2) and bQ = floor(b/2), an odd bit load had Q levels twice as far apart as I levels. One complex FEQ gain scales both axes alike, so at b = 5 a noiseless Q sample of 256 decided 512 and the loop adapted on the constellation mismatch of every odd-b tone.
+     - serious
+     - Both axes are sliced on the square grid of ceil(b/2) bits, which holds every point of the odd-b cross. The specification states the FEQ scaling in those terms.
+     - ``workload`` and ``random`` with odd bit loads
+   * - RP-2
+     - Reset released in the middle of line 0's references: the reference at 1800 starts the symbol and lands in slot 0, tone 40 trains w0 against it, and the next symbol applies w0 to the reference at 420.
+     - serious
+     - The line's first symbol after reset passes unchanged, so the next full symbol starts from zero coefficients below the mark.
+     - ``reset`` (release inside the references)
+   * - RP-3
+     - rst_n falls at an arbitrary time, so the asserted synchronizer output reaches the output register's synchronous reset input at any point of the cycle, and the next sample can be a mixture of a word and idle.
+     - minor
+     - The specification states that the decoder ignores the sample after an asynchronous fall and that the output is idle from the second edge on. No logic change.
+     - none; the testbench drives rst_n just after an edge
+   * - RP-4
+     - The plan's latency table added up to 19 cycles.
+     - minor
+     - The table now shows the partition's 14 cycles and the cycle from the output register to the decoder's sample.
+     - doc/plan.rst
+   * - RP-5
+     - NREF above 8 made the treatment table overlap and would add slots that the stream can never fill.
+     - minor
+     - NREF is limited to 6 to 8, and the table row for counts NREF to 7 applies only below 8.
+     - runs/001-first-synthesis.rst
+   * - RP-6
+     - A dropped word that starts a symbol clears the reciprocal, yet the free-order window after the last stored reference still allowed the old value in a read.
+     - minor
+     - A symbol start of the line ends the window.
+     - ``rules``
+   * - RP-7
+     - The SRAMs' early clock was not budgeted inside the 0.7 ns skew target.
+     - minor
+     - The skew budget is split as at most 0.4 ns of SRAM lead and 0.3 ns of register spread.
+     - clock tree reports of the routed partition (not run yet)
+   * - RP-8
+     - A reference-only symbol followed by a data-only symbol forms one symbol, since a data tone after a reference never starts one.
+     - minor
+     - Stated as a stream assumption in the specification. A marker in the stream would be needed to tell the two apart.
+     - none

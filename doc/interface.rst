@@ -176,17 +176,26 @@ A data tone after a reference tone never starts a symbol. The line's
 "previous tone word" is the last tone word of that line on the input, whether
 it was accepted or dropped. So an ordinary symbol (references ascending, then
 data tones ascending) is one symbol, and so are symbols that carry only
-references or only data tones.
+references or only data tones. Note that a data-only symbol right after a
+reference-only symbol joins it, because a data tone after a reference never
+starts a symbol. The FEQ therefore keeps sending at least one reference in
+every symbol of a line once it has sent any, or the line's adapt and cancel
+enables are cleared across such a change.
 
 For each line the top keeps, within the current symbol:
 
 * the reference count, the number of accepted reference tones (saturates at 15);
 * the data count, the number of accepted data tones (saturates at 2047);
-* the pass state, set when a word of the symbol is dropped.
+* the pass state, set when a word of the symbol is dropped, and for the
+  line's first symbol after reset.
 
-A new symbol clears both counts and the reference power, and sets the pass
-state to whether the word that starts it is dropped. A dropped word sets the
-pass state of its symbol. Dropped words do not advance the counts.
+A new symbol clears both counts and the reference power. It sets the pass
+state if the word that starts it is dropped or is the line's first tone word
+since reset, and clears it otherwise. A dropped word sets the pass state of
+its symbol. Dropped words do not advance the counts. The first symbol after
+reset passes unchanged because the block cannot tell whether it saw that
+symbol's first reference: a line released in the middle of its references
+would otherwise train coefficients against the wrong reference slots.
 
 Each accepted tone word is then treated as follows.
 
@@ -196,15 +205,16 @@ Word                              Treatment
 any word while pass state is set  passes unchanged, no computation
 reference, count 0 to NREF-1      stored in slot = count, adds to the power
 reference, count NREF to 7        passes unchanged, not stored, no error
+                                  (only when NREF is below 8)
 reference, count 8 or more        passes unchanged, not stored, one error
 data tone, count 0 to 1023        computed with ordinal = count
 data tone, count 1024 or more     passes unchanged, one error
 ================================  ===========================================
 
 NREF, the number of references held per line, is 8 in this release (package
-``ric_pkg``). It can be set from 6 to 12 at build time; with NREF above 8 the
-slots beyond 8 are never filled, since the stream carries at most 8
-references a symbol. A word that passes unchanged leaves the coefficients and
+``ric_pkg``). It can be set from 6 to 8 at build time. The plan allowed up to
+12, but the stream carries at most 8 references a symbol and the ninth is
+always a surplus error, so slots beyond the eighth could never be filled. A word that passes unchanged leaves the coefficients and
 the high-water mark of its line as they are. The counts and the surplus errors
 advance in the pass state as well, so a reference in the pass state counts in
 REFCOUNT but is neither stored nor added to the reference power.
@@ -259,18 +269,23 @@ Prediction, with products and sums exact::
 The output word is the input word with I and Q replaced by (eI, eQ) when the
 line's cancel enable is set, and the input word unchanged when it is clear.
 
-Slicer. The FEQ scales every tone so that its constellation spans the 12-bit
-range. A bit load b is split as bI = ceil(b/2) bits on I and bQ = floor(b/2)
-bits on Q. An axis with k bits (1 to 8) has 2^k levels at the odd multiples
-of 2^(11-k), so the decision keeps the top k bits of the sample and sets the
-next bit::
+Slicer. The FEQ scales every tone by one complex gain, so its I and Q
+spacings are equal. It scales a tone of bit load b so that the square grid of
+k = ceil(b/2) bits on each axis spans the 12-bit range. That grid has 2^k
+levels on each axis at the odd multiples of 2^(11-k), and every point of the
+tone's constellation lies on it (an odd b gives a cross or, for b = 1 and 3,
+a subset of the grid). The slicer decides on the square grid, so the decision
+keeps the top k bits of the sample and sets the next bit, on both axes::
 
     d = (e with bits 11-k .. 0 cleared) | 2^(11-k)     for k = 1 .. 8
     d = 0                                               for k = 0
 
-For example, at b = 4 (k = 2 on each axis) the levels are -1536, -512, 512 and
-1536, and a sample of 700 decides 512. At b = 15 the I axis has 256 levels
-spaced 16 apart (-2040 to 2040).
+For example, at b = 4 (k = 2) the levels are -1536, -512, 512 and 1536 on
+each axis, and a sample of 700 decides 512. At b = 5 (k = 3) both axes have
+levels spaced 512 apart. At b = 15 (k = 8) both axes have 256 levels spaced
+16 apart (-2040 to 2040). Deciding on the square grid can return a corner
+point that a cross constellation lacks, but only for a sample further than
+half a spacing outside the cross.
 
 Error. epsI = eI - dI and epsQ = eQ - dQ.
 
@@ -401,7 +416,7 @@ Where requests meet
    * - write to ERRORS and an error in the same cycle
      - cannot happen, since one word enters a cycle
    * - read of RECIPM or RECIPE within 16 cycles after a stored reference of the line
-     - returns the value before or after that reference (before a reference that starts a symbol, the previous symbol's value or zero); the order is free
+     - returns the value before or after that reference (before a reference that starts a symbol, the previous symbol's value or zero); the order is free. A symbol start of the line, by any word including a dropped one, ends that window, and later reads return the new symbol's value
    * - read of REFCOUNT after a reference
      - includes that reference
    * - coefficient read and a buffered write-back of the same address
@@ -430,7 +445,11 @@ the synchronizer's output: with ``rst_n`` falling just after edge j, the
 outputs sampled on edge j + 1 still show the word that the output register
 loaded on edge j, and from edge j + 2 on ``out_valid`` stays low until words
 accepted after reset come out. Words still inside when reset is asserted are
-lost. In shift mode
+lost. Because ``rst_n`` is asynchronous, a fall at any other time reaches the
+registers' synchronous reset inputs at an arbitrary point of the cycle: the
+output sampled on the following edge may then be the word due, an idle
+output or a mixture of the two, and the decoder must ignore it. From the
+second edge after the fall on, the output is idle. In shift mode
 the tester holds ``rst_n`` high.
 
 Scan

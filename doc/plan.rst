@@ -73,9 +73,14 @@ distribution register to partition input           1        top
 partition input to own result                      11       partition
 chain hop to the south neighbour                   1        partition
 merge register                                     1        partition
-spine register and output port register            2        top
+merge register to the top's spine register         1        partition
+spine register to output port register             1        top
+output port register to the decoder's sample       1        top
 total                                              20
 =================================================  =======  ==============
+
+So the top holds 4 cycles before the partition, the partition 14 (from its
+``sp_in`` sample to the top's ``sp_out`` sample) and the top 2 after it.
 
 A south partition's own result waits one cycle in a delay-match register, so
 the north copies' results, which cross the column channel, arrive at the
@@ -154,8 +159,12 @@ Item                              Target    First estimate
 ================================  ========  ==============
 insertion to any flop or SRAM     5.1 ns    3.4 to 4.2 ns
 four tap arrivals, both corners   60 ps     equal branches
-skew across the block             0.7 ns    0.4 ns
+skew across the block             0.7 ns    0.3 + 0.4 ns
 ================================  ========  ==============
+
+The SRAMs' early clock counts against the block's skew, so the skew budget
+is split as at most 0.4 ns of SRAM lead and at most 0.3 ns of spread among
+the registers.
 
 The chain hops join leaves of different H-tree arms, so most of their clock
 path is not common to both ends, and 5% OCV takes about 0.25 ns of hold
@@ -195,8 +204,10 @@ Sizes
 
 The estimates are 18,000 cells per partition and 10,000 in the top. NREF,
 the number of references held per line, sizes the reference store and the
-select and does not change throughput. It is set from the first synthesis to
-come nearest those counts (runs/).
+select and does not change throughput. It was to be set from the first synthesis to
+come nearest those counts. The stream carries at most 8 references a symbol,
+so settings above 8 only add slots that can never be filled, and NREF = 8 is
+both the largest useful setting and the nearest to the estimate (runs/).
 
 Verification
 ------------

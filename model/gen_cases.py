@@ -12,12 +12,13 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from ric_model import (CTRL, ERRORS, LATENCY, PACKET_OTHER_MASK, RECIPE, RECIPM, REFCOUNT, RESTART,
-                       RicTop, decide, nlms_update, packet_word, reciprocal, saturate, tone_word, with_iq,
-                       word_iq)
+                       RicTop, grid_bits, nlms_update, packet_word, predict, reciprocal, saturate, slice_point,
+                       tone_word, with_iq, word_iq)
 
 SYMBOL_PERIOD = 21250
 ROW = 16
 TAIL = LATENCY + 4
+WARM_UP_TONE = 4095
 REF_TONES = (420, 445, 825, 850, 890, 915, 1650, 3250)
 NOTCHES = ((417, 464), (811, 928), (1623, 1693), (3246, 3328))
 SEEDS = {"workload": 101, "packets": 202, "reset": 303, "restart": 404, "shapes": 505,
@@ -84,7 +85,9 @@ def level(rng, levels_log2):
 
 
 def grid_point(rng, bits):
-    return complex(level(rng, (bits + 1) // 2), level(rng, bits // 2))
+    """A point of the square grid that the slicer decides on. For odd b this is the full square,
+    a few corner points more than the cross that the FEQ would send, which the slicer treats alike."""
+    return complex(level(rng, grid_bits(bits)), level(rng, grid_bits(bits)))
 
 
 class Scene:
@@ -149,6 +152,17 @@ def place_rows(trace, start, sequences, make_word):
     return start + ROW * rows
 
 
+def warm_up(trace, start, lines, data_first=()):
+    """One tone word a line on edge start + line, so that the line's first symbol after reset, which
+    passes unchanged, is over before the case begins. The word is a reference unless the line's
+    next symbol opens with a data tone, which would otherwise join it. Its index is above every
+    tone of the runs, so the next word of the same kind starts a symbol."""
+    for line in lines:
+        ref = int(line not in data_first)
+        trace.put(start + line, tone_word(64 * line - 512, 512 - 64 * line, WARM_UP_TONE, line, 4 * (1 - ref), ref))
+    return start + ROW
+
+
 def symbol_sequence(refs, data):
     return [(tone, 1) for tone in refs] + [(tone, 0) for tone in data]
 
@@ -204,7 +218,8 @@ def workload(rng):
     for line in range(16):
         trace.put(edge, packet_word(line, CTRL, 1, ctrl_value(1, 1, steps[line])))
         edge += 1
-    read_registers(trace, edge, range(16), [CTRL])
+    edge = read_registers(trace, edge, range(16), [CTRL])
+    warm_up(trace, edge, range(16))
 
     tones = data_tones(1024)
     bit_loads = {}
@@ -212,7 +227,7 @@ def workload(rng):
         for tone in tones:
             budget = 4 * scene.noise + 0.8 * scene.peak(line, tone)
             bits = 12
-            while bits > 2 and (1 << (11 - (bits + 1) // 2)) < budget:
+            while bits > 2 and (1 << (11 - grid_bits(bits))) < budget:
                 bits -= 1
             bits = bits - tone // 320 - rng.choice((0, 0, 1))
             bit_loads[line, tone] = max(2, min(12, bits))
@@ -240,7 +255,7 @@ def packets(rng):
     scene = Scene(rng, gain=8000.0)
     k = trace.hold_reset(0, 4)
     first = k + 3
-    start = first + 2
+    start = warm_up(trace, first + 2, range(8))
 
     # Lines 0 to 7 carry tones, slots 8 to 15 of every row are free
     tones = data_tones(60, first=40, spacing=5)
@@ -292,33 +307,36 @@ def reset_run(rng):
     edge = k + 3
     for line in range(16):
         trace.put(edge + line, packet_word(line, CTRL, 1, ctrl_value(1, 1, rng.choice((0, 1, 2, 3)))))
+    warm_up(trace, edge + 16, range(16))
 
+    # Symbols of 80 data tones, with short ones of 30 as symbols 2 and 6
     tones = data_tones(80, first=40, spacing=4)
-    sequences = {line: symbol_sequence(REF_TONES, tones) for line in range(16)}
     make_word = scene_words(scene, rng, lambda line, tone: rng.randrange(2, 13))
     start = edge + 32
     symbol_starts = []
-    for symbol in range(5):
+    for count in (80, 80, 30, 80, 80, 80, 30):
         scene.next_symbol()
         symbol_starts.append(start)
+        sequences = {line: symbol_sequence(REF_TONES, tones[:count]) for line in range(16)}
         start = place_rows(trace, start, sequences, make_word) + 40
 
-    # Minimum reset in the data tones of symbol 2: a packet write on edge k + 2 is ignored and
-    # a read of the same register on edge k + 3 is accepted
+    # Minimum reset in the data tones of symbol 1: a packet write on edge k + 2 is ignored and a
+    # read of the same register on edge k + 3 is accepted. The rest of symbol 1 passes, the short
+    # symbol 2 writes from an empty mark and symbol 3 reads on both sides of it (DR-3).
     k = trace.hold_reset(symbol_starts[1] + ROW * 40 + 5, 4)
     for edge in (k + 2, k + 3):
         trace.drop_word(edge)
     line = (k + 3) % ROW
     trace.put(k + 2, packet_word(line, CTRL, 1, ctrl_value(0, 0, 9)))
     trace.put(k + 3, packet_word(line, CTRL, 0))
-    reads = symbol_starts[2] - 36
-    read_registers(trace, reads, range(16), [ERRORS, REFCOUNT])
+    read_registers(trace, symbol_starts[2] - 36, range(16), [ERRORS, REFCOUNT])
 
-    # Longer reset in the references of symbol 4, with a tone on edge k + 3
-    k = trace.hold_reset(symbol_starts[3] + ROW * 3 + 9, 9)
-    assert trace.valid[k + 3]
-    reads = symbol_starts[4] - 36
-    read_registers(trace, reads, range(16), [ERRORS, REFCOUNT])
+    # Longer reset in the references of symbol 4, released after four or five of each line's
+    # references, with a reference on edge k + 3. The rest of symbol 4 passes and counts its
+    # references, symbol 5 adapts from zero and symbol 6 reads what it wrote.
+    k = trace.hold_reset(symbol_starts[4] + ROW * 3 + 9, 9)
+    assert trace.valid[k + 3] and trace.data[k + 3] & 3 == 2
+    read_registers(trace, symbol_starts[5] - 36, range(16), [ERRORS, REFCOUNT])
     trace.finish()
     return trace
 
@@ -330,8 +348,8 @@ def restart_run(rng):
     k = trace.hold_reset(0, 4)
     start = k + 3
     trace.put(start, packet_word(7, RESTART, 1, 1))
-    start += 8
     lines = range(12)
+    start = warm_up(trace, start + 8, lines)
     make_word = scene_words(scene, rng, lambda line, tone: rng.randrange(1, 16))
 
     # Symbol 1, restarts of lines 0, 5 and 10 in its data tones
@@ -408,6 +426,7 @@ def shapes(rng):
     sequences = {}
     for line, plan in enumerate(plans):
         sequences[line] = [word for symbol in plan for word in symbol]
+    start = warm_up(trace, start, range(16), [line for line in range(16) if not sequences[line][0][1]])
     end = place_rows(trace, start, sequences, scene_words(scene, rng, lambda line, tone: rng.randrange(16)))
     read_registers(trace, end, range(16), [REFCOUNT, ERRORS])
     trace.finish()
@@ -424,6 +443,7 @@ def rules(rng):
 
     # Lines 0 to 11 with violating words in slots 12 to 15
     lines = range(12)
+    start = warm_up(trace, start, lines)
     sequence = symbol_sequence(REF_TONES[:6], data_tones(40, spacing=5))
     violations = [
         (2, 12, 2, 1),     # reference, rule 2
@@ -447,9 +467,13 @@ def rules(rng):
         trace.put(base + ROW * 20 + 13, packet_word(2, RECIPM, 0))
         start = place_rows(trace, start, {line: sequence for line in lines}, make_word) + 32
 
-    # A dropped reference that starts a symbol clears the reciprocal of line 4
+    # A dropped reference that starts a symbol clears the reciprocal of line 4. The reads right
+    # after it fall within 16 cycles of the stored reference, but the symbol start has closed
+    # that window (RP-6).
     scene.next_symbol()
     trace.put(start + ROW * 3 + 12, tone_word(300, 300, 400, 4, 0, 1))
+    trace.put(start + ROW * 3 + 13, packet_word(4, RECIPM, 0))
+    trace.put(start + ROW * 3 + 14, packet_word(4, RECIPE, 0))
     trace.put(start + ROW * 5 + 12, packet_word(4, RECIPM, 0))
     trace.put(start + ROW * 5 + 13, packet_word(4, RECIPE, 0))
     trace.put(start + ROW * 5 + 14, packet_word(4, REFCOUNT, 0))
@@ -500,6 +524,7 @@ def refs_run(rng):
 
     make_word = scene_words(scene, rng, lambda line, tone: rng.randrange(16))
     ref_rows = max(counts)
+    start = warm_up(trace, start, range(16), [line for line in range(16) if counts[line] == 0])
     for symbol in range(4):
         scene.next_symbol()
         for line in range(16):
@@ -543,6 +568,7 @@ def long_run(rng):
     start = k + 3
     lengths = {0: 1040, 5: 1025, 10: 1024, 15: 1030}
     make_word = scene_words(scene, rng, lambda line, tone: rng.randrange(2, 16))
+    start = warm_up(trace, start, lengths)
 
     scene.next_symbol()
     tones = list(range(40, 40 + 3 * 1040, 3))
@@ -665,9 +691,10 @@ def gain_flip_sample(rng, refs, axis, bit):
     recip_m, recip_e = reciprocal(sum(i * i + q * q for i, q in refs))
     flipped = recip_m ^ 1 << bit
     for _ in range(20000):
-        sample = [rng.choice((-1024, 1024)) + rng.randint(-8, 8), rng.randint(-8, 8)]
+        sample = [rng.choice((-1024, 1024)) + rng.randint(-8, 8) for _ in range(2)]
         sample[axis] = rng.randint(-2048, 2047)
-        error = (sample[0] - decide(sample[0], 1), sample[1] - decide(sample[1], 0))
+        decision = slice_point(sample, 1)
+        error = (sample[0] - decision[0], sample[1] - decision[1])
         gains = [((part * recip_m + 32768) >> 16, (part * flipped + 32768) >> 16) for part in error]
         if gains[axis][0] == gains[axis][1]:
             continue
@@ -677,9 +704,29 @@ def gain_flip_sample(rng, refs, axis, bit):
     return None
 
 
+def truncation_sample(rng, refs, step, read_refs):
+    """A sample of bit load 1 for a fresh ordinal whose update at a shift of 14 gives another
+    prediction under read_refs when the update is truncated instead of rounded, or None."""
+    recip_m, recip_e = reciprocal(sum(i * i + q * q for i, q in refs))
+    assert recip_e + step - 13 == 14
+    for _ in range(20000):
+        sample = (rng.randint(-2048, 2047), rng.randint(-2048, 2047))
+        decision = slice_point(sample, 1)
+        error = (sample[0] - decision[0], sample[1] - decision[1])
+        rounded = nlms_update([(0, 0)] * 4, refs, error, recip_m, recip_e, step)
+        u_i = (error[0] * recip_m + 32768) >> 16
+        u_q = (error[1] * recip_m + 32768) >> 16
+        truncated = [((u_i * r_i + u_q * r_q) >> 14, (u_q * r_i - u_i * r_q) >> 14) for r_i, r_q in refs]
+        if (all(abs(part) < 30000 for pair in rounded for part in pair)
+                and predict(rounded, read_refs) != predict(truncated, read_refs)):
+            return sample
+    return None
+
+
 def directed(rng):
     """Cases aimed at faults that the other runs leave unseen: forwarding of a buffered write-back,
-    bank select, low bits of the reciprocal, both shift clamps and a reciprocal in flight."""
+    bank select, low bits of the reciprocal, both shift clamps, every reference slot, rounding at
+    a shift of 14 and a reciprocal in flight."""
     trace = Trace("directed")
     lines = range(16)
     readbacks = []
@@ -697,6 +744,7 @@ def directed(rng):
     # later on lines 0 to 7 and 17 cycles later on lines 8 to 15, while A's odd word is still
     # buffered. B has no references, so it writes back what it read, and the next symbol reads it.
     edge = configure(edge, lambda line: ctrl_value(1, 1, 0))
+    edge = warm_up(trace, edge, lines)
     edge = place_words(trace, edge, {line: random_refs(rng, line, REF_TONES[:4], 600)
                                      + random_data(rng, line, [100]) for line in lines})
     edge = place_words(trace, edge, {line: random_refs(rng, line, REF_TONES[:4], 600)
@@ -752,12 +800,12 @@ def directed(rng):
     for line, (count, _) in full_scale.items():
         refs = [tone_word(-2048, -2048, tone, line, 0, 1) for tone in REF_TONES[:count]]
         # A positive Q error makes both parts of every product negative, the case that a missing
-        # clamp would round down to -1
+        # clamp would round down to -1. At bit load 1 the Q decision is 1024 or -1024.
         data = []
         for position, tone in enumerate(tones):
             sign = -1 if position % 3 == 2 else 1
-            data.append(tone_word(rng.choice((-1024, 1024)) + rng.randint(-40, 40), sign * rng.randint(200, 2000),
-                                  tone, line, 1))
+            data.append(tone_word(rng.choice((-1024, 1024)) + rng.randint(-40, 40),
+                                  sign * (1024 + rng.randint(200, 1000)), tone, line, 1))
         adapt_plan[line] = refs + data
         read_refs = [tone_word(-2048, 2047, tone, line, 0, 1) for tone in REF_TONES[:4]]
         read_plan[line] = read_refs + random_data(rng, line, tones)
@@ -765,6 +813,41 @@ def directed(rng):
         adapt_plan[line] = ([tone_word(i, q, tone, line, 0, 1) for tone in REF_TONES[:4]]
                             + random_data(rng, line, tones, scale=600, bits=(1, 3)))
         read_plan[line] = random_refs(rng, line, REF_TONES[:4], 150) + random_data(rng, line, tones)
+    edge = place_words(trace, edge, adapt_plan)
+    edge = place_words(trace, edge, read_plan, readbacks)
+
+    # Every reference slot. Eight references on every line, and data tones whose four nearest
+    # references start at slots 0 to 4, so that every slot of every line takes part in an update
+    # and in a prediction.
+    edge = configure(edge, lambda line: ctrl_value(1, 1, 0))
+    tones = (100, 670, 1000, 1500, 3000, 3400)
+    for symbol_readbacks in (None, readbacks):
+        plan = {line: random_refs(rng, line, REF_TONES, 600) + random_data(rng, line, tones) for line in lines}
+        edge = place_words(trace, edge, plan, symbol_readbacks)
+
+    # Rounding at a shift of 14. Each line's references set X between 12 and 24 and its step makes
+    # X + k = 27. Each sample gives an update whose rounding, if lost, changes the prediction under
+    # the full-scale references of the next symbol.
+    tones = data_tones(4, first=700, spacing=19)
+    adapt_plan = {}
+    read_plan = {}
+    steps = {}
+    for line in lines:
+        samples = [None]
+        while None in samples:
+            scale = rng.choice((64, 150, 400, 1000, 2047))
+            refs = [(rng.randint(-scale, scale), rng.randint(-scale, scale)) for _ in range(4)]
+            recip_e = reciprocal(sum(i * i + q * q for i, q in refs))[1]
+            if not 12 <= recip_e <= 24:
+                continue
+            steps[line] = 27 - recip_e
+            read_refs = [(rng.choice((-2047, 2047)), rng.choice((-2047, 2047))) for _ in range(4)]
+            samples = [truncation_sample(rng, refs, steps[line], read_refs) for _ in tones]
+        adapt_plan[line] = ([tone_word(i, q, tone, line, 0, 1) for (i, q), tone in zip(refs, REF_TONES)]
+                            + [tone_word(i, q, tone, line, 1) for (i, q), tone in zip(samples, tones)])
+        read_plan[line] = ([tone_word(i, q, tone, line, 0, 1) for (i, q), tone in zip(read_refs, REF_TONES)]
+                           + random_data(rng, line, tones))
+    edge = configure(edge, lambda line: ctrl_value(1, 1, steps[line]))
     edge = place_words(trace, edge, adapt_plan)
     edge = place_words(trace, edge, read_plan, readbacks)
 
@@ -788,6 +871,7 @@ def directed(rng):
     k = trace.hold_reset(edge + 8, 4)
     edge = k + 3 + ROW
     edge = configure(edge, lambda line: ctrl_value(1, 1, 0))
+    edge = warm_up(trace, edge, lines)
     for symbol in range(3):
         plan = {line: random_refs(rng, line, REF_TONES[:4], 600) + random_data(rng, line, [100]) for line in lines}
         edge = place_words(trace, edge, plan, readbacks if symbol == 2 else None)
@@ -855,7 +939,9 @@ def measure(trace, model, expect):
             output = word_iq(expect[edge + LATENCY][1])
             ingress += (received[0] - clean[0]) ** 2 + (received[1] - clean[1]) ** 2
             residual += (output[0] - clean[0]) ** 2 + (output[1] - clean[1]) ** 2
-            right += model.log[edge].decision == clean
+            # A tone that passed unchanged has no decision
+            result = model.log.get(edge)
+            right += result is not None and result.decision == clean
             total += 1
         figures.append((math.sqrt(ingress / total), math.sqrt(residual / total), right / total))
     return figures

@@ -85,6 +85,16 @@ def decide(sample, levels_log2):
     return (sample // spacing) * spacing + spacing // 2
 
 
+def grid_bits(bits):
+    """Bits per axis of the square grid that a tone of bit load b is sliced on."""
+    return (bits + 1) // 2
+
+
+def slice_point(cleaned, bits):
+    levels_log2 = grid_bits(bits)
+    return decide(cleaned[0], levels_log2), decide(cleaned[1], levels_log2)
+
+
 def predict(coeffs, refs):
     acc_i = sum(w_re * r_i - w_im * r_q for (w_re, w_im), (r_i, r_q) in zip(coeffs, refs))
     acc_q = sum(w_re * r_q + w_im * r_i for (w_re, w_im), (r_i, r_q) in zip(coeffs, refs))
@@ -238,7 +248,7 @@ class Partition:
         prediction = predict(coeffs, refs)
         cleaned = (saturate(sample[0] - prediction[0], 12), saturate(sample[1] - prediction[1], 12))
         bits = bit_field(word, 5, 2)
-        decision = (decide(cleaned[0], (bits + 1) // 2), decide(cleaned[1], bits // 2))
+        decision = slice_point(cleaned, bits)
         error = (cleaned[0] - decision[0], cleaned[1] - decision[1])
 
         result = ToneResult(line, tone, ordinal, bits, side, sample, [t for t, _, _ in held], first,
@@ -269,14 +279,14 @@ class Line:
         self.last_kind = None
         self.last_tone = 0
         self.new_symbol(False)
-        self.last_stored_edge = None
 
-    def new_symbol(self, dropped):
+    def new_symbol(self, passing):
         self.ref_count = 0
         self.data_count = 0
-        self.passing = dropped
+        self.passing = passing
         self.power = 0
         self.recip_m, self.recip_e = 0, 0
+        self.last_stored_edge = None
 
     def count_error(self):
         self.errors = min(0xFFFF, self.errors + 1)
@@ -380,14 +390,16 @@ class RicTop:
         kind = "ref" if bit_field(word, 1, 1) else "data"
         index = bit_field(word, 23, 10)
 
-        # Symbol start, dropped words included
+        # Symbol start, dropped words included. The line's first symbol since reset passes,
+        # because its first references may have gone by while the block was in reset.
         dropped = self.breaks_rules(number)
-        starts = (line.last_kind is None
+        first = line.last_kind is None
+        starts = (first
                   or (kind == "ref" and line.last_kind == "data")
                   or (kind == line.last_kind and index <= line.last_tone))
         line.last_kind, line.last_tone = kind, index
         if starts:
-            line.new_symbol(dropped)
+            line.new_symbol(dropped or first)
             self.events["symbol start"] += 1
         if dropped:
             line.passing = True

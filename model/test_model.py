@@ -6,7 +6,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from ric_model import (CTRL, ERRORS, REFCOUNT, RECIPM, RECIPE, RESTART, Partition, RicTop, Sideband,
-                       UnknownCoefficient, decide, packet_word, reciprocal, select_refs, tone_word, word_iq)
+                       UnknownCoefficient, decide, packet_word, reciprocal, select_refs, slice_point, tone_word,
+                       word_iq)
 
 results = []
 
@@ -49,12 +50,23 @@ class Bench:
         return self.output_of(edge)[1] >> 32
 
 
-# Slicer example and the extreme levels at b = 15
+# Slicer example, then odd bit loads, which use the same square grid on I and Q
 
-check("b=4 sample 700", decide(700, 2), 512)
-check("b=4 levels", sorted({decide(e, 2) for e in range(-2048, 2048)}), [-1536, -512, 512, 1536])
-check("b=15 I levels", sorted({decide(e, 8) for e in range(-2048, 2048)})[::255], [-2040, 2040])
-check("b=15 I spacing", decide(17, 8) - decide(0, 8), 16)
+def levels(bits, axis):
+    return sorted({slice_point((e, e), bits)[axis] for e in range(-2048, 2048)})
+
+
+check("b=4 sample 700", slice_point((700, 700), 4), (512, 512))
+check("b=4 levels", levels(4, 0), [-1536, -512, 512, 1536])
+check("b=4 Q levels", levels(4, 1), [-1536, -512, 512, 1536])
+check("b=5 I levels", levels(5, 0), list(range(-1792, 2048, 512)))
+check("b=5 Q levels", levels(5, 1), list(range(-1792, 2048, 512)))
+check("b=5 sample (700, -700)", slice_point((700, -700), 5), (768, -768))
+check("b=15 I levels", levels(15, 0)[::255], [-2040, 2040])
+check("b=15 Q levels", levels(15, 1), list(range(-2040, 2041, 16)))
+check("b=15 Q spacing", slice_point((0, 17), 15)[1] - slice_point((0, 0), 15)[1], 16)
+check("b=1 Q", slice_point((-5, 5), 1), (-1024, 1024))
+check("b=0 decides zero", slice_point((-900, 700), 0), (0, 0))
 check("k=0", decide(-900, 0), 0)
 
 # Reference select with five references at 100 to 500
@@ -112,10 +124,51 @@ try:
 except UnknownCoefficient:
     check("unwritten word raises", True, True)
 
-# Symbol starts (DR-1): references 420 to 3250 and then data at 40 form one symbol
+# First symbol after reset (RP-2). Line 0's first two references went by in reset, and the rest
+# of that symbol passes unchanged, counts its references and stores none. The next symbol
+# adapts from zero.
 
 bench = Bench()
 ref_tones = [420, 440, 830, 870, 900, 1650, 2350, 3250]
+first_words = [tone_word(200, -100, tone, 0, 0, ref=1) for tone in ref_tones[2:]]
+first_words += [tone_word(300 + 20 * n, -250, 40 + n, 0, 4) for n in range(3)]
+first_edges = []
+for word in first_words:
+    first_edges.append(bench.put(word))
+    bench.idle(15)
+check("first symbol passes unchanged", [bench.output_of(edge)[:2] for edge in first_edges],
+      [(1, word) for word in first_words])
+check("first symbol computes nothing", [edge in bench.model.log for edge in first_edges], [False] * 9)
+check("first symbol REFCOUNT", bench.read(0, REFCOUNT), 6)
+check("first symbol stores no reference", (bench.read(0, RECIPM), bench.read(0, RECIPE)), (0, 0))
+check("first symbol leaves the mark", bench.model.partitions[0].mark.get(0, 0), 0)
+check("first symbol no errors", bench.read(0, ERRORS), 0)
+bench.idle(15)
+bench.put(tone_word(200, -100, ref_tones[0], 0, 0, ref=1))
+bench.idle(15)
+result = bench.model.log[bench.put(tone_word(300, -250, 40, 0, 4))]
+check("second symbol computes ordinal 0", (result.ordinal, result.mark, result.coeffs), (0, 0, [(0, 0)] * 4))
+check("second symbol adapts", result.updated is not None and result.updated[0] != (0, 0), True)
+check("second symbol moves the mark", bench.model.partitions[0].mark[0], 1)
+
+# A dropped first word still starts the first symbol, which passes
+
+bench = Bench()
+bench.put(tone_word(1, 1, 420, 0, 0, ref=1))
+bench.idle(2)
+dropped = bench.put(tone_word(1, 1, 420, 4, 0, ref=1))
+bench.idle(15)
+bench.put(tone_word(1, 1, 440, 4, 0, ref=1))
+check("dropped first word", bench.output_of(dropped)[:2], (0, 0))
+check("pass state after a dropped first word", bench.model.lines[4].passing, True)
+check("REFCOUNT after a dropped first word", bench.read(4, REFCOUNT), 1)
+
+# Symbol starts (DR-1): references 420 to 3250 and then data at 40 form one symbol. One warm-up
+# reference first, so that the symbol is not the first after reset.
+
+bench = Bench()
+bench.put(tone_word(200, -100, 4000, 0, 0, ref=1))
+bench.idle(15)
 for tone in ref_tones:
     bench.put(tone_word(200, -100, tone, 0, 0, ref=1))
     bench.idle(15)
@@ -142,6 +195,15 @@ bench.idle(20)
 power = 8 * (200 * 200 + 100 * 100)
 check("RECIPM over eight references", bench.read(0, RECIPM), reciprocal(power)[0])
 check("RECIPE over eight references", bench.read(0, RECIPE), reciprocal(power)[1])
+
+# A symbol start, here by a dropped reference, ends the window in which RECIPM may show either
+# value around a stored reference
+
+bench.idle(15)
+bench.put(tone_word(200, -100, 420, 0, 0, ref=1))
+bench.put(tone_word(200, -100, 420, 0, 0, ref=1))
+read_edge = bench.put(packet_word(0, RECIPM, 0))
+check("RECIPM in the cycle after a symbol start", bench.output_of(read_edge), (1, packet_word(0, RECIPM, 0), True))
 
 # Stream rules and the error counter (DR-2)
 

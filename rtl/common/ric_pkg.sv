@@ -1,7 +1,7 @@
 // Shared sizes and the sideband layout
 package ric_pkg;
 
-  // References held per line (6 to 12)
+  // References held per line (6 to 8)
   localparam int NREF = 8;
 
   localparam int WORD_W = 48;

@@ -17,11 +17,10 @@ module ric_part_clean (
   logic signed [11:0] next_clean_i;
   logic signed [11:0] next_clean_q;
   logic [11:3]        next_error_i;
-  logic [11:4]        next_error_q;
+  logic [11:3]        next_error_q;
   logic [11:3]        error_i_q;
-  logic [11:4]        error_q_q;
-  logic [3:0]         levels_i;
-  logic [2:0]         levels_q;
+  logic [11:3]        error_q_q;
+  logic [3:0]         levels;
 
   function automatic logic signed [11:0] subtract(input logic signed [11:0] sample,
                                                   input logic signed [17:0] prediction);
@@ -38,26 +37,19 @@ module ric_part_clean (
 
   assign next_clean_i = subtract(sample_i, prediction_i);
   assign next_clean_q = subtract(sample_q, prediction_q);
-  assign levels_i = 4'((5'(bits) + 5'd1) >> 1);
-  assign levels_q = bits[3:1];
+  assign levels = 4'((5'(bits) + 5'd1) >> 1);
 
-  // With k bits on an axis the decision keeps the top k bits of the sample and sets the next
-  // one, so the error is the bits below, taken as a signed number of 12 - k bits. The I axis
-  // has at most eight bits and the Q axis seven, so the lowest three or four bits of the
-  // error are those of the sample and are not registered again.
+  // Both axes are sliced on the square grid of ceil(b/2) bits. With k bits the decision keeps
+  // the top k bits of the sample and sets the next one, so the error is the bits below, taken
+  // as a signed number of 12 - k bits. At most eight bits are kept, so the lowest three bits
+  // of the error are those of the sample and are not registered again.
   always_comb begin
     next_error_i = next_clean_i[11:3];
-    next_error_q = next_clean_q[11:4];
+    next_error_q = next_clean_q[11:3];
     for (int k = 1; k <= 8; k++) begin
-      if (levels_i == 4'(k)) begin
+      if (levels == 4'(k)) begin
         for (int b = 11 - k; b <= 11; b++) begin
           next_error_i[b] = ~next_clean_i[11 - k];
-        end
-      end
-    end
-    for (int k = 1; k <= 7; k++) begin
-      if (levels_q == 3'(k)) begin
-        for (int b = 11 - k; b <= 11; b++) begin
           next_error_q[b] = ~next_clean_q[11 - k];
         end
       end
@@ -72,6 +64,6 @@ module ric_part_clean (
   end
 
   assign error_i = {error_i_q, clean_i[2:0]};
-  assign error_q = {error_q_q, clean_q[3:0]};
+  assign error_q = {error_q_q, clean_q[2:0]};
 
 endmodule

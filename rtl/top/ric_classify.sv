@@ -166,7 +166,8 @@ module ric_classify
       data_base = '0;
       ref_next = {3'b0, ref_counts};
       data_next = {10'b0, data_counts};
-      pass_state = drop;
+      // The first symbol after reset passes, since its first references may have gone by
+      pass_state = drop | !seen_all[line];
       surplus = 1'b0;
       slot_free = 1'b1;
     end else begin
