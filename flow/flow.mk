@@ -15,9 +15,9 @@ FLOW_COMMON := $(wildcard flow/common/*.tcl)
 PART_SCRIPTS := flow/part/settings.tcl $(FLOW_COMMON)
 TOP_SCRIPTS := flow/top/settings.tcl $(FLOW_COMMON)
 
-.PRECIOUS: $(PART_PNR)/3_place_%.stamp $(TOP_PNR)/3_place_%.stamp
+.PRECIOUS: $(PART_PNR)/3_place_%.stamp $(PART_PNR)/6_timing_%.stamp $(TOP_PNR)/3_place_%.stamp
 
-.PHONY: floorplan-part place-part abstract-part place-top floorplan-check floorplan-check-bad ci-flow layout-images FORCE
+.PHONY: floorplan-part place-part abstract-part route-part views-part gds-part signoff-part place-top floorplan-check floorplan-check-bad ci-flow layout-images FORCE
 
 # A stage's inputs, its environment and the layout tool's version are hashed
 # into its stamp, which is rewritten only when the hash changes, so stages
@@ -86,11 +86,111 @@ floorplan-part: $(PART_PNR)/2_grid.def
 place-part: $(PART_PNR)/3_place.def $(PART_PNR)/3_place_func.summary.rpt $(PART_PNR)/3_place_shift.summary.rpt
 abstract-part: $(PART_PNR)/ric_part.lef
 
-# Top level
-TOP_ENV = NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) RIC_MODE=$(PNR_MODE) \
-  BLOCK_LEFS=$(abspath $(PART_PNR))/ric_part.lef BLOCK_LIBS=$(abspath $(PART_PNR))/ric_part_slow.lib
+# Clock tree and repairs, timed at the slow and fast corners together
+PART_CORNERS = CORNERS="slow fast"
 
-$(TOP_PNR)/1_floorplan.stamp: flow/top/1_floorplan.tcl $(TOP_SCRIPTS) $(TOP_NETLIST) $(TOP_SDC) $(PART_PNR)/ric_part.lef FORCE
+$(PART_PNR)/4_cts.stamp: flow/part/4_cts.tcl flow/part/sram_clock.tcl $(PART_SCRIPTS) $(PART_SDC) $(PART_PNR)/3_place.def FORCE
+	$(call pnr_stamp,$(PART_ENV) $(PART_CORNERS))
+
+$(PART_PNR)/4_cts.odb $(PART_PNR)/4_cts.def &: $(PART_PNR)/4_cts.stamp
+	$(call stage,$(PART_PNR),part,4_cts,$(PART_ENV) $(PART_CORNERS) IN_DB=$(abspath $(PART_PNR))/3_place.odb)
+
+# Global and detailed route
+$(PART_PNR)/5_route.stamp: flow/part/5_route.tcl $(PART_SCRIPTS) $(PART_SDC) $(PART_PNR)/4_cts.def FORCE
+	$(call pnr_stamp,$(PART_ENV) $(PART_CORNERS))
+
+$(PART_PNR)/5_route.odb $(PART_PNR)/5_route.def &: $(PART_PNR)/5_route.stamp
+	$(call stage,$(PART_PNR),part,5_route,$(PART_ENV) $(PART_CORNERS) IN_DB=$(abspath $(PART_PNR))/4_cts.odb)
+
+# Final database, netlist and parasitics
+PART_FINAL := $(BUILD)/ric_part
+
+PART_FINAL_ENV = SDC_FILE=$(abspath $(PART_SDC)) RIC_MODE=func
+
+$(PART_PNR)/6_final.stamp: flow/part/6_final.tcl $(PART_SCRIPTS) $(PART_SDC) $(PART_PNR)/5_route.def FORCE
+	$(call pnr_stamp,$(PART_FINAL_ENV))
+
+$(PART_FINAL)/final.odb $(PART_FINAL)/final.def $(PART_FINAL)/final.v $(PART_FINAL)/final.spef &: $(PART_PNR)/6_final.stamp
+	@mkdir -p $(PART_FINAL)
+	$(call stage,$(PART_FINAL),part,6_final,$(PART_FINAL_ENV) IN_DB=$(abspath $(PART_PNR))/5_route.odb)
+
+# Routed timing of each mode at each corner, in a session of its own
+PART_TIMING := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(PART_PNR)/6_timing_$(mode)_$(corner).summary.rpt))
+
+$(PART_PNR)/6_timing_%.stamp: flow/part/6_timing.tcl flow/part/sram_clock.tcl $(PART_SCRIPTS) $(PART_SDC) $(PART_FINAL)/final.def $(PART_FINAL)/final.spef FORCE
+	$(call pnr_stamp)
+
+$(PART_PNR)/6_timing_%.summary.rpt: $(PART_PNR)/6_timing_%.stamp
+	$(call stage,$(PART_PNR),part,6_timing,SDC_FILE=$(abspath $(PART_SDC)) RIC_MODE=$(word 1,$(subst _, ,$*)) \
+	  CORNER=$(word 2,$(subst _, ,$*)) SPEF=$(abspath $(PART_FINAL))/final.spef IN_DB=$(abspath $(PART_FINAL))/final.odb,6_timing_$*)
+
+route-part: $(PART_FINAL)/final.def $(PART_TIMING)
+
+# Hand-off views for the top. Each corner's timing model is written in a
+# session of its own. The kit's extraction rules are nominal only, so the
+# slow and fast parasitics scale every capacitance by 1.12 and 0.88, as
+# sign-off reads these rules.
+PART_VIEWS := $(PART_FINAL)/views
+PART_VIEW_FILES := $(PART_VIEWS)/ric_part.lef $(foreach corner,slow typ fast,$(PART_VIEWS)/ric_part_$(corner).lib \
+  $(PART_VIEWS)/ric_part_$(corner).spef) $(PART_VIEWS)/ric_part.v $(PART_VIEWS)/ric_part.sdc
+
+$(PART_VIEWS)/%.stamp: flow/part/7_views.tcl $(PART_SCRIPTS) $(PART_PNR)/abstract.sdc $(PART_FINAL)/final.def $(PART_FINAL)/final.spef FORCE
+	$(call pnr_stamp,$*)
+
+$(PART_VIEWS)/ric_part_slow.lib $(PART_VIEWS)/ric_part.lef &: $(PART_VIEWS)/slow.stamp
+	$(call stage,$(PART_VIEWS),part,7_views,CORNER=slow RIC_MODE=func SDC_FILE=$(abspath $(PART_PNR))/abstract.sdc \
+	  SPEF=$(abspath $(PART_FINAL))/final.spef LEF=$(abspath $(PART_VIEWS))/ric_part.lef IN_DB=$(abspath $(PART_FINAL))/final.odb,7_views_slow)
+
+$(PART_VIEWS)/ric_part_typ.lib $(PART_VIEWS)/ric_part_fast.lib: $(PART_VIEWS)/ric_part_%.lib: $(PART_VIEWS)/%.stamp
+	$(call stage,$(PART_VIEWS),part,7_views,CORNER=$* RIC_MODE=func SDC_FILE=$(abspath $(PART_PNR))/abstract.sdc \
+	  SPEF=$(abspath $(PART_FINAL))/final.spef IN_DB=$(abspath $(PART_FINAL))/final.odb,7_views_$*)
+
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ := 1.0
+SPEF_SCALE_fast := 0.88
+
+$(PART_VIEWS)/ric_part_%.spef: $(PART_FINAL)/final.spef flow/common/scale_spef.py
+	$(PYTHON) flow/common/scale_spef.py $< $@ --capacitance $(SPEF_SCALE_$*) --corner $*
+
+$(PART_VIEWS)/ric_part.v: $(PART_FINAL)/final.v
+	cp $< $@
+
+$(PART_VIEWS)/ric_part.sdc: $(PART_SDC)
+	cp $< $@
+
+views-part: $(PART_VIEW_FILES)
+
+# GDS: the routed DEF with the kit's cell and SRAM layouts, pins on their pin datatype
+GDS_LAYOUTS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM).gds
+PART_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
+
+$(PART_FINAL)/final.gds: $(PART_FINAL)/final.def flow/common/stream_gds.py
+	klayout -b -r flow/common/stream_gds.py -rd def=$< -rd out=$@ -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(PART_LEFS)" -rd layouts="$(GDS_LAYOUTS)" > $(PART_FINAL)/gds.log 2>&1 \
+	  || { grep -v 'No mapping' $(PART_FINAL)/gds.log | tail -5; rm -f $@; exit 1; }
+	@tail -1 $(PART_FINAL)/gds.log
+
+gds-part: $(PART_FINAL)/final.gds
+
+# The whole sign-off of the partition, every check in both modes
+SIGNOFF_THREADS ?= 6
+
+signoff-part: $(PART_FINAL)/final.gds $(PART_FINAL)/final.def
+	$(SIGNOFF) run signoff/ric_part.toml --out $(BUILD)/signoff/ric_part -j $(SIGNOFF_THREADS)
+
+# Top level
+# The partition's routed views take over from its placed abstract once they
+# exist, and bring the fast corner with them
+ifndef TOP_PART_VIEWS
+TOP_PART_VIEWS := $(if $(wildcard $(BUILD)/ric_part/views/ric_part_fast.lib),$(BUILD)/ric_part/views,$(PART_PNR))
+endif
+TOP_CORNERS := $(if $(wildcard $(TOP_PART_VIEWS)/ric_part_fast.lib),slow fast,slow)
+
+TOP_ENV = NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) RIC_MODE=$(PNR_MODE) \
+  BLOCK_LEFS=$(abspath $(TOP_PART_VIEWS))/ric_part.lef BLOCK_LIBS=$(abspath $(TOP_PART_VIEWS))/ric_part_slow.lib
+
+$(TOP_PNR)/1_floorplan.stamp: flow/top/1_floorplan.tcl $(TOP_SCRIPTS) $(TOP_NETLIST) $(TOP_SDC) $(TOP_PART_VIEWS)/ric_part.lef FORCE
 	$(call pnr_stamp,$(TOP_ENV))
 
 $(TOP_PNR)/1_floorplan.odb $(TOP_PNR)/1_floorplan.def &: $(TOP_PNR)/1_floorplan.stamp
@@ -102,20 +202,95 @@ $(TOP_PNR)/2_grid.stamp: flow/top/2_grid.tcl $(TOP_SCRIPTS) $(TOP_PNR)/1_floorpl
 $(TOP_PNR)/2_grid.odb $(TOP_PNR)/2_grid.def &: $(TOP_PNR)/2_grid.stamp
 	$(call stage,$(TOP_PNR),top,2_grid,$(TOP_ENV) IN_DB=$(abspath $(TOP_PNR))/1_floorplan.odb)
 
-$(TOP_PNR)/3_place.stamp: flow/top/3_place.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(PART_PNR)/ric_part_slow.lib $(TOP_PNR)/2_grid.def FORCE
+$(TOP_PNR)/3_place.stamp: flow/top/3_place.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_PART_VIEWS)/ric_part_slow.lib $(TOP_PNR)/2_grid.def FORCE
 	$(call pnr_stamp,$(TOP_ENV))
 
 $(TOP_PNR)/3_place.odb $(TOP_PNR)/3_place.def $(TOP_PNR)/3_place.v &: $(TOP_PNR)/3_place.stamp
 	$(call stage,$(TOP_PNR),top,3_place,$(TOP_ENV) IN_DB=$(abspath $(TOP_PNR))/2_grid.odb)
 
 # Timing of the placed top in each mode
-$(TOP_PNR)/3_place_%.stamp: flow/common/report_mode.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(PART_PNR)/ric_part_slow.lib $(TOP_PNR)/3_place.def FORCE
+$(TOP_PNR)/3_place_%.stamp: flow/common/report_mode.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_PART_VIEWS)/ric_part_slow.lib $(TOP_PNR)/3_place.def FORCE
 	$(call pnr_stamp)
 
 $(TOP_PNR)/3_place_%.summary.rpt: $(TOP_PNR)/3_place_%.stamp
-	$(call stage,$(TOP_PNR),common,report_mode,LEVEL=top RIC_MODE=$* SDC_FILE=$(abspath $(TOP_SDC)) BLOCK_LIBS=$(abspath $(PART_PNR))/ric_part_slow.lib IN_DB=$(abspath $(TOP_PNR))/3_place.odb,3_place_$*)
+	$(call stage,$(TOP_PNR),common,report_mode,LEVEL=top RIC_MODE=$* SDC_FILE=$(abspath $(TOP_SDC)) BLOCK_LIBS=$(abspath $(TOP_PART_VIEWS))/ric_part_slow.lib IN_DB=$(abspath $(TOP_PNR))/3_place.odb,3_place_$*)
 
 place-top: $(TOP_PNR)/3_place.def $(TOP_PNR)/3_place_func.summary.rpt $(TOP_PNR)/3_place_shift.summary.rpt
+
+# Clock tree, routing and finish of the top, timed at both corners where the
+# partition's views have them
+.PHONY: cts-top route-top gds-top signoff-top
+.PRECIOUS: $(TOP_PNR)/final_%.stamp
+
+TOP_LATE_SCRIPTS := $(TOP_SCRIPTS) flow/top/common.tcl
+TOP_LATE_ENV = SDC_FILE=$(abspath $(TOP_SDC)) RIC_MODE=$(PNR_MODE) CORNERS="$(TOP_CORNERS)" PART_VIEWS=$(abspath $(TOP_PART_VIEWS))
+PART_TIMING_VIEWS = $(foreach corner,$(TOP_CORNERS),$(TOP_PART_VIEWS)/ric_part_$(corner).lib)
+
+$(TOP_PNR)/4_cts.stamp: flow/top/4_cts.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(TOP_PNR)/3_place.def FORCE
+	$(call pnr_stamp,$(TOP_LATE_ENV))
+
+$(TOP_PNR)/4_cts.odb $(TOP_PNR)/4_cts.def &: $(TOP_PNR)/4_cts.stamp
+	$(call stage,$(TOP_PNR),top,4_cts,$(TOP_LATE_ENV) IN_DB=$(abspath $(TOP_PNR))/3_place.odb)
+
+$(TOP_PNR)/5_grt.stamp: flow/top/5_grt.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(TOP_PNR)/4_cts.def FORCE
+	$(call pnr_stamp,$(TOP_LATE_ENV))
+
+$(TOP_PNR)/5_grt.odb $(TOP_PNR)/5_grt.def &: $(TOP_PNR)/5_grt.stamp
+	$(call stage,$(TOP_PNR),top,5_grt,$(TOP_LATE_ENV) IN_DB=$(abspath $(TOP_PNR))/4_cts.odb)
+
+$(TOP_PNR)/6_route.stamp: flow/top/6_route.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(TOP_PNR)/5_grt.def FORCE
+	$(call pnr_stamp,$(TOP_LATE_ENV))
+
+$(TOP_PNR)/6_route.odb $(TOP_PNR)/6_route.def &: $(TOP_PNR)/6_route.stamp
+	$(call stage,$(TOP_PNR),top,6_route,$(TOP_LATE_ENV) IN_DB=$(abspath $(TOP_PNR))/5_grt.odb)
+
+$(TOP_PNR)/7_finish.stamp: flow/top/7_finish.tcl $(TOP_LATE_SCRIPTS) $(TOP_PNR)/6_route.def FORCE
+	$(call pnr_stamp,$(TOP_LATE_ENV))
+
+$(TOP_PNR)/final.odb $(TOP_PNR)/final.def $(TOP_PNR)/final.v $(TOP_PNR)/final.spef &: $(TOP_PNR)/7_finish.stamp
+	$(call stage,$(TOP_PNR),top,7_finish,$(TOP_LATE_ENV) IN_DB=$(abspath $(TOP_PNR))/6_route.odb)
+
+# Routed timing and clock of each mode at each corner, in a session of its own
+TOP_TIMING = $(foreach mode,func shift,$(foreach corner,$(TOP_CORNERS),$(TOP_PNR)/final_$(mode)_$(corner).summary.rpt))
+
+$(TOP_PNR)/final_%.stamp: flow/top/report_routed.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(TOP_PNR)/final.def $(TOP_PNR)/final.spef FORCE
+	$(call pnr_stamp,$(TOP_PART_VIEWS))
+
+$(TOP_PNR)/final_%.summary.rpt: $(TOP_PNR)/final_%.stamp
+	$(call stage,$(TOP_PNR),top,report_routed,SDC_FILE=$(abspath $(TOP_SDC)) RIC_MODE=$(word 1,$(subst _, ,$*)) \
+	  CORNER=$(word 2,$(subst _, ,$*)) PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) SPEF=$(abspath $(TOP_PNR))/final.spef \
+	  IN_DB=$(abspath $(TOP_PNR))/final.odb,final_$*)
+
+# The top's GDS with empty partition cells, then the assembled GDS with the
+# partition's own layout in its four places
+PART_GDS ?= $(BUILD)/ric_part/final.gds
+TOP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+TOP_CELL_LAYOUTS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+$(TOP_PNR)/ric_top.gds: $(TOP_PNR)/final.def $(TOP_PART_VIEWS)/ric_part.lef flow/common/stream_gds.py
+	klayout -b -r flow/common/stream_gds.py -rd def=$< -rd out=$@ -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(TOP_LEFS) $(abspath $(TOP_PART_VIEWS))/ric_part.lef" -rd layouts="$(TOP_CELL_LAYOUTS)" -rd abstracts=ric_part \
+	  > $(TOP_PNR)/gds.log 2>&1 || { grep -v 'No mapping' $(TOP_PNR)/gds.log | tail -5; rm -f $@; exit 1; }
+	@tail -1 $(TOP_PNR)/gds.log
+
+$(BUILD)/ric_top/final.gds: $(TOP_PNR)/ric_top.gds $(PART_GDS) flow/top/merge_gds.py
+	$(PYTHON) flow/top/merge_gds.py --top $(TOP_PNR)/ric_top.gds --block $(PART_GDS) --top-cell ric_top -o $@ \
+	  > $(TOP_PNR)/merge_gds.log 2>&1 || { cat $(TOP_PNR)/merge_gds.log; rm -f $@; exit 1; }
+	@tail -1 $(TOP_PNR)/merge_gds.log
+
+doc/images/ric_top_route.png: $(TOP_PNR)/final.def flow/common/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=800 DEF=$(abspath $<) IMAGE=$(abspath $@) \
+	  BLOCK_LEFS=$(abspath $(TOP_PART_VIEWS))/ric_part.lef $(OPENROAD) -exit -no_init flow/common/image.tcl > $(TOP_PNR)/image_route.log 2>&1
+
+cts-top: $(TOP_PNR)/4_cts.def
+route-top: $(TOP_PNR)/final.def $(TOP_TIMING)
+gds-top: $(BUILD)/ric_top/final.gds
+
+TOP_SIGNOFF_JOBS ?= 4
+
+signoff-top: $(TOP_PNR)/final.def $(BUILD)/ric_top/final.gds
+	$(SIGNOFF) run signoff/ric_top.toml -D part_views=$(TOP_PART_VIEWS) --out $(BUILD)/signoff/ric_top -j $(TOP_SIGNOFF_JOBS)
 
 # Floorplan and scan targets, and the check's own failing case
 floorplan-check: $(PART_PNR)/3_place.def floorplan-check-bad
@@ -154,4 +329,9 @@ doc/images/ric_top_place.png: $(TOP_PNR)/3_place.def flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=1400 DEF=$(abspath $<) IMAGE=$(abspath $@) \
 	  BLOCK_LEFS=$(abspath $(PART_PNR))/ric_part.lef $(OPENROAD) -exit -no_init flow/common/image.tcl > $(TOP_PNR)/image.log 2>&1
 
-layout-images: doc/images/ric_part_place.png doc/images/ric_top_place.png
+doc/images/ric_part_route.png: $(PART_FINAL)/final.def flow/common/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=600 DEF=$(abspath $<) IMAGE=$(abspath $@) \
+	  $(OPENROAD) -exit -no_init flow/common/image.tcl > $(PART_FINAL)/image.log 2>&1
+
+layout-images: doc/images/ric_part_place.png doc/images/ric_top_place.png doc/images/ric_part_route.png

@@ -4,9 +4,11 @@ design = "designs/ric_part.json"
 
 [files]
 synth = "build/ric_part/synth/ric_part.v"
-def = "build/ric_part/pnr/final.def"
+def = "build/ric_part/final.def"
 gds = "build/ric_part/final.gds"
 
+# The SRAM's A_DOUT limit reads as the kit's 0.064 pF here, as in the flow, so
+# the read-data pins need no [[timing.macro_pin]] entry
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 

@@ -2,6 +2,10 @@
 include = "signoff/ric_top.limits.toml"
 design = "design.json"
 
+# The assembled die is 3.5 mm by 3.3 mm, and its decks read the four
+# partitions flat, so every tool's time-out is doubled
+patience = 2
+
 # The partition's abstract and timing views; -D part_views=FOLDER points at another build of them
 [vars]
 part_views = "build/ric_part/views"
@@ -48,3 +52,10 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is an outside pin that only clears the two-stage reset synchronizer at the spine's south end"
+
+# The kit's extra rules are left out at this level to keep the deck run of
+# the flat assembled layout within the machine's time. The main rules run on
+# the whole assembled layout, and the partition's own run checks its GDS with
+# both sets.
+[decks]
+extra_rules = false

@@ -111,3 +111,13 @@ proc check_supplies {nets {before_placement 0}} {
     flow_check grid_$net $ok [expr {$ok ? "connected" : $message}]
   }
 }
+
+# Router markers in a report of detailed_route -check_only
+proc router_markers {path} {
+  detailed_route -check_only -output_drc $path
+  set file [open $path]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  flow_check router_markers [expr {$count == 0}] "$count markers, see $path"
+  return $count
+}

@@ -25,14 +25,25 @@ if {[info exists ::env(IN_DB)]} {
   }
 }
 
-# Timing views of one corner
-set corner_suffix [dict get {
-  slow {slow_1p08V_125C slow_1p08V_125C}
-  fast {fast_1p32V_m40C fast_1p32V_m55C}
-  typ {typ_1p20V_25C typ_1p20V_25C}
-} $corner]
-read_liberty $lib_dir/sg13g2_stdcell_[lindex $corner_suffix 0].lib
-read_liberty $lib_dir/${sram_master}_[lindex $corner_suffix 1].lib
+# Timing views, of one corner or, with CORNERS, of several as separate
+# corners. The SRAM's Liberty comes from the kit, because the platform's copy
+# gives A_DOUT a max_capacitance of "6.4e-14" (pF), which every load breaks.
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set corners $corner
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+  define_corners {*}$corners
+}
+foreach view_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  set corner_suffix [dict get {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+    typ {typ_1p20V_25C typ_1p20V_25C}
+  } $view_corner]
+  read_liberty {*}$corner_option $lib_dir/sg13g2_stdcell_[lindex $corner_suffix 0].lib
+  read_liberty {*}$corner_option $sram_lib_dir/${sram_master}_[lindex $corner_suffix 1].lib
+}
 if {[info exists ::env(BLOCK_LIBS)]} {
   foreach lib $::env(BLOCK_LIBS) {
     read_liberty $lib

@@ -15,3 +15,24 @@ proc report_stage {prefix} {
   puts [read [set file [open $prefix.summary.rpt]]]
   close $file
 }
+
+# Area of the hold cells (delay cells and the repair's hold buffers) and its
+# share of the standard-cell area, fill and macros aside
+proc hold_cell_share {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cell_area 0.0
+  set hold_area 0.0
+  set hold_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match sg13g2_dlygate* [$master getName]] || [regexp {^hold[0-9]+$} [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+      incr hold_count
+    }
+  }
+  list $hold_count $hold_area $cell_area [expr {$hold_area / $cell_area}]
+}

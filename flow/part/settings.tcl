@@ -1,7 +1,7 @@
 # ric_part flow settings
 
 set design ric_part
-set threads 5
+set threads 6
 
 # Floorplan
 set sram_master RM_IHPSG13_1P_2048x64_c2_bm_bist
@@ -50,3 +50,37 @@ set sram_m5_offset 18.9
 
 # Placement
 set place_density 0.66
+
+# Clock tree and repairs
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set port_buffer sg13g2_buf_2
+set cts_cluster_size 8
+set cts_max_skew 0.15
+
+# Each SRAM is clocked 0.2 to 0.4 ns ahead of its registers at the slow
+# corner. The tree aims at 0.28 ns, because routing has moved the lead by up
+# to 0.11 ns from its estimate after the tree.
+set sram_clock_lead 0.28
+set sram_clock_lead_tolerance 0.04
+set sram_clock_lead_range {0.2 0.4}
+set sram_clock_tries 30
+set sram_clock_tap sg13g2_buf_8
+set sram_clock_buffers {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set setup_margin 0.0
+
+# Hold is repaired to 0.1 ns at the slow and fast corners together. The SRAM
+# inputs need it, because sign-off's extraction at minimum RC takes about
+# three quarters of it there.
+set hold_margin 0.1
+set hold_area_limit 0.10
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+set route_time_limit 2700
+
+# Routed checks: the load on an SRAM read-data pin, in pF
+set read_data_load_limit 0.020

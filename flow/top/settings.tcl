@@ -1,7 +1,7 @@
 # ric_top flow settings
 
 set design ric_top
-set threads 5
+set threads 4
 set sram_master RM_IHPSG13_1P_2048x64_c2_bm_bist
 
 # Floorplan: partitions by column and row, in the orientation that turns
@@ -57,3 +57,32 @@ set tm2_offset 15.0
 
 # Placement
 set place_density 0.60
+
+# Port buffers and clock tree
+set port_buffer sg13g2_buf_2
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set clock_buffer sg13g2_buf_16
+set trunk_buffers 3
+set htree_layers Metal5-TopMetal1
+set pin_stack_max 3.0
+set htree_spacing {Metal5:TopMetal1 *3}
+set cts_cluster_size 8
+
+# The spine's registers are brought to the partitions' mean insertion with
+# these cells, largest first, and may end up to the tolerance late
+set balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set balance_tolerance 0.03
+
+# Clock targets, checked by the flow at each corner
+set tap_spread_max 0.060
+set insertion_max 5.1
+set skew_max 0.7
+
+# Repairs
+set setup_margin 0.0
+set hold_margin 0.1
+
+# Routing
+set antenna_cell sg13g2_antennanp
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
