@@ -137,12 +137,13 @@ def hold_buffers(report, lef, part, top, prefix, master):
         if design is None:
             continue
         cells = logic_cells(design, lef)
-        hold = [name for name in cells if name.split("/")[-1].startswith(prefix)]
+        # Repair cells are the prefix and a number; RTL registers such as hold1_q share the prefix
+        hold = [name for name in cells if re.fullmatch(re.escape(prefix) + r"[0-9]+", name.split("/")[-1])]
         total = cell_area(design, lef, cells)
         hold_um2 = cell_area(design, lef, hold)
         shares[label] = (hold_um2, total, len(hold))
         report.item(total > 0 and hold_um2 / total < HOLD_SHARE, f"{label} hold buffers",
-                    f"{100 * hold_um2 / total:.2f} % of cell area ({len(hold)} cells '{prefix}*', {hold_um2:.0f} of "
+                    f"{100 * hold_um2 / total:.2f} % of cell area ({len(hold)} cells '{prefix}N', {hold_um2:.0f} of "
                     f"{total:.0f} um2, {stage(design)}), below {100 * HOLD_SHARE:.0f} %")
     if "part" in shares and "top" in shares:
         partitions = sum(1 for item in top.components.values() if item["master"] == master)
