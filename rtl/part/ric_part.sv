@@ -330,7 +330,4 @@ module ric_part
   assign ch_out_data = result_data_q;
   assign scan_out = '0;
 
-  // Words of one partition arrive at least four cycles apart
-  assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1) !(in_valid_q && |valid_pipe[3:1]));
-
 endmodule

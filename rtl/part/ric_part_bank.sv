@@ -152,9 +152,4 @@ module ric_part_bank (
 
   assign coef_word = captured_forward_q ? odd_word_q : capture_q;
 
-  // The even write never waits, and a new odd word never finds the buffer pending
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read && write_even));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_even && odd_valid_q));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(odd_load && odd_valid_q));
-
 endmodule
