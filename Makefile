@@ -7,10 +7,10 @@ BUILD ?= build
 -include flow/flow.mk
 -include checks/checks.mk
 
-.PHONY: help vectors model-check vectors-check signoff-bench ci
+.PHONY: help vectors model-check vectors-check signoff-bench ci signoff
 
 help:
-	@echo "targets: vectors sim synth place-part place-top eqcheck early floorplan-check ci"
+	@echo "targets: ci signoff vectors sim synth place-part route-part place-top route-top gds-top eqcheck early checks"
 
 # Test vectors from the reference model
 vectors:
@@ -39,3 +39,6 @@ CI_STEPS := model-check vectors-check signoff-bench synth ci-flow eqcheck early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
+
+# Every level from a clean checkout to GDS, the whole sign-off and the own checks
+signoff: signoff-part signoff-top checks

@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Timing is at the
+slow corner for setup and at the fast corner for hold, with 5% OCV, from the
+sign-off where it ran and otherwise from the flow's own reports. Overflow is
+global-route overflow against the reduced capacity that the flow sets. Area
+is standard-cell area without the SRAMs unless noted. ``runs/signoff.csv``
+holds the figures of the last recorded sign-off run of each level.
+
+======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
+Record  Commit   Level     Stage reached     WNS (ns)  TNS     Hold      Overflow   DRC    Area (um2)
+======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
+001     32f25ed  ric_part  synthesis         met       0       n/a       n/a        n/a    296,941
+001     32f25ed  ric_top   synthesis         met       0       n/a       n/a        n/a    209,017
+002     6970d51  ric_part  placement         +1.499    0       -0.666    n/a        n/a    2,359,800 with
+                                                                                            SRAMs
+002     6970d51  ric_top   placement         +1.886    0       +0.196    n/a        n/a    n/a
+003     ecf219a  ric_part  routing           +1.731    0       +0.045    122        0      414,754
+004     ecf219a  ric_part  sign-off, PASS    +1.715    0       +0.025    122        0      414,754
+005     ecf219a  ric_top   routing, open     +1.969    0       +0.092    368        not    306,966
+                                                                                     run
+006     ecf219a  both      own checks        +1.662    0       +0.047    n/a        n/a    n/a
+                           (flat timing)
+======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
+
+Synthesis "met" is the synthesis tool's own layout estimate. Placement hold
+is with ideal clocks, before hold repair. The top's DRC did not finish (see
+005 and ``signoff/pending``).
+
+=====================================  ==============================================
+Record                                 What it decided
+=====================================  ==============================================
+001-first-synthesis.rst                cell counts, NREF stays at 8
+002-trial-placement.rst                capture registers beside the SRAM pins
+003-mutant-survivors.rst               the directed testbench run
+003-part-clock-tree-and-route.rst      SRAM clock lead, kit SRAM Liberty, routing
+004-part-signoff.rst                   partition sign-off and its first failures
+005-top-clock-tree-and-route.rst       H-tree by script, spine tree, top routing
+006-own-checks.rst                     the project's own checks on routed data
+=====================================  ==============================================
