@@ -73,3 +73,11 @@ The whole run on the rebuilt layout, with ``--record``, took 19 minutes
 
 Its figures are now the partition's rows of ``runs/signoff.csv``. Density
 was not checked, and the SRAMs are black boxes to DRC and LVS.
+
+Rerun on the final RTL
+----------------------
+
+After commit 61b84ae removed the partition's assertions (the netlist and
+layout did not change), the whole run was repeated with ``--record`` and
+ended in ``SIGNOFF PASS ric_part: 28 passed`` in 24 minutes, with setup
++1.715 ns, hold +0.025 ns and the same figures as before.
