@@ -78,14 +78,19 @@ Findings
      - minor
      - Each SRAM is clocked 0.2 to 0.4 ns ahead of its neighbours, and the
        remaining delay cells count in the hold-buffer budget.
-     - first routed partition: hold report and hold-buffer area (not run yet)
+     - routed partition (``runs/003-part-clock-tree-and-route.rst``): SRAM
+       lead 0.23 to 0.30 ns slow, SRAM data-input hold +0.025 ns fast at
+       sign-off; hold buffers 1.93% of the partition's cell area
+       (``runs/006-own-checks.rst``)
    * - DR-8
      - The SRAM read path has under 1 ns of margin at the slow corner.
      - minor
      - Read data goes straight into a capture register with at most a 2:1
        select in front, and each read-data pin sees at most 20 fF.
-     - placed partition: worst read paths at the slow corner; routed
-       partition (not run yet)
+     - placed partition (``runs/002-trial-placement.rst``); routed
+       partition (``runs/003-part-clock-tree-and-route.rst``): the read
+       paths bind setup at the slow corner with +1.7 ns, read-data nets at
+       most 8.7 fF
    * - SR-1
      - The FEQ starts a symbol one cycle early, so a line's first reference
        comes 15 cycles after its last data tone and is dropped. If dropped

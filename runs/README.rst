@@ -22,11 +22,14 @@ Record  Commit   Level     Stage reached     WNS (ns)  TNS     Hold      Overflo
                                                                                      run
 006     ecf219a  both      own checks        +1.662    0       +0.047    n/a        n/a    n/a
                            (flat timing)
+007     61b84ae  ric_top   sign-off, PASS    +1.969    0       +0.092    368        0      306,966
+007     61b84ae  both      own checks        +1.713    0       +0.025    n/a        n/a    n/a
+                           (flat timing)
 ======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
 
 Synthesis "met" is the synthesis tool's own layout estimate. Placement hold
-is with ideal clocks, before hold repair. The top's DRC did not finish (see
-005 and ``signoff/pending``).
+is with ideal clocks, before hold repair. Run 007 judged the layouts of
+commit ecf219a with the RTL of 61b84ae, whose netlists are the same.
 
 =====================================  ==============================================
 Record                                 What it decided
@@ -38,4 +41,5 @@ Record                                 What it decided
 004-part-signoff.rst                   partition sign-off and its first failures
 005-top-clock-tree-and-route.rst       H-tree by script, spine tree, top routing
 006-own-checks.rst                     the project's own checks on routed data
+007-top-signoff.rst                    top sign-off, own checks on its extraction
 =====================================  ==============================================

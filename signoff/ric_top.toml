@@ -3,8 +3,8 @@ include = "signoff/ric_top.limits.toml"
 design = "design.json"
 
 # The assembled die is 3.5 mm by 3.3 mm, and its decks read the four
-# partitions flat, so every tool's time-out is doubled
-patience = 2
+# partitions flat, so every tool's time-out is four times the default
+patience = 4
 
 # The partition's abstract and timing views; -D part_views=FOLDER points at another build of them
 [vars]
