@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The block is delivered as one hard macro, ``ric_top``, for each of the three
-places on the line card chip. It is a rectangle of 3534.24 um by 3273.48 um
+places on the line card chip. It is a rectangle of 3533.76 um by 3273.48 um
 with all signal ports at the south end of its central spine, and it draws its
 supply from TopMetal2 straps. This page lists what the chip needs to place,
 power, clock and time it.

@@ -458,3 +458,13 @@ Scan
 Full scan with muxed scan flops. Partition k carries chains 4k to 4k+3 on
 ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``, and the top carries chains 16
 and 17. ``scan_en`` high selects shift; clock gates are transparent then.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 61b84ae. Both levels were signed off on it (the
+partition in runs 004, the top in run 007, ``runs/``), with the line and
+branch coverage of the testbench above 90% at both levels. A later change to
+``rtl/`` needs a reason from a sign-off report, a review item or a failing
+test, named in its commit message, and then repeats synthesis, layout and
+the whole sign-off of every level that it touches.
