@@ -150,4 +150,4 @@ Findings
      - A reference-only symbol followed by a data-only symbol forms one symbol, since a data tone after a reference never starts one.
      - minor
      - Stated as a stream assumption in the specification. A marker in the stream would be needed to tell the two apart.
-     - none
+     - ``directed``

@@ -726,7 +726,8 @@ def truncation_sample(rng, refs, step, read_refs):
 def directed(rng):
     """Cases aimed at faults that the other runs leave unseen: forwarding of a buffered write-back,
     bank select, low bits of the reciprocal, both shift clamps, every reference slot, rounding at
-    a shift of 14 and a reciprocal in flight."""
+    a shift of 14, a reciprocal in flight, data tones joining a reference-only symbol (RP-8) and
+    the data count held at 2047."""
     trace = Trace("directed")
     lines = range(16)
     readbacks = []
@@ -875,6 +876,32 @@ def directed(rng):
     for symbol in range(3):
         plan = {line: random_refs(rng, line, REF_TONES[:4], 600) + random_data(rng, line, [100]) for line in lines}
         edge = place_words(trace, edge, plan, readbacks if symbol == 2 else None)
+
+    # Reference-only symbol, then data-only symbol (RP-8). Ordinals 0 to 3 are learnt first. The
+    # data tones come after a gap with register reads, yet join the references, so they are
+    # computed over them and REFCOUNT and the reciprocal keep their values.
+    edge = configure(edge, lambda line: ctrl_value(1, 1, 0))
+    tones = data_tones(4, first=150, spacing=23)
+    edge = place_words(trace, edge, {line: random_refs(rng, line, REF_TONES[:4], 600)
+                                     + random_data(rng, line, tones) for line in lines})
+    edge = place_words(trace, edge, {line: random_refs(rng, line, REF_TONES[:1 + line % 8], 600) for line in lines})
+    edge = read_registers(trace, edge + 2 * ROW, lines, [REFCOUNT, RECIPM])
+    edge = place_words(trace, edge + ROW, {line: random_data(rng, line, tones) for line in lines}, readbacks)
+    edge = read_registers(trace, edge, lines, [REFCOUNT, RECIPM, RECIPE])
+
+    # Data count saturation. Lines 0, 5, 10 and 15 carry one symbol of 2,056 data tones, then a
+    # short one. The last eight of the long symbol pass with a surplus error like those from 1024
+    # on, because the count holds at 2047. A count that wrapped at 2048 would compute them again
+    # at ordinals 0 to 7, over coefficients that the symbol's first tones wrote.
+    edge = configure(edge, lambda line: ctrl_value(1, 1, 0))
+    long_lines = (0, 5, 10, 15)
+    tones = range(40, 40 + 2056)
+    edge = place_words(trace, edge, {line: random_refs(rng, line, REF_TONES[:4], 600)
+                                     + random_data(rng, line, tones) for line in long_lines})
+    edge = read_registers(trace, edge, long_lines, [ERRORS, REFCOUNT])
+    edge = place_words(trace, edge + ROW, {line: random_refs(rng, line, REF_TONES[:4], 600)
+                                           + random_data(rng, line, tones[:4]) for line in long_lines}, readbacks)
+    read_registers(trace, edge, long_lines, [ERRORS])
     trace.finish()
 
     # Read-back tones carry their own prediction, so that the cleaned sample stays off the rails
