@@ -11,10 +11,10 @@ CHECK_TIMEOUT ?= 3600
 
 .PHONY: checks checks-bad checks-placed check-scan check-scan-part check-scan-top check-scan-bad \
   check-reset-x check-reset-x-bad check-flat check-flat-placed check-flat-bad flat-reports flat-reports-placed \
-  check-targets check-targets-placed check-targets-bad check-em check-em-bad
+  check-targets check-targets-placed check-targets-bad check-em check-em-bad check-antenna check-antenna-bad
 
-checks: check-scan check-reset-x check-flat check-targets check-em
-checks-bad: check-scan-bad check-reset-x-bad check-flat-bad check-targets-bad check-em-bad
+checks: check-scan check-reset-x check-flat check-targets check-em check-antenna
+checks-bad: check-scan-bad check-reset-x-bad check-flat-bad check-targets-bad check-em-bad check-antenna-bad
 checks-placed: check-scan check-reset-x check-flat-placed check-targets-placed
 
 # Kit views
@@ -195,3 +195,23 @@ EM_BAD := tests/cases/em_check_bad
 check-em-bad:
 	$(call expect_failure,em_check_bad,$(PYTHON) scripts/em_check.py --def $(EM_BAD)/grid.def \
 	  $(addprefix --lef ,$(CHECK_LEFS)) $(EM_BAD)/VDD.current.csv)
+
+# Antenna ratios of the assembled layout, partitions included, with a diode counted only on the
+# layers that already join it. The kit's deck takes a net as protected once any layer joins a
+# diode, and the sign-off reads a partition as its abstract, which has no antenna figures.
+ANTENNA_THREADS ?= 6
+signoff_gds = $(shell $(PYTHON) -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["gds"])' $(1))
+CHECK_TOP_GDS := $(call signoff_gds,signoff/ric_top.toml)
+
+check-antenna:
+	@echo "antenna ratios: $(CHECK_TOP_GDS)"
+	@$(CHECK_PIN) $(PYTHON) scripts/antenna_check.py --gds $(CHECK_TOP_GDS) --top ric_top \
+	  --work $(CHECKS_OUT)/antenna --threads $(ANTENNA_THREADS) --timeout $(CHECK_TIMEOUT)
+
+ANTENNA_BAD := tests/cases/antenna_bad
+
+check-antenna-bad:
+	@mkdir -p $(CHECKS_OUT)/bad/antenna
+	@$(PYTHON) $(ANTENNA_BAD)/make_gds.py $(CHECKS_OUT)/bad/antenna/antenna_bad.gds
+	$(call expect_failure,antenna_bad,$(PYTHON) scripts/antenna_check.py --gds $(CHECKS_OUT)/bad/antenna/antenna_bad.gds \
+	  --top antenna_bad --work $(CHECKS_OUT)/bad/antenna --threads 2 --timeout 600)
