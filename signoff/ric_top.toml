@@ -52,10 +52,3 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is an outside pin that only clears the two-stage reset synchronizer at the spine's south end"
-
-# The kit's extra rules are left out at this level to keep the deck run of
-# the flat assembled layout within the machine's time. The main rules run on
-# the whole assembled layout, and the partition's own run checks its GDS with
-# both sets.
-[decks]
-extra_rules = false
