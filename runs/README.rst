@@ -25,11 +25,14 @@ Record  Commit   Level     Stage reached     WNS (ns)  TNS     Hold      Overflo
 007     61b84ae  ric_top   sign-off, PASS    +1.969    0       +0.092    368        0      306,966
 007     61b84ae  both      own checks        +1.713    0       +0.025    n/a        n/a    n/a
                            (flat timing)
+008     f417fe9  ric_part  sign-off, PASS    +1.715    0       +0.025    122        0      414,754
+008     f417fe9  ric_top   sign-off, PASS    +1.969    0       +0.092    368        0      306,966
 ======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
 
 Synthesis "met" is the synthesis tool's own layout estimate. Placement hold
-is with ideal clocks, before hold repair. Run 007 judged the layouts of
-commit ecf219a with the RTL of 61b84ae, whose netlists are the same.
+is with ideal clocks, before hold repair. Runs 007 and 008 judged the layouts of
+commit ecf219a with the RTL of 61b84ae, whose netlists are the same; run
+008 also has the directed cases of 355e20b and the top's extra rules.
 
 =====================================  ==============================================
 Record                                 What it decided
@@ -42,4 +45,5 @@ Record                                 What it decided
 005-top-clock-tree-and-route.rst       H-tree by script, spine tree, top routing
 006-own-checks.rst                     the project's own checks on routed data
 007-top-signoff.rst                    top sign-off, own checks on its extraction
+008-directed-cases-and-antenna.rst     new directed cases, extra rules, antenna check
 =====================================  ==============================================
