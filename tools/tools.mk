@@ -28,7 +28,7 @@ BENCH_TOP := $(call json_get,design.json,bench.top)
 BENCH_FILES := $(call json_get,design.json,bench.files)
 PERIOD_NS := $(call json_get,design.json,clocks.0.period_ns)
 
-.PHONY: synth synth-part synth-top sim sim-all eqcheck early signoff-design FORCE
+.PHONY: synth synth-part synth-top sim sim-all equivalence early signoff-design FORCE
 
 # Content stamps
 # A stamp holds a hash of its inputs and of the tool's version, and is only
@@ -98,7 +98,7 @@ sim-all:
 # in the real build folder with its inputs one folder below.
 EQ_NETLIST = $(firstword $(wildcard $(BUILD)/ric_part/pnr/3_place.v) $(PART_SYNTH)/ric_part.v)
 
-eqcheck: $(PART_SYNTH)/ric_part.v
+equivalence: $(PART_SYNTH)/ric_part.v
 	@echo "eqcheck: $(EQ_NETLIST) against the RTL"
 	@set -e; dir=$$(realpath $(BUILD))/ric_part/eqcheck; \
 	rm -rf $$dir; mkdir -p $$dir/in; \
