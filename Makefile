@@ -10,7 +10,7 @@ BUILD ?= build
 .PHONY: help vectors model-check vectors-check signoff-bench ci signoff
 
 help:
-	@echo "targets: ci signoff vectors sim synth place-part route-part place-top route-top gds-top eqcheck early checks"
+	@echo "targets: ci signoff vectors sim synth place-part route-part place-top route-top gds-top equivalence early checks"
 
 # Test vectors from the reference model
 vectors:
@@ -35,7 +35,7 @@ signoff-bench:
 	exit $$status
 
 # Continuous integration, in the order that fails soonest
-CI_STEPS := model-check vectors-check signoff-bench synth ci-flow eqcheck early
+CI_STEPS := model-check vectors-check signoff-bench synth ci-flow equivalence early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
