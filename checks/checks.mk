@@ -11,10 +11,12 @@ CHECK_TIMEOUT ?= 3600
 
 .PHONY: checks checks-bad checks-placed check-scan check-scan-part check-scan-top check-scan-bad \
   check-reset-x check-reset-x-bad check-flat check-flat-placed check-flat-bad flat-reports flat-reports-placed \
-  check-targets check-targets-placed check-targets-bad check-em check-em-bad check-antenna check-antenna-bad
+  check-targets check-targets-placed check-targets-bad check-em check-em-bad check-antenna check-antenna-bad \
+  cell-count cell-count-bad
 
-checks: check-scan check-reset-x check-flat check-targets check-em check-antenna
-checks-bad: check-scan-bad check-reset-x-bad check-flat-bad check-targets-bad check-em-bad check-antenna-bad
+checks: check-scan check-reset-x check-flat check-targets check-em check-antenna cell-count boundary-timing
+checks-bad: check-scan-bad check-reset-x-bad check-flat-bad check-targets-bad check-em-bad check-antenna-bad cell-count-bad \
+  boundary-timing-bad
 checks-placed: check-scan check-reset-x check-flat-placed check-targets-placed
 
 # Kit views
@@ -175,6 +177,19 @@ check-targets-bad:
 	  --part-def $(TARGETS_BAD)/part.def --top-def $(TARGETS_BAD)/top.def \
 	  --flat-report $(TARGETS_BAD)/func_slow.rpt --flat-report $(TARGETS_BAD)/func_fast.rpt)
 
+# Cells of both levels by class, and the block's total against the estimate
+cell-count:
+	@mkdir -p $(CHECKS_OUT)
+	@$(PYTHON) scripts/cell_count.py $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_LEF)) --sram $(CHECK_SRAM) \
+	  --part-def $(CHECK_PART_FINAL) --top-def $(CHECK_TOP_FINAL) --csv $(CHECKS_OUT)/cell_count.csv
+
+CELL_COUNT_BAD := tests/cases/cell_count_bad
+
+cell-count-bad:
+	$(call expect_failure,cell_count_bad,$(PYTHON) scripts/cell_count.py \
+	  $(addprefix --lef ,$(CHECK_LEFS) $(CELL_COUNT_BAD)/ric_part.lef) --sram $(CHECK_SRAM) \
+	  --part-def $(CELL_COUNT_BAD)/part.def --top-def $(CELL_COUNT_BAD)/top.def --csv $(CHECKS_OUT)/bad/cell_count.csv)
+
 # Supply grid currents of the sign-off's static IR run against the technology LEF's limits,
 # on the sign-off's own copy of the layout where it has one
 EM_PART_DEF = $(firstword $(wildcard $(CHECK_PART_SIGNOFF)/layout/final.def) $(CHECK_PART_FINAL))
@@ -215,3 +230,5 @@ check-antenna-bad:
 	@$(PYTHON) $(ANTENNA_BAD)/make_gds.py $(CHECKS_OUT)/bad/antenna/antenna_bad.gds
 	$(call expect_failure,antenna_bad,$(PYTHON) scripts/antenna_check.py --gds $(CHECKS_OUT)/bad/antenna/antenna_bad.gds \
 	  --top antenna_bad --work $(CHECKS_OUT)/bad/antenna --threads 2 --timeout 600)
+
+-include checks/boundary.mk
