@@ -38,7 +38,8 @@
       "+test=refs",
       "+test=long",
       "+test=random",
-      "+test=directed"
+      "+test=directed",
+      "+test=reset_async"
     ]
   },
   "spec": "doc/interface.rst",

@@ -124,8 +124,8 @@ Findings
    * - RP-3
      - rst_n falls at an arbitrary time, so the asserted synchronizer output reaches the output register's synchronous reset input at any point of the cycle, and the next sample can be a mixture of a word and idle.
      - minor
-     - The specification states that the decoder ignores the sample after an asynchronous fall and that the output is idle from the second edge on. No logic change.
-     - none; the testbench drives rst_n just after an edge
+     - The specification states that the decoder ignores the sample after an asynchronous fall and that the output is idle from the second edge on, and how a rise between edges is taken. No logic change.
+     - ``reset_async`` (falls at 10%, 50% and 90% of the period and 20 ps before an edge, rises at other offsets), on the RTL and on both levels' netlists in sign-off's gatesim
    * - RP-4
      - The plan's latency table added up to 19 cycles.
      - minor

@@ -449,8 +449,16 @@ lost. Because ``rst_n`` is asynchronous, a fall at any other time reaches the
 registers' synchronous reset inputs at an arbitrary point of the cycle: the
 output sampled on the following edge may then be the word due, an idle
 output or a mixture of the two, and the decoder must ignore it. From the
-second edge after the fall on, the output is idle. In shift mode
-the tester holds ``rst_n`` high.
+second edge after the fall on, the output is idle. A fall counts from the
+first edge that it reaches. The paths from ``rst_n`` are bounded at 5 ns, so
+a fall less than 5 ns before an edge may count from the edge after that one.
+
+A rise at any time between edge k and edge k + 1 counts as a rise just after
+edge k. The synchronizer first samples it high on edge k + 1, so the first
+word that can be accepted is sampled on edge k + 3. A rise within the
+synchronizer's recovery time of edge k + 1 may be taken one edge later, and
+the first word is then accepted on edge k + 4. In shift mode the tester holds
+``rst_n`` high.
 
 Scan
 ----

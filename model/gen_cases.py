@@ -2,6 +2,7 @@
 
 import argparse
 import cmath
+import json
 import math
 import random
 import sys
@@ -22,7 +23,9 @@ WARM_UP_TONE = 4095
 REF_TONES = (420, 445, 825, 850, 890, 915, 1650, 3250)
 NOTCHES = ((417, 464), (811, 928), (1623, 1693), (3246, 3328))
 SEEDS = {"workload": 101, "packets": 202, "reset": 303, "restart": 404, "shapes": 505,
-         "rules": 606, "refs": 707, "long": 808, "random": 909, "directed": 1010}
+         "rules": 606, "refs": 707, "long": 808, "random": 909, "directed": 1010, "reset_async": 1111}
+DESIGN = json.loads((Path(__file__).resolve().parents[1] / "design.json").read_text())
+PERIOD_PS = round(1000 * DESIGN["clocks"][0]["period_ns"])
 
 
 class Trace:
@@ -36,6 +39,7 @@ class Trace:
         self.clean = {}
         self.marks = []
         self.ref_edges = {line: [] for line in range(16)}
+        self.timed = {}
 
     def extend(self, edge):
         while len(self.data) <= edge:
@@ -61,12 +65,20 @@ class Trace:
         self.data[edge] = 0
         self.clean.pop(edge, None)
 
-    def hold_reset(self, first, edges):
-        """Hold rst_n low on edges first .. first + edges - 1; return k, the last of them."""
-        self.extend(first + edges - 1)
+    def hold_reset(self, first, edges, fall_ps=None, rise_ps=None):
+        """Hold rst_n low on edges first .. first + edges - 1; return k, the last of them.
+
+        rst_n changes just after the edge before, unless fall_ps or rise_ps moves its fall or its
+        rise to that many picoseconds before edge first or edge k + 1."""
+        last = first + edges - 1
+        self.extend(last + 1)
         for edge in range(first, first + edges):
             self.rst_n[edge] = 0
-        return first + edges - 1
+        if fall_ps is not None:
+            self.timed[first] = fall_ps
+        if rise_ps is not None:
+            self.timed[last + 1] = rise_ps
+        return last
 
     def recip_read_allowed(self, edge, line):
         return not any(edge - 20 <= ref_edge < edge for ref_edge in self.ref_edges[line])
@@ -338,6 +350,74 @@ def reset_run(rng):
     assert trace.valid[k + 3] and trace.data[k + 3] & 3 == 2
     read_registers(trace, symbol_starts[5] - 36, range(16), [ERRORS, REFCOUNT])
     trace.finish()
+    return trace
+
+
+def before_edge(fraction):
+    """A point of the clock cycle, given as a fraction of the period after its first edge, in
+    picoseconds before its closing edge."""
+    return PERIOD_PS - round(fraction * PERIOD_PS)
+
+
+def reset_async_run(rng):
+    """Resets whose rst_n changes fall inside the clock cycle, in mid-traffic (RP-3)."""
+    trace = Trace("reset_async")
+    scene = Scene(rng)
+    k = trace.hold_reset(0, 4)
+    edge = k + 3
+    lines = range(12)
+    for line in lines:
+        trace.put(edge + line, packet_word(line, CTRL, 1, ctrl_value(1, 1, rng.choice((0, 1, 2, 3)))))
+    first = warm_up(trace, edge + ROW, lines)
+
+    # Lines 0 to 11 take slots 0 to 11 of every row, and packets fill slots 12 to 15. Each reset
+    # comes in the data tones of a symbol that reads what the symbol before it wrote.
+    tones = data_tones(24, first=40, spacing=4)
+    sequences = {line: symbol_sequence(REF_TONES, tones) for line in lines}
+    make_word = scene_words(scene, rng, lambda line, tone: rng.randrange(2, 13))
+    timings = ((before_edge(0.1), before_edge(0.35)), (before_edge(0.5), before_edge(0.8)),
+               (before_edge(0.9), before_edge(0.15)), (20, before_edge(0.6)))
+    start = first
+    falls = []
+    for number in range(len(timings) + 1):
+        scene.next_symbol()
+        start = place_rows(trace, start, sequences, make_word)
+        read_start = start
+        scene.next_symbol()
+        start = place_rows(trace, start, sequences, make_word)
+        # The output due on the edge after the fall is a cleaned tone or a response in turn
+        if number < len(timings):
+            due_slot = 13 if number % 2 else 3
+            falls.append(read_start + ROW * 18 + due_slot + LATENCY)
+
+    # Each reset lasts the minimum of 4 edges. A write on edge k + 2 is ignored, and a read of
+    # the same register on edge k + 3 is accepted and returns the reset value.
+    resets = []
+    for number, ((fall_ps, rise_ps), fall) in enumerate(zip(timings, falls)):
+        k = trace.hold_reset(fall, 4, fall_ps, rise_ps)
+        line = 5 * number % 12
+        for edge, word in ((k + 2, packet_word(line, CTRL, 1, ctrl_value(0, 0, 9))),
+                           (k + 3, packet_word(line, CTRL, 0))):
+            trace.drop_word(edge)
+            trace.put(edge, word)
+        resets.append((fall, k))
+
+    for edge in range(first, start):
+        if (edge - first) % ROW >= 12 and trace.free(edge):
+            addr = rng.choice((CTRL, RESTART, ERRORS, REFCOUNT, RECIPM, RECIPE, 9))
+            trace.put(edge, random_packet(rng, trace, edge, addr=addr, write=addr == ERRORS and rng.random() < 0.3))
+    read_registers(trace, start, lines, [ERRORS, REFCOUNT])
+    trace.finish()
+
+    # Every fall leaves a cleaned tone and a response inside, and words are offered on the three
+    # edges after each rise
+    model, _ = simulate(trace)
+    for fall, k in resets:
+        inside = range(fall - LATENCY + 1, fall)
+        assert any(edge in model.log and model.log[edge].side.cancel and model.log[edge].held
+                   and model.log[edge].ordinal < model.log[edge].mark for edge in inside), fall
+        assert any(trace.valid[edge] and trace.data[edge] & 1 for edge in inside), fall
+        assert all(trace.valid[k + offset] for offset in (1, 2, 3)), k
     return trace
 
 
@@ -926,6 +1006,7 @@ RUNS = {
     "long": long_run,
     "random": random_run,
     "directed": directed,
+    "reset_async": reset_async_run,
 }
 
 
@@ -942,8 +1023,13 @@ def write_case(root, trace, expect):
     folder.mkdir(parents=True, exist_ok=True)
     stim = [f"{rst_n << 49 | valid << 48 | data:013x}" for rst_n, valid, data in
             zip(trace.rst_n, trace.valid, trace.data)]
-    checked = [f"{int(known) << 51 | valid << 48 | data:013x}" for valid, data, known in expect]
+    # The output on the edge after a fall between edges may also be idle or a mixture (bit 50)
+    falls = {edge for edge in trace.timed if not trace.rst_n[edge]}
+    checked = [f"{int(known) << 51 | (edge in falls) << 50 | valid << 48 | data:013x}"
+               for edge, (valid, data, known) in enumerate(expect)]
     meta = [len(stim), len(trace.marks)] + [edge for mark in trace.marks for edge in mark]
+    if trace.timed:
+        meta += [len(trace.timed)] + [value for edge in sorted(trace.timed) for value in (edge, trace.timed[edge])]
     (folder / "stim.hex").write_text("\n".join(stim) + "\n")
     (folder / "expect.hex").write_text("\n".join(checked) + "\n")
     (folder / "meta.hex").write_text("".join(f"{value:x}\n" for value in meta))

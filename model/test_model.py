@@ -241,6 +241,20 @@ accepted = bench.put(tone_word(1, 1, 100, 5, 2))
 check("edge k + 2 ignored", (ignored - k, bench.output_of(ignored)), (2, (0, 0, True)))
 check("edge k + 3 accepted", (accepted - k, bench.output_of(accepted)[0]), (3, 1))
 
+# Reset in mid-traffic: rst_n low from edge j + 1 on. The sample on edge j + 1 is still the word
+# due, the words inside are lost, and the registers hold their reset values afterwards.
+
+bench = Bench()
+written = bench.put(packet_word(2, CTRL, 1, 0x0000))
+for _ in range(19):
+    j = bench.put(packet_word(2, ERRORS, 0))
+for _ in range(4):
+    k = bench.clock(0)
+bench.idle(2)
+check("CTRL after a reset in mid-traffic", (k - j, bench.read(2, CTRL)), (4, 0x0013))
+check("word due on edge j + 1", bench.outputs[j + 1], (1, packet_word(2, CTRL, 1, 0x0000) | 0x0013 << 32, True))
+check("words inside are lost", [bench.outputs[edge][:2] for edge in range(j + 2, j + 21)], [(0, 0)] * 19)
+
 passed = results.count(True)
 failed = len(results) - passed
 print(f"{passed} passed, {failed} failed")
