@@ -5,12 +5,13 @@ BUILD ?= build
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include checks/checks.mk
 
 .PHONY: help vectors model-check vectors-check signoff-bench ci signoff
 
 help:
-	@echo "targets: ci signoff vectors sim synth place-part route-part place-top route-top gds-top equivalence early checks"
+	@echo "targets: ci signoff vectors sim synth place-part route-part place-top route-top gds-top views handoff equivalence early checks"
 
 # Test vectors from the reference model
 vectors:
@@ -40,5 +41,11 @@ CI_STEPS := model-check vectors-check signoff-bench synth ci-flow equivalence ea
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
-# Every level from a clean checkout to GDS, the whole sign-off and the own checks
-signoff: signoff-part signoff-top checks
+# Every level from a clean checkout to GDS, the whole sign-off and the own
+# checks. The top's flow takes the partition's routed views only if they exist
+# when make starts, so each level gets a make of its own. SIGNOFF_FLAGS passes
+# --record or --release to both sign-off runs.
+signoff:
+	$(MAKE) --no-print-directory views-part signoff-part
+	$(MAKE) --no-print-directory views-top signoff-top
+	$(MAKE) --no-print-directory checks

@@ -12,11 +12,11 @@ CHECK_TIMEOUT ?= 3600
 .PHONY: checks checks-bad checks-placed check-scan check-scan-part check-scan-top check-scan-bad \
   check-reset-x check-reset-x-bad check-flat check-flat-placed check-flat-bad flat-reports flat-reports-placed \
   check-targets check-targets-placed check-targets-bad check-em check-em-bad check-antenna check-antenna-bad \
-  cell-count cell-count-bad
+  cell-count cell-count-bad timing-correlation timing-correlation-bad
 
 checks: check-scan check-reset-x check-flat check-targets check-em check-antenna cell-count boundary-timing
 checks-bad: check-scan-bad check-reset-x-bad check-flat-bad check-targets-bad check-em-bad check-antenna-bad cell-count-bad \
-  boundary-timing-bad
+  boundary-timing-bad timing-correlation-bad
 checks-placed: check-scan check-reset-x check-flat-placed check-targets-placed
 
 # Kit views
@@ -232,3 +232,19 @@ check-antenna-bad:
 	  --top antenna_bad --work $(CHECKS_OUT)/bad/antenna --threads 2 --timeout 600)
 
 -include checks/boundary.mk
+
+# The flow's routed slack against sign-off's, on sign-off's 20 worst endpoints of
+# each check. A report for the run records, not one of the checks above.
+CORRELATION_PAIRS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+  --pair part/$(mode)/$(corner):$(CHECK_PART_PNR)/6_timing_$(mode)_$(corner).endpoints.tsv:$(CHECK_PART_SIGNOFF)/timing/$(mode)/$(CHECK_CORNER_NAME_$(corner))/sta.tsv \
+  --pair top/$(mode)/$(corner):$(CHECK_TOP_PNR)/final_$(mode)_$(corner).endpoints.tsv:$(CHECK_TOP_SIGNOFF)/timing/$(mode)/$(CHECK_CORNER_NAME_$(corner))/sta.tsv))
+
+timing-correlation:
+	@mkdir -p $(CHECKS_OUT)
+	@$(PYTHON) scripts/timing_correlation.py $(CORRELATION_PAIRS) --csv $(CHECKS_OUT)/timing_correlation.csv
+
+CORRELATION_BAD := tests/cases/timing_correlation_bad
+
+timing-correlation-bad:
+	$(call expect_failure,timing_correlation_bad,$(PYTHON) scripts/timing_correlation.py \
+	  --pair bad:$(CORRELATION_BAD)/flow.tsv:$(CORRELATION_BAD)/sta.tsv)

@@ -110,55 +110,46 @@ PART_FINAL_ENV = SDC_FILE=$(abspath $(PART_SDC)) RIC_MODE=func
 $(PART_PNR)/6_final.stamp: flow/part/6_final.tcl $(PART_SCRIPTS) $(PART_SDC) $(PART_PNR)/5_route.def FORCE
 	$(call pnr_stamp,$(PART_FINAL_ENV))
 
-$(PART_FINAL)/final.odb $(PART_FINAL)/final.def $(PART_FINAL)/final.v $(PART_FINAL)/final.spef &: $(PART_PNR)/6_final.stamp
+$(PART_FINAL)/final.odb $(PART_FINAL)/final.def $(PART_FINAL)/final.v &: $(PART_PNR)/6_final.stamp
 	@mkdir -p $(PART_FINAL)
 	$(call stage,$(PART_FINAL),part,6_final,$(PART_FINAL_ENV) IN_DB=$(abspath $(PART_PNR))/5_route.odb)
+
+# Parasitics by the extraction that sign-off runs. The layout tool's own
+# reads about 10% more capacitance on short nets, which put the top's routed
+# setup up to 0.19 ns under sign-off's.
+# $(call extract,DEF,SPEF[,BLOCK_LEFS])
+define extract
+	@echo "extract $(2)"
+	@env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(abspath $(1)) SPEF=$(abspath $(2)) $(if $(3),BLOCK_LEFS="$(abspath $(3))") \
+	  $(OPENROAD) -exit -no_init flow/common/extract.tcl > $(2:.spef=.extract.log) 2>&1 \
+	  || { tail -20 $(2:.spef=.extract.log); rm -f $(2); exit 1; }
+endef
+
+$(PART_FINAL)/final.spef: $(PART_FINAL)/final.def flow/common/extract.tcl
+	$(call extract,$<,$@)
 
 # Routed timing of each mode at each corner, in a session of its own
 PART_TIMING := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(PART_PNR)/6_timing_$(mode)_$(corner).summary.rpt))
 
-$(PART_PNR)/6_timing_%.stamp: flow/part/6_timing.tcl flow/part/sram_clock.tcl $(PART_SCRIPTS) $(PART_SDC) $(PART_FINAL)/final.def $(PART_FINAL)/final.spef FORCE
-	$(call pnr_stamp)
-
-$(PART_PNR)/6_timing_%.summary.rpt: $(PART_PNR)/6_timing_%.stamp
-	$(call stage,$(PART_PNR),part,6_timing,SDC_FILE=$(abspath $(PART_SDC)) RIC_MODE=$(word 1,$(subst _, ,$*)) \
-	  CORNER=$(word 2,$(subst _, ,$*)) SPEF=$(abspath $(PART_FINAL))/final.spef IN_DB=$(abspath $(PART_FINAL))/final.odb,6_timing_$*)
-
-route-part: $(PART_FINAL)/final.def $(PART_TIMING)
-
-# Hand-off views for the top. Each corner's timing model is written in a
-# session of its own. The kit's extraction rules are nominal only, so the
-# slow and fast parasitics scale every capacitance by 1.12 and 0.88, as
-# sign-off reads these rules.
-PART_VIEWS := $(PART_FINAL)/views
-PART_VIEW_FILES := $(PART_VIEWS)/ric_part.lef $(foreach corner,slow typ fast,$(PART_VIEWS)/ric_part_$(corner).lib \
-  $(PART_VIEWS)/ric_part_$(corner).spef) $(PART_VIEWS)/ric_part.v $(PART_VIEWS)/ric_part.sdc
-
-$(PART_VIEWS)/%.stamp: flow/part/7_views.tcl $(PART_SCRIPTS) $(PART_PNR)/abstract.sdc $(PART_FINAL)/final.def $(PART_FINAL)/final.spef FORCE
-	$(call pnr_stamp,$*)
-
-$(PART_VIEWS)/ric_part_slow.lib $(PART_VIEWS)/ric_part.lef &: $(PART_VIEWS)/slow.stamp
-	$(call stage,$(PART_VIEWS),part,7_views,CORNER=slow RIC_MODE=func SDC_FILE=$(abspath $(PART_PNR))/abstract.sdc \
-	  SPEF=$(abspath $(PART_FINAL))/final.spef LEF=$(abspath $(PART_VIEWS))/ric_part.lef IN_DB=$(abspath $(PART_FINAL))/final.odb,7_views_slow)
-
-$(PART_VIEWS)/ric_part_typ.lib $(PART_VIEWS)/ric_part_fast.lib: $(PART_VIEWS)/ric_part_%.lib: $(PART_VIEWS)/%.stamp
-	$(call stage,$(PART_VIEWS),part,7_views,CORNER=$* RIC_MODE=func SDC_FILE=$(abspath $(PART_PNR))/abstract.sdc \
-	  SPEF=$(abspath $(PART_FINAL))/final.spef IN_DB=$(abspath $(PART_FINAL))/final.odb,7_views_$*)
-
+# Sign-off scales the kit's nominal capacitance by corner, and so does the flow
 SPEF_SCALE_slow := 1.12
 SPEF_SCALE_typ := 1.0
 SPEF_SCALE_fast := 0.88
 
-$(PART_VIEWS)/ric_part_%.spef: $(PART_FINAL)/final.spef flow/common/scale_spef.py
+$(PART_FINAL)/final_%.spef: $(PART_FINAL)/final.spef flow/common/scale_spef.py
 	$(PYTHON) flow/common/scale_spef.py $< $@ --capacitance $(SPEF_SCALE_$*) --corner $*
 
-$(PART_VIEWS)/ric_part.v: $(PART_FINAL)/final.v
-	cp $< $@
+.SECONDEXPANSION:
+$(PART_PNR)/6_timing_%.stamp: flow/part/6_timing.tcl flow/part/sram_clock.tcl $(PART_SCRIPTS) $(PART_SDC) $(PART_FINAL)/final.def \
+  $(PART_FINAL)/final_$$(word 2,$$(subst _, ,$$*)).spef FORCE
+	$(call pnr_stamp)
 
-$(PART_VIEWS)/ric_part.sdc: $(PART_SDC)
-	cp $< $@
+$(PART_PNR)/6_timing_%.summary.rpt: $(PART_PNR)/6_timing_%.stamp
+	$(call stage,$(PART_PNR),part,6_timing,SDC_FILE=$(abspath $(PART_SDC)) RIC_MODE=$(word 1,$(subst _, ,$*)) \
+	  CORNER=$(word 2,$(subst _, ,$*)) SPEF=$(abspath $(PART_FINAL))/final_$(word 2,$(subst _, ,$*)).spef \
+	  IN_DB=$(abspath $(PART_FINAL))/final.odb,6_timing_$*)
 
-views-part: $(PART_VIEW_FILES)
+route-part: $(PART_FINAL)/final.def $(PART_TIMING)
 
 # GDS: the routed DEF with the kit's cell and SRAM layouts, pins on their pin datatype
 GDS_LAYOUTS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
@@ -177,7 +168,7 @@ gds-part: $(PART_FINAL)/final.gds
 SIGNOFF_THREADS ?= 6
 
 signoff-part: $(PART_FINAL)/final.gds $(PART_FINAL)/final.def
-	$(SIGNOFF) run signoff/ric_part.toml --out $(BUILD)/signoff/ric_part -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/ric_part.toml --out $(BUILD)/signoff/ric_part -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Top level
 # The partition's routed views take over from its placed abstract once they
@@ -247,18 +238,25 @@ $(TOP_PNR)/6_route.odb $(TOP_PNR)/6_route.def &: $(TOP_PNR)/6_route.stamp
 $(TOP_PNR)/7_finish.stamp: flow/top/7_finish.tcl $(TOP_LATE_SCRIPTS) $(TOP_PNR)/6_route.def FORCE
 	$(call pnr_stamp,$(TOP_LATE_ENV))
 
-$(TOP_PNR)/final.odb $(TOP_PNR)/final.def $(TOP_PNR)/final.v $(TOP_PNR)/final.spef &: $(TOP_PNR)/7_finish.stamp
+$(TOP_PNR)/final.odb $(TOP_PNR)/final.def $(TOP_PNR)/final.v &: $(TOP_PNR)/7_finish.stamp
 	$(call stage,$(TOP_PNR),top,7_finish,$(TOP_LATE_ENV) IN_DB=$(abspath $(TOP_PNR))/6_route.odb)
+
+$(TOP_PNR)/final.spef: $(TOP_PNR)/final.def $(TOP_PART_VIEWS)/ric_part.lef flow/common/extract.tcl
+	$(call extract,$<,$@,$(TOP_PART_VIEWS)/ric_part.lef)
 
 # Routed timing and clock of each mode at each corner, in a session of its own
 TOP_TIMING = $(foreach mode,func shift,$(foreach corner,$(TOP_CORNERS),$(TOP_PNR)/final_$(mode)_$(corner).summary.rpt))
 
-$(TOP_PNR)/final_%.stamp: flow/top/report_routed.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(TOP_PNR)/final.def $(TOP_PNR)/final.spef FORCE
+$(TOP_PNR)/final_%.spef: $(TOP_PNR)/final.spef flow/common/scale_spef.py
+	$(PYTHON) flow/common/scale_spef.py $< $@ --capacitance $(SPEF_SCALE_$*) --corner $*
+
+$(TOP_PNR)/final_%.stamp: flow/top/report_routed.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(TOP_PNR)/final.def \
+  $(TOP_PNR)/final_$$(word 2,$$(subst _, ,$$*)).spef FORCE
 	$(call pnr_stamp,$(TOP_PART_VIEWS))
 
 $(TOP_PNR)/final_%.summary.rpt: $(TOP_PNR)/final_%.stamp
 	$(call stage,$(TOP_PNR),top,report_routed,SDC_FILE=$(abspath $(TOP_SDC)) RIC_MODE=$(word 1,$(subst _, ,$*)) \
-	  CORNER=$(word 2,$(subst _, ,$*)) PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) SPEF=$(abspath $(TOP_PNR))/final.spef \
+	  CORNER=$(word 2,$(subst _, ,$*)) PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) SPEF=$(abspath $(TOP_PNR))/final_$(word 2,$(subst _, ,$*)).spef \
 	  IN_DB=$(abspath $(TOP_PNR))/final.odb,final_$*)
 
 # The top's GDS with empty partition cells, then the assembled GDS with the
@@ -290,7 +288,7 @@ gds-top: $(BUILD)/ric_top/final.gds
 TOP_SIGNOFF_JOBS ?= 4
 
 signoff-top: $(TOP_PNR)/final.def $(BUILD)/ric_top/final.gds
-	$(SIGNOFF) run signoff/ric_top.toml -D part_views=$(TOP_PART_VIEWS) --out $(BUILD)/signoff/ric_top -j $(TOP_SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ric_top.toml -D part_views=$(TOP_PART_VIEWS) --out $(BUILD)/signoff/ric_top -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Floorplan and scan targets, and the check's own failing case
 floorplan-check: $(PART_PNR)/3_place.def floorplan-check-bad

@@ -56,8 +56,13 @@ if {![info exists ::env(IN_DB)]} {
   link_design $design
 }
 
-# Wire parasitics for placement estimates
+# Wire parasitics for estimates. The tree and the SRAM clock branches are
+# tuned on the platform's figures; stages from global routing on set
+# signoff_rc first and take sign-off's via resistances and corner scaling.
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists signoff_rc]} {
+  source [file dirname [info script]]/rc.tcl
+}
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -14,6 +14,20 @@ proc report_stage {prefix} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $prefix.summary.rpt
   puts [read [set file [open $prefix.summary.rpt]]]
   close $file
+  write_endpoint_slacks $prefix.endpoints.tsv
+}
+
+# Worst endpoints of each check, for comparison with sign-off's
+proc write_endpoint_slacks {file_name {count 100000}} {
+  set out [open $file_name w]
+  foreach {delay check} {max setup min hold} {
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      set startpoint [get_full_name [get_property $path_end startpoint]]
+      puts $out [join [list $check [format %.6f [get_property $path_end slack]] $endpoint $startpoint] \t]
+    }
+  }
+  close $out
 }
 
 # Area of the hold cells (delay cells and the repair's hold buffers) and its

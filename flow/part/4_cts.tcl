@@ -36,7 +36,8 @@ estimate_parasitics -placement
 set inner_nets {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_*_clk [$inst getName]]} continue
-  set net [[$inst findITerm X] getNet]
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} continue
   set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {[$iterm getInst] getName}] [$inst getName]]
   if {[llength $loads] && [llength [lsearch -all -inline -not $loads clkbuf_*]] == 0} {
     lappend inner_nets [list $inst $net]

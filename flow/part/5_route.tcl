@@ -1,6 +1,7 @@
 # ric_part global route, antenna repair, fill and detailed route
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/part/settings.tcl
+set signoff_rc 1
 source $flow/common/load.tcl
 source $flow/common/checks.tcl
 source $flow/common/report.tcl

@@ -1,6 +1,7 @@
 # ric_part final database, netlist and parasitics
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/part/settings.tcl
+set signoff_rc 1
 source $flow/common/load.tcl
 source $flow/common/checks.tcl
 
@@ -14,6 +15,4 @@ write_def $results/final.def
 write_verilog -remove_cells $fill_cells $results/final.v
 write_sdc $results/final.sdc
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/final.spef
 write_checks $results/final.checks

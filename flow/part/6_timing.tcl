@@ -1,15 +1,18 @@
 # ric_part routed timing of one mode at one corner
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/part/settings.tcl
+set signoff_rc 1
 source $flow/common/load.tcl
 source $flow/common/checks.tcl
 source $flow/common/report.tcl
 source $flow/part/sram_clock.tcl
 
+# Parasitics before the constraints, because the port budgets take their
+# reference register from the clock arrivals at the time they are read
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc_checked $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
 
 set prefix $results/6_timing_$::env(RIC_MODE)_$corner
 report_stage $prefix

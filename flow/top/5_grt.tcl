@@ -1,6 +1,7 @@
 # ric_top antenna diodes at the partitions' pins, trunk and H-tree wires, global routing and fillers
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/top/settings.tcl
+set signoff_rc 1
 source $flow/common/load.tcl
 source $flow/common/checks.tcl
 source $flow/common/report.tcl

@@ -1,6 +1,7 @@
 # ric_top detailed routing
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/top/settings.tcl
+set signoff_rc 1
 source $flow/common/load.tcl
 source $flow/common/checks.tcl
 source $flow/common/report.tcl

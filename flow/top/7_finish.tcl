@@ -1,6 +1,7 @@
 # ric_top final database, netlist, parasitics and clock wire report
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/top/settings.tcl
+set signoff_rc 1
 source $flow/common/load.tcl
 source $flow/common/checks.tcl
 source $flow/top/common.tcl
@@ -41,6 +42,4 @@ close $file
 flow_check htree_layers [expr {[llength $low_nets] == 0}] "[llength $low_nets] nets run below Metal5 $low_nets"
 
 # Parasitics for hand-off
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/final.spef
 write_checks $results/7_finish.checks

@@ -80,7 +80,11 @@ set skew_max 0.7
 
 # Repairs
 set setup_margin 0.0
-set hold_margin 0.1
+
+# Hold is repaired to 0.2 ns on the global routes. The top's port and spine
+# paths lose up to 0.1 ns of it between the global routes and extraction, and
+# the partitions' views ask for up to 0.41 ns of hold at their scan inputs.
+set hold_margin 0.2
 
 # Routing
 set antenna_cell sg13g2_antennanp
