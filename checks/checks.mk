@@ -12,11 +12,11 @@ CHECK_TIMEOUT ?= 3600
 .PHONY: checks checks-bad checks-placed check-scan check-scan-part check-scan-top check-scan-bad \
   check-reset-x check-reset-x-bad check-flat check-flat-placed check-flat-bad flat-reports flat-reports-placed \
   check-targets check-targets-placed check-targets-bad check-em check-em-bad check-antenna check-antenna-bad \
-  cell-count cell-count-bad timing-correlation timing-correlation-bad
+  cell-count cell-count-bad timing-correlation timing-correlation-bad feed-points check-feed-points check-feed-points-bad
 
-checks: check-scan check-reset-x check-flat check-targets check-em check-antenna cell-count boundary-timing
+checks: check-scan check-reset-x check-flat check-targets check-em check-antenna cell-count boundary-timing check-feed-points
 checks-bad: check-scan-bad check-reset-x-bad check-flat-bad check-targets-bad check-em-bad check-antenna-bad cell-count-bad \
-  boundary-timing-bad timing-correlation-bad
+  boundary-timing-bad timing-correlation-bad check-feed-points-bad
 checks-placed: check-scan check-reset-x check-flat-placed check-targets-placed
 
 # Kit views
@@ -248,3 +248,34 @@ CORRELATION_BAD := tests/cases/timing_correlation_bad
 timing-correlation-bad:
 	$(call expect_failure,timing_correlation_bad,$(PYTHON) scripts/timing_correlation.py \
 	  --pair bad:$(CORRELATION_BAD)/flow.tsv:$(CORRELATION_BAD)/sta.tsv)
+
+# Supply feed points of both sign-off configurations. The top is fed at both
+# ends of every TopMetal2 strap, where the chip's straps continue them, and
+# the partition where the top's straps cross its pins in the worst of its
+# placements (the south copies, whose crossings the north copies mirror).
+FEED_COPY := u_part0
+FEED_OUT := $(CHECKS_OUT)/feed_points
+
+# $(call feed_points,TOP_OUT,PART_OUT)
+feed_points = $(PYTHON) scripts/feed_points.py --top-def $(CHECK_TOP_FINAL) --top-out $(1) \
+  --part-def $(CHECK_PART_FINAL) --copy $(FEED_COPY) --part-out $(2)
+
+feed-points:
+	$(call feed_points,signoff/ric_top.feed.toml,signoff/ric_part.feed.toml)
+
+check-feed-points:
+	@mkdir -p $(FEED_OUT)
+	@$(call feed_points,$(FEED_OUT)/ric_top.feed.toml,$(FEED_OUT)/ric_part.feed.toml)
+	@diff -q signoff/ric_top.feed.toml $(FEED_OUT)/ric_top.feed.toml && diff -q signoff/ric_part.feed.toml $(FEED_OUT)/ric_part.feed.toml \
+	  && echo "feed points: the committed files equal a fresh run on the routed layouts" \
+	  || { echo "feed points: the committed files differ from the routed layouts' (make feed-points)"; exit 1; }
+
+# A strap that stops short of the die edge must stop the generator
+FEED_BAD := tests/cases/feed_points_bad
+
+check-feed-points-bad:
+	@mkdir -p $(CHECKS_OUT)/bad
+	@if $(PYTHON) scripts/feed_points.py --top-def $(FEED_BAD)/top.def --top-out $(CHECKS_OUT)/bad/feed.toml \
+	  > $(CHECKS_OUT)/bad/feed_points.log 2>&1; then cat $(CHECKS_OUT)/bad/feed_points.log; \
+	  echo "feed_points_bad: the generator took a strap that stops short"; exit 1; \
+	else echo "feed_points_bad: $$(tail -1 $(CHECKS_OUT)/bad/feed_points.log), as it must"; fi

@@ -1,5 +1,8 @@
 # RF ingress canceller partition, placed four times in the top
-include = "signoff/ric_part.limits.toml"
+# Supplies are fed where the top's TopMetal2 straps cross the TopMetal1 pins
+# in the south copies, whose crossings the north copies mirror
+# (signoff/ric_part.feed.toml, written by make feed-points)
+include = ["signoff/ric_part.limits.toml", "signoff/ric_part.feed.toml"]
 design = "designs/ric_part.json"
 
 [files]

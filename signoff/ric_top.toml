@@ -1,5 +1,7 @@
 # RF ingress canceller top level, around four copies of ric_part
-include = "signoff/ric_top.limits.toml"
+# Supplies are fed at both ends of every TopMetal2 strap, where the chip's
+# straps join them (signoff/ric_top.feed.toml, written by make feed-points)
+include = ["signoff/ric_top.limits.toml", "signoff/ric_top.feed.toml"]
 design = "design.json"
 
 # The assembled die is 3.5 mm by 3.3 mm, and its decks read the four
