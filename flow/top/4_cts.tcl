@@ -16,35 +16,6 @@ flow_check partitions [expr {[llength $parts] == 4}] "$part_names"
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 detailed_placement
 set centre_row [expr {[llength $rows] / 2}]
-set site_width [[[lindex $rows 0] getSite] getWidth]
-
-# One clock buffer, fixed on a row at the spine's west edge, east edge or centre
-proc place_clock_buffer {name master_name row_index where} {
-  set master [[ord::get_db] findMaster $master_name]
-  set row [lindex $::rows $row_index]
-  set box [$row getBBox]
-  set width [$master getWidth]
-  switch $where {
-    west {set x [$box xMin]}
-    east {set x [expr {[$box xMax] - $width}]}
-    centre {
-      set x [expr {([$box xMin] + [$box xMax] - $width) / 2}]
-      set x [expr {[$box xMin] + ($x - [$box xMin]) / $::site_width * $::site_width}]
-    }
-  }
-  set inst [odb::dbInst_create $::block $master $name]
-  $inst setOrient [$row getOrient]
-  $inst setLocation $x [$box yMin]
-  $inst setPlacementStatus FIRM
-  return $inst
-}
-
-proc drive_net {name driver} {
-  set net [odb::dbNet_create $::block $name]
-  $net setSigType CLOCK
-  [$driver findITerm X] connect $net
-  return $net
-}
 
 # Sinks of the clock port: partition taps and the spine's own registers and gates
 set clock_net [[$block findBTerm clk] getNet]
@@ -84,68 +55,9 @@ foreach iterm [$clock_net getITerms] {
   puts "spine tree top: [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] [[$iterm getInst] getLocation]"
 }
 
-# Trunk from the port up the spine's centre to the root, its buffers evenly
-# spaced from the first row
-set clock_cells {}
-set htree_nets {}
-set net $clock_net
-for {set index 0} {$index < $trunk_buffers} {incr index} {
-  set row_index [expr {$index * ($centre_row - 1) / $trunk_buffers}]
-  set buffer [place_clock_buffer clk_trunk_${index}_buffer $clock_buffer $row_index centre]
-  [$buffer findITerm A] connect $net
-  set net [drive_net clk_trunk_$index $buffer]
-  lappend clock_cells $buffer
-  lappend htree_nets $net
-}
-set root [place_clock_buffer clk_root_buffer $clock_buffer [expr {$centre_row - 1}] centre]
-[$root findITerm A] connect $net
-set root_net [drive_net clk_root $root]
-lappend clock_cells $root
-lappend htree_nets $root_net
-
-# H-tree: a Metal5 bar across the spine at the centre, upright TopMetal1
-# bars along both spine edges, and one tap buffer at each partition's pin
-set htree_root [place_clock_buffer clk_htree_buffer $clock_buffer $centre_row centre]
-[$htree_root findITerm A] connect $root_net
-set bar_net [drive_net clk_htree $htree_root]
-lappend clock_cells $htree_root
-lappend htree_nets $bar_net
-set edge_nets {}
-foreach side {west east} {
-  set buffer [place_clock_buffer clk_htree_${side}_buffer $clock_buffer $centre_row $side]
-  [$buffer findITerm A] connect $bar_net
-  dict set edge_nets $side [drive_net clk_htree_$side $buffer]
-  lappend clock_cells $buffer
-}
-set tap_nets {}
-foreach name $part_names {
-  set pin [dict get $part_pins $name]
-  set box [$pin getBBox]
-  set side [dict get $side_of $name]
-  set buffer [place_clock_buffer clk_tap_${name}_buffer $clock_buffer [row_at [expr {([$box yMin] + [$box yMax]) / 2}]] $side]
-  [$buffer findITerm A] connect [dict get $edge_nets $side]
-  set net [drive_net clk_tap_$name $buffer]
-  $pin connect $net
-  lappend clock_cells $buffer
-  lappend tap_nets $net
-}
-set htree_nets [concat $htree_nets [dict values $edge_nets] $tap_nets]
-
-# The spine's tree hangs off the root
-foreach iterm $spine_tops {
-  $iterm disconnect
-  $iterm connect $root_net
-}
-
-global_connect
-
-puts "Trunk and H-tree"
-foreach inst $clock_cells {
-  lassign [$inst getLocation] x y
-  puts [format "  %-18s %-14s x %8.2f y %8.2f %s" [$inst getName] [[$inst getMaster] getName] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
-}
-detailed_placement
+# Trunk and H-tree by script, from the port to the partitions' clock pins
+source $flow/top/htree.tcl
+set clock_cells $htree_cells
 
 # Balance the spine's registers to the partitions' mean insertion at the
 # slow corner, with delay cells between the root and the spine's tree. The
@@ -217,12 +129,7 @@ set_dont_touch [lmap net $htree_nets {get_nets [$net getName]}]
 global_connect
 detailed_placement
 
-# Wide spacing on the scripted nets, so that their neighbours load the four
-# branches alike
-create_ndr -name htree_spacing -spacing $htree_spacing
-foreach net $htree_nets {
-  assign_ndr -ndr htree_spacing -net [$net getName]
-}
+space_htree_nets
 estimate_parasitics -placement
 report_top_clock $results/4_cts.balance.rpt [lindex $corners 0]
 

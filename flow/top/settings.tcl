@@ -61,11 +61,8 @@ set place_density 0.60
 # Port buffers and clock tree
 set port_buffer sg13g2_buf_2
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set clock_buffer sg13g2_buf_16
-set trunk_buffers 3
 set htree_layers Metal5-TopMetal1
 set pin_stack_max 3.0
-set htree_spacing {Metal5:TopMetal1 *3}
 set cts_cluster_size 8
 
 # The spine's registers are brought to the partitions' mean insertion with
