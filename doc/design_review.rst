@@ -145,9 +145,51 @@ Findings
      - The SRAMs' early clock was not budgeted inside the 0.7 ns skew target.
      - minor
      - The skew budget is split as at most 0.4 ns of SRAM lead and 0.3 ns of register spread.
-     - clock tree reports of the routed partition (not run yet)
+     - the flow's ``sram_clock_lead`` check on the routed partition at the slow corner
    * - RP-8
      - A reference-only symbol followed by a data-only symbol forms one symbol, since a data tone after a reference never starts one.
      - minor
      - Stated as a stream assumption in the specification. A marker in the stream would be needed to tell the two apart.
      - ``directed``
+
+Implementation review
+---------------------
+
+Once both levels had passed sign-off, the landed layouts, reports and
+benches were read against the requirements in the same way (IR rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - IR-1
+     - The top's static IR was fed over every TopMetal2 strap along its whole length, and the partition's over its whole TopMetal1 pins. The chip can join the top only at the die edge, and the partition is joined only where the top's straps cross its pins, so the reported drop (0.037% at the top) was too low.
+     - serious
+     - Both configurations name feed points taken from the routed grid: both ends of every TopMetal2 strap at the top, and the 594 crossings of each supply in the partition's south placement, which the north one mirrors. The grid kept its straps, since the drop rose only to 0.064% at the top and 0.082% in the partition.
+     - ``check-feed-points``; runs/009-supply-feed-points.rst
+   * - IR-2
+     - The flow repaired hold to 0.1 ns, yet sign-off found +0.025 ns at an SRAM data input. The flow's vias had a tenth of the LEF's resistance, every corner had nominal capacitance, and the layout tool's own extraction read 10% more capacitance on short nets than sign-off's.
+     - serious
+     - From global routing on, estimates take the LEF's vias and each corner's capacitance scale, the final SPEF comes from the extraction that sign-off runs, and the top repairs hold to 0.2 ns. The flow's slack lies within 1.1 ps of sign-off's on register endpoints, and sign-off's hold margin grew at both levels.
+     - ``timing-correlation``; runs/010-flow-signoff-correlation.rst
+   * - IR-3
+     - The testbench drove ``rst_n`` only just after an edge, so the rule for a fall at an arbitrary time was never exercised, and the rule for a rise between edges was not written down.
+     - minor
+     - The specification states how a fall near an edge and a rise between edges count. A new bench run holds four resets in mid-traffic at different offsets within the cycle.
+     - ``reset_async`` on the RTL and both levels' netlists; runs/011-reset-inside-the-cycle.rst
+   * - IR-4
+     - The size was given as synthesis counts of logic cells, which leave out scan flops, the clock tree, hold and port buffers and ties, so it could not be set beside the estimate of cells as placed.
+     - minor
+     - Both levels' routed cells are counted by class and the block total is given beside the estimate. NREF stays at 8, and nothing is added to reach a count.
+     - ``cell-count``
+   * - IR-5
+     - ``make signoff`` made the top in the same make call as the partition, when the top's flow chose the partition's placed abstract over its routed views because these did not exist yet, so a clean checkout would not rebuild the signed-off top.
+     - serious
+     - ``make signoff`` makes each level in a make call of its own, and every figure in the README comes from one clean rebuild.
+     - runs/014-clean-rebuild.rst
+
