@@ -235,11 +235,26 @@ $(TOP_PNR)/6_route.stamp: flow/top/6_route.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(
 $(TOP_PNR)/6_route.odb $(TOP_PNR)/6_route.def &: $(TOP_PNR)/6_route.stamp
 	$(call stage,$(TOP_PNR),top,6_route,$(TOP_LATE_ENV) IN_DB=$(abspath $(TOP_PNR))/5_grt.odb)
 
-$(TOP_PNR)/7_finish.stamp: flow/top/7_finish.tcl $(TOP_LATE_SCRIPTS) $(TOP_PNR)/6_route.def FORCE
+# Hold repair on the routed top, against its own extraction
+$(TOP_PNR)/6_route.spef: $(TOP_PNR)/6_route.def $(TOP_PART_VIEWS)/ric_part.lef flow/common/extract.tcl
+	$(call extract,$<,$@,$(TOP_PART_VIEWS)/ric_part.lef)
+
+$(TOP_PNR)/6_route_%.spef: $(TOP_PNR)/6_route.spef flow/common/scale_spef.py
+	$(PYTHON) flow/common/scale_spef.py $< $@ --capacitance $(SPEF_SCALE_$*) --corner $*
+
+$(TOP_PNR)/6_hold.stamp: flow/top/6_hold.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(TOP_PNR)/6_route.def \
+  $(foreach corner,$(TOP_CORNERS),$(TOP_PNR)/6_route_$(corner).spef) FORCE
+	$(call pnr_stamp,$(TOP_LATE_ENV))
+
+$(TOP_PNR)/6_hold.odb $(TOP_PNR)/6_hold.def &: $(TOP_PNR)/6_hold.stamp
+	$(call stage,$(TOP_PNR),top,6_hold,$(TOP_LATE_ENV) $(foreach corner,$(TOP_CORNERS),SPEF_$(corner)=$(abspath $(TOP_PNR))/6_route_$(corner).spef) \
+	  IN_DB=$(abspath $(TOP_PNR))/6_route.odb)
+
+$(TOP_PNR)/7_finish.stamp: flow/top/7_finish.tcl $(TOP_LATE_SCRIPTS) $(TOP_PNR)/6_hold.def FORCE
 	$(call pnr_stamp,$(TOP_LATE_ENV))
 
 $(TOP_PNR)/final.odb $(TOP_PNR)/final.def $(TOP_PNR)/final.v &: $(TOP_PNR)/7_finish.stamp
-	$(call stage,$(TOP_PNR),top,7_finish,$(TOP_LATE_ENV) IN_DB=$(abspath $(TOP_PNR))/6_route.odb)
+	$(call stage,$(TOP_PNR),top,7_finish,$(TOP_LATE_ENV) IN_DB=$(abspath $(TOP_PNR))/6_hold.odb)
 
 $(TOP_PNR)/final.spef: $(TOP_PNR)/final.def $(TOP_PART_VIEWS)/ric_part.lef flow/common/extract.tcl
 	$(call extract,$<,$@,$(TOP_PART_VIEWS)/ric_part.lef)

@@ -137,8 +137,9 @@ def hold_buffers(report, lef, part, top, prefix, master):
         if design is None:
             continue
         cells = logic_cells(design, lef)
-        # Repair cells are the prefix and a number; RTL registers such as hold1_q share the prefix
-        hold = [name for name in cells if re.fullmatch(re.escape(prefix) + r"[0-9]+", name.split("/")[-1])]
+        # Repair cells are the prefix and a number, and the routed top's delay cells the prefix, _pad_
+        # and a number; RTL registers such as hold1_q share the prefix
+        hold = [name for name in cells if re.fullmatch(re.escape(prefix) + r"(_pad_)?[0-9]+", name.split("/")[-1])]
         total = cell_area(design, lef, cells)
         hold_um2 = cell_area(design, lef, hold)
         shares[label] = (hold_um2, total, len(hold))

@@ -97,6 +97,12 @@ foreach {layers adjustment} $layer_adjustments {
 }
 global_route -congestion_report_file $results/5_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The port budgets pick their reference register on the arrivals at the time
+# they are read, so they are read again on the global routes
+read_sdc_checked $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 report_stage $results/5_grt_before_repair
 
 # Repairs on the global routes, then the routes again
@@ -111,6 +117,15 @@ global_connect
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $results/5_grt.congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Hold again on the final global routes, which the second route and the
+# diodes have moved by up to 0.13 ns
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 
 # Fillers before detailed routing

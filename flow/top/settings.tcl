@@ -78,10 +78,12 @@ set skew_max 0.7
 # Repairs
 set setup_margin 0.0
 
-# Hold is repaired to 0.2 ns on the global routes. The top's port and spine
-# paths lose up to 0.1 ns of it between the global routes and extraction, and
-# the partitions' views ask for up to 0.41 ns of hold at their scan inputs.
-set hold_margin 0.2
+set hold_margin 0.1
+
+# Hold is repaired again to the same margin on the routed layout, against
+# its extraction, where the ports' long wires read faster than on the global
+# routes
+set routed_hold_margin 0.1
 
 # Routing
 set antenna_cell sg13g2_antennanp
