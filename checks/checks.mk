@@ -16,7 +16,7 @@ CHECK_TIMEOUT ?= 3600
 
 checks: check-scan check-reset-x check-flat check-targets check-em check-antenna cell-count boundary-timing check-feed-points
 checks-bad: check-scan-bad check-reset-x-bad check-flat-bad check-targets-bad check-em-bad check-antenna-bad cell-count-bad \
-  boundary-timing-bad timing-correlation-bad check-feed-points-bad
+  boundary-timing-bad timing-correlation-bad check-feed-points-bad compare-views-bad
 checks-placed: check-scan check-reset-x check-flat-placed check-targets-placed
 
 # Kit views
