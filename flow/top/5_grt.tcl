@@ -97,12 +97,6 @@ foreach {layers adjustment} $layer_adjustments {
 }
 global_route -congestion_report_file $results/5_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
-
-# The port budgets pick their reference register on the arrivals at the time
-# they are read, so they are read again on the global routes
-read_sdc_checked $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
 report_stage $results/5_grt_before_repair
 
 # Repairs on the global routes, then the routes again

@@ -66,8 +66,10 @@ set pin_stack_max 3.0
 set cts_cluster_size 8
 
 # The spine's registers are brought to the partitions' mean insertion with
-# these cells, largest first, and may end up to the tolerance late
-set balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+# these cells, largest delay first, and may end up to the tolerance late. The
+# strong buffers come last as the fine steps, because on the spine tree's
+# tops even sg13g2_buf_2 adds 0.39 ns at the slow corner.
+set balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set balance_tolerance 0.03
 
 # Clock targets, checked by the flow at each corner
