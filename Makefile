@@ -48,4 +48,4 @@ ci:
 signoff:
 	$(MAKE) --no-print-directory views-part signoff-part
 	$(MAKE) --no-print-directory views-top signoff-top
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory -k checks
