@@ -21,8 +21,8 @@ not from the clock port. The SDC takes its ``-clock`` words from
 that is ``-clock clk`` alone, so the delays count from the ideal edge. Once
 the tree is built it adds ``-reference_pin`` with the register whose
 arrival is nearest the mean at every corner, for example
-``g_bank[3].u_bank.wdata_q[14]$_DFF_P_/CLK`` at the slow corner of the
-partition's last sign-off. The partition's own insertion delay is therefore
+``g_bank[3].u_bank.wdata_q[18]$_DFF_P_/CLK`` at the slow corner in the
+partition's sign-off of run 014. The partition's own insertion delay is therefore
 charged to neither side. Because the four taps arrive within a few
 picoseconds of each other (README, targets), one reference serves all four
 copies.
@@ -160,8 +160,8 @@ and ``scripts/boundary_table.py``). It read
 ``build/signoff/ric_top/layout/final.v`` and
 ``build/signoff/ric_part/layout/final.v`` with the sign-off's
 ``parasitics/slow_1p08V_125C.spef`` and ``parasitics/fast_1p32V_m40C.spef`` of
-both levels, from the whole sign-off runs recorded as run 008 (layouts of
-commit ecf219a). Every driver was annotated, and the run ended with ``112
+both levels, from the whole sign-off runs of the clean rebuild (run 014,
+commit 109e3e3). Every driver was annotated, and the run ended with ``112
 passed, 0 failed``. Each cell gives setup at the slow corner, then hold at the
 fast corner, as worst slack in ns.
 
@@ -170,13 +170,13 @@ Mode ``func``:
 ========  ================  ================  ================  ================
 Ports     u_part0           u_part1           u_part2           u_part3
 ========  ================  ================  ================  ================
-sp_in_*   +7.959 / +0.154   +8.419 / +0.174   +7.955 / +0.157   +8.416 / +0.177
-rst_n     +10.253 / +0.183  +10.260 / +0.156  +10.292 / +0.159  +10.268 / +0.155
-scan_in   +5.025 / +0.166   +4.514 / +0.342   +5.030 / +0.173   +4.782 / +0.285
-sp_out_*  +7.560 / +0.619   open              +7.667 / +0.587   open
-scan_out  +2.420 / +0.508   +2.352 / +0.720   +2.543 / +0.458   +2.400 / +0.642
-ch_in_*   +8.227 / +0.605   +8.236 / +0.606   +8.225 / +0.606   +8.238 / +0.605
-ch_out_*  +8.236 / +0.606   +8.227 / +0.605   +8.238 / +0.605   +8.225 / +0.606
+sp_in_*   +7.720 / +0.197   +8.503 / +0.149   +7.713 / +0.200   +8.497 / +0.152
+rst_n     +10.253 / +0.157  +10.299 / +0.133  +10.306 / +0.144  +10.281 / +0.136
+scan_in   +5.092 / +0.193   +4.609 / +0.389   +5.010 / +0.249   +4.634 / +0.311
+sp_out_*  +7.502 / +0.550   open              +7.617 / +0.522   open
+scan_out  +2.543 / +0.496   +2.609 / +0.769   +2.497 / +0.537   +2.579 / +0.659
+ch_in_*   +8.322 / +0.614   +8.333 / +0.614   +8.322 / +0.615   +8.333 / +0.613
+ch_out_*  +8.333 / +0.614   +8.322 / +0.614   +8.333 / +0.613   +8.322 / +0.615
 ========  ================  ================  ================  ================
 
 Mode ``shift``:
@@ -184,23 +184,24 @@ Mode ``shift``:
 ========  ================  ================  ================  ================
 Ports     u_part0           u_part1           u_part2           u_part3
 ========  ================  ================  ================  ================
-sp_in_*   +36.195 / +0.154  +36.655 / +0.174  +36.191 / +0.157  +36.652 / +0.177
-rst_n     +38.489 / +0.183  +38.496 / +0.156  +38.528 / +0.159  +38.504 / +0.155
-scan_in   +27.961 / +0.166  +27.450 / +0.342  +27.966 / +0.173  +27.718 / +0.285
-sp_out_*  +35.796 / +0.619  open              +35.903 / +0.587  open
-scan_out  +25.956 / +0.508  +25.888 / +0.720  +26.079 / +0.457  +25.936 / +0.642
-ch_in_*   +36.463 / +0.605  +36.472 / +0.606  +36.461 / +0.606  +36.474 / +0.605
-ch_out_*  +36.472 / +0.606  +36.463 / +0.605  +36.474 / +0.605  +36.461 / +0.606
+sp_in_*   +35.956 / +0.197  +36.739 / +0.149  +35.948 / +0.200  +36.733 / +0.152
+rst_n     +38.489 / +0.157  +38.535 / +0.133  +38.542 / +0.144  +38.517 / +0.136
+scan_in   +28.028 / +0.193  +27.546 / +0.389  +27.946 / +0.249  +27.570 / +0.311
+sp_out_*  +35.738 / +0.550  open              +35.853 / +0.522  open
+scan_out  +26.079 / +0.496  +26.145 / +0.769  +26.033 / +0.537  +26.115 / +0.659
+ch_in_*   +36.558 / +0.614  +36.569 / +0.614  +36.558 / +0.615  +36.569 / +0.613
+ch_out_*  +36.569 / +0.614  +36.558 / +0.614  +36.569 / +0.613  +36.558 / +0.615
 ========  ================  ================  ================  ================
 
-The copies differ by at most 0.52 ns of setup slack in any group (on
-``scan_in``), and the chain hops of both columns are within 15 ps of each
-other. The smallest setup slack is on ``scan_out`` (2.352 ns in ``u_part1``).
-That path runs from the last flop of a chain down the spine to the top's
-``scan_out`` port, so it is bound by the top's 5.3 ns output budget rather
-than by the partition's share. The smallest hold slack is 0.154 ns on the
-spine inputs of ``u_part0``, which have a minimum delay of 0. The chain hops
-keep 0.605 ns of hold slack at the fast corner, so the padding that each copy
+The copies differ by at most 0.79 ns of setup slack in any group (on the
+spine inputs), and the chain hops of
+both columns are within 11 ps of each other. The smallest setup slack is on
+``scan_out`` (2.497 ns in ``u_part2``). That path runs from the last flop of
+a chain down the spine to the top's ``scan_out`` port, so it is bound by the
+top's 5.3 ns output budget rather than by the partition's share. The smallest
+hold slack is 0.133 ns on ``rst_n`` of ``u_part1``, and the spine inputs,
+which have a minimum delay of 0, keep at least 0.149 ns. The chain hops keep
+0.613 ns of hold slack at the fast corner, so the padding that each copy
 carries on its chain inputs covers the unshared clock path in every placement.
 Hold slack is the same in both modes to within 1 ps, since the period does not
 enter a hold check.

@@ -170,12 +170,12 @@ benches were read against the requirements in the same way (IR rows).
    * - IR-1
      - The top's static IR was fed over every TopMetal2 strap along its whole length, and the partition's over its whole TopMetal1 pins. The chip can join the top only at the die edge, and the partition is joined only where the top's straps cross its pins, so the reported drop (0.037% at the top) was too low.
      - serious
-     - Both configurations name feed points taken from the routed grid: both ends of every TopMetal2 strap at the top, and the 594 crossings of each supply in the partition's south placement, which the north one mirrors. The grid kept its straps, since the drop rose only to 0.064% at the top and 0.082% in the partition.
+     - Both configurations name feed points taken from the routed grid: both ends of every TopMetal2 strap at the top, and the 594 crossings of each supply in the partition's south placement, which the north one mirrors. The grid kept its straps, since the drop rose only to 0.116% at the top and 0.082% in the partition.
      - ``check-feed-points``; runs/009-supply-feed-points.rst
    * - IR-2
      - The flow repaired hold to 0.1 ns, yet sign-off found +0.025 ns at an SRAM data input. The flow's vias had a tenth of the LEF's resistance, every corner had nominal capacitance, and the layout tool's own extraction read 10% more capacitance on short nets than sign-off's.
      - serious
-     - From global routing on, estimates take the LEF's vias and each corner's capacitance scale, the final SPEF comes from the extraction that sign-off runs, and the top repairs hold to 0.2 ns. The flow's slack lies within 1.1 ps of sign-off's on register endpoints, and sign-off's hold margin grew at both levels.
+     - From global routing on, estimates take the LEF's vias and each corner's capacitance scale, the final SPEF comes from the extraction that sign-off runs, and the top repairs hold once more on its routed extraction. The flow's slack lies within 1.3 ps of sign-off's on register endpoints, and sign-off's hold margin grew at both levels (+0.025 to +0.052 ns in the partition, +0.092 to +0.101 ns at the top).
      - ``timing-correlation``; runs/010-flow-signoff-correlation.rst
    * - IR-3
      - The testbench drove ``rst_n`` only just after an edge, so the rule for a fall at an arbitrary time was never exercised, and the rule for a rise between edges was not written down.

@@ -3,34 +3,87 @@ Integration notes
 
 The block is delivered as one hard macro, ``ric_top``, for each of the three
 places on the line card chip. It is a rectangle of 3533.76 um by 3273.48 um
-with all signal ports at the south end of its central spine, and it draws its
-supply from TopMetal2 straps. This page lists what the chip needs to place,
-power, clock and time it.
+(11,567,693 um2) with every signal port at the south end of its central
+spine, and it takes its supply from TopMetal2 straps that run across its
+whole width. Inside are four copies of the partition ``ric_part``
+(1675.20 um by 1621.62 um), two on each side of the spine, and the spine's
+own logic. This page is for the colleague who places, powers, clocks, times
+and verifies the copies on the chip.
 
-Views
------
-
-Every view is built by make from a clean checkout. None is committed.
-
-=============================  ===========================================  ===============
-View                           File                                         Target
-=============================  ===========================================  ===============
-assembled GDS                  ``build/ric_top/final.gds``                  ``gds-top``
-top DEF and netlist            ``build/ric_top/pnr/final.def``, ``.v``      ``route-top``
-partition GDS                  ``build/ric_part/final.gds``                 ``gds-part``
-partition abstract             ``build/ric_part/views/ric_part.lef``        ``views-part``
-partition Liberty, per corner  ``build/ric_part/views/ric_part_*.lib``      ``views-part``
-partition netlist, SPEF, SDC   ``build/ric_part/views/``                    ``views-part``
-H-tree script                  ``flow/top/4_cts.tcl``                       ``cts-top``
-budgets                        ``constraints/ric_top.sdc``,
-                               ``constraints/ric_part.sdc``
-=============================  ===========================================  ===============
-
-Ports and timing
+Outline and pins
 ----------------
 
-The ports and their behaviour are specified in doc/interface.rst. The
-block's constraints, which the chip's own must match at the boundary:
+The abstract ``ric_top.lef`` has its origin at the lower left corner and is
+class BLOCK. All 137 signal pins lie on the south edge, between x = 1691.42
+and 1842.34 um, around the spine's centre at 1766.88 um: 84 on Metal2, 52 on
+Metal4 and ``clk`` on TopMetal1. The ports and their behaviour are given in
+doc/interface.rst. The copies may be placed in any of the four orientations
+that keep the spine upright (N, FN, FS, S); a flip about the x axis puts the
+pins on the north edge.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are offered on TopMetal2, the kit's top metal. The straps
+are 5 um wide on a 60 um pitch for each net: ``VSS`` at y = 18.78 + 60 k um
+(k = 0 to 54) and ``VDD`` at y = 48.78 + 60 k um (k = 0 to 53). Each runs
+from x = 0.96 to 3532.80 um, so the chip's grid must continue them at the
+west and east edges, where the chip's own TopMetal2 straps join each strap
+end. Nothing can reach the block's grid from above.
+
+The block was signed off with exactly that feed: both ends of every strap
+held at the supply, and nothing else (``signoff/ric_top.feed.toml``). The
+static drop at the workload's power is then 0.116% at the top, and 0.082%
+in a partition fed where the top's straps cross its TopMetal1 pins. The 3%
+limit is shared as 1.0% at the top and 2.0% in a partition, since the drops
+add, and the chip's own drop up to the strap ends comes on top of both. The
+block draws 72.5 mW at the typical corner on the workload (run 014).
+
+Clock
+-----
+
+``clk`` enters on TopMetal1 at the spine's south end. A trunk of three
+buffers takes it up the spine to a root at the centre, and the H-tree
+(``flow/top/htree.tcl``) feeds one tap beside each partition's clock pin over
+a Metal5 bar and TopMetal1 bars along the spine's edges. The spine's own
+registers hang off the root through their own tree, balanced to the
+partitions' mean insertion with delay cells. The chip's clock tree must
+balance to the block's insertion at the ``clk`` pin:
+
+======  ==========  ==================  ==================  ==========
+Corner  Taps (ns)   Spine registers     Latest register     Skew (ns)
+                    mean (ns)           (ns)
+======  ==========  ==================  ==================  ==========
+slow    1.050-1.055 2.334               2.524               0.333
+fast    0.453-0.455 0.981               1.097               0.157
+======  ==========  ==================  ==================  ==========
+
+The figures are the flow's routed clock reports of run 014, at 5% OCV.
+Inside the block the port registers count their budgets from the mean
+arrival, so the chip's port paths see the block as a set of registers
+clocked about 2.3 ns (slow) and 1.0 ns (fast) after ``clk``.
+
+Reset and scan
+--------------
+
+``rst_n`` is asynchronous and synchronized inside the block. Every path from
+``rst_n`` is bounded at 5 ns, and the chip must hold it for at least four
+rising edges of ``clk``. The decoder must ignore the first output sample
+after a fall, and the block accepts words from the third edge after the
+edge that first samples ``rst_n`` high (doc/interface.rst, Reset). In shift
+mode the tester holds ``rst_n`` high.
+
+There are 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``.
+Chains 4k to 4k+3 run through partition k (901 or 902 flops each), and
+chains 16 and 17 through the top (1,638 and 1,639 flops), 17,705 flops in
+all. ``scan_en`` high selects shift, and the clock gates are then
+transparent. ``make check-scan`` flushes every chain on the final netlists.
+
+Timing
+------
+
+The chip's constraints at the block's boundary must match the block's own.
+doc/budgets.rst gives every budget of both levels with its derivation:
 
 =======  ===============  ==================================================
 Mode     Ports            Budget
@@ -39,51 +92,63 @@ func     ``clk``          11.764 ns, uncertainty 0.35 ns setup, 0.05 ns hold
 func     ``in_*``         input delay 4.7 ns max, 0 min, from the mean
                           clock arrival at the port registers
 func     ``out_*``        output delay 5.3 ns max, 0 min
-func     ``rst_n``        asynchronous, at most 5 ns to the synchronizer
-shift    all ports        10 ns in and out at a 40 ns period, ``scan_en``
-                          high, ``rst_n`` held high
+func     ``rst_n``        asynchronous, at most 5 ns
+shift    every port       10 ns in and out at a 40 ns period, ``scan_en``
+                          held high, ``rst_n`` held high
 =======  ===============  ==================================================
 
-Inputs are timed as driven by ``sg13g2_buf_4`` and outputs into 40 fF. Every
-port meets a buffer at the block edge.
+Inputs are timed as driven by ``sg13g2_buf_4`` and outputs into 40 fF, and
+every port has a buffer at the block's edge. The Liberty views hold the
+block's arcs at the slow, typical and fast corners. One arc cannot be held
+in Liberty: the bound on ``rst_n`` ignores the clock's latency, and the
+view's recovery arc counts the synchronizer's clock insertion, so the chip
+must keep ``set_max_delay 5.0 -ignore_clock_latency`` on the paths from its
+reset driver to ``rst_n`` itself. runs/012-views-and-liberty.rst compares the
+views with sign-off's timing of the layout.
 
-Clock and reset
----------------
+Routing, keep-outs and fill
+---------------------------
 
-``clk`` enters at the spine's south end. A trunk of three buffers takes it
-up the spine to the root at the spine's centre, and an H-tree on Metal5 and
-TopMetal1 feeds one tap on each partition's spine edge. The four branches are
-placed and routed by script, so they are equal by construction. The top's
-own registers hang off the root through their own tree, balanced to the
-partitions' mean insertion. The chip's clock should arrive at ``clk`` with
-the block's insertion (about 2.4 ns at the slow corner, see runs/) in its
-own balance.
+The block uses Metal1 to Metal5 and TopMetal1 for signals and clock, and
+TopMetal1 and TopMetal2 for its grid. The abstract obstructs every layer
+from Metal1 to TopMetal2 over the whole outline, so chip wiring goes around
+the block and never over it. Between two copies the chip needs room for
+its joining TopMetal2 straps at the west and east edges (the kit's TopMetal2
+rules: 2 um wide at least, 2 um apart) and for its signal wires to the south
+edge pins of each copy. The partitions' halo and the block's own keep-outs
+lie inside the outline.
 
-``rst_n`` is synchronized inside the block. The decoder must ignore the
-first output sample after an asynchronous fall of ``rst_n`` (doc/interface.rst,
-Reset). After ``rst_n`` rises the block accepts words from the third edge on.
+The block is delivered without metal fill. The chip fills all its layers
+once, the three copies included, with the kit's fill, and runs the kit's
+density rules on the whole chip. runs/013-fill-trial.rst shows what the
+kit's fill and density rules give on the block alone.
 
-Scan
-----
-
-The block has 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``:
-chains 4k to 4k+3 run through partition k (901 or 902 flops each) and chains
-16 and 17 through the top (1,638 and 1,639 flops). ``scan_en`` selects shift.
-The chains are stitched by location in the layout flows and are flushed by
-``make check-scan``.
-
-Power
+Views
 -----
 
-The supply nets are ``VDD`` and ``VSS`` at 1.2 V nominal. The block offers
-them on TopMetal2 straps across the whole outline, and the chip's grid must
-connect to those straps. Inside, each partition carries its grid on Metal5
-and TopMetal1 and the top joins the partitions' TopMetal1 pins. The static
-IR limit of 3% is shared as 2.0% inside a partition and 1.0% in the top,
-since the drops of the levels add.
+Every view is built by make from a clean checkout, and none is committed.
+``make handoff`` builds all of them and collects them under
+``build/handoff/`` with ``MANIFEST.txt``, which lists each file's size and
+sha256.
 
-Routing
--------
+=============================  =============================================  ================
+View                           File in ``build/handoff/``                     Target
+=============================  =============================================  ================
+assembled GDS                  ``ric_top/ric_top.gds``                        ``gds-top``
+abstract                       ``ric_top/ric_top.lef``                        ``views-top``
+Liberty, per corner            ``ric_top/ric_top_{slow,typ,fast}.lib``        ``views-top``
+SPEF, per corner               ``ric_top/ric_top_{slow,typ,fast}.spef``       ``views-top``
+final netlist                  ``ric_top/ric_top.v``                          ``views-top``
+constraints, per mode          ``ric_top/ric_top_{func,shift}.sdc``           ``views-top``
+partition GDS                  ``ric_part/ric_part.gds``                      ``gds-part``
+partition abstract, Liberty,   ``ric_part/``                                  ``views-part``
+SPEF, netlist, constraints
+H-tree script                  ``flow/top/htree.tcl`` (in the repository)     ``cts-top``
+budgets                        doc/budgets.rst (in the repository)
+=============================  =============================================  ================
 
-The block uses Metal1 to TopMetal1 for signals and TopMetal2 for its grid,
-so chip-level wires should go around it rather than over it.
+The constraint files are plain SDC, written per mode from the routed block.
+Their budgets name the register nearest the mean clock arrival as their
+``-reference_pin``, so they are read with the block's own netlist. Each
+Liberty view was written in a session of its own, from constraints without
+the input driver, so that one corner's delays never stand in another's.

@@ -467,6 +467,30 @@ Full scan with muxed scan flops. Partition k carries chains 4k to 4k+3 on
 ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``, and the top carries chains 16
 and 17. ``scan_en`` high selects shift; clock gates are transparent then.
 
+Size
+----
+
+The plan estimates 18,000 cells a partition and 10,000 at the top, about
+82,000 cells and 16 SRAMs in the block. As placed and routed, the block
+holds 108,324 cells, fill, antenna diodes and macros aside (``make
+cell-count``, run 014):
+
+=======================  ========  =======  =======================
+Class                    ric_part  ric_top  Block (top + 4 copies)
+=======================  ========  =======  =======================
+logic                    13,945    5,993    61,773
+scan flops               3,607     3,277    17,705
+clock buffers and gates  706       724      3,548
+hold cells               749       396      3,392
+port buffers             187       110      858
+ties                     4,443     3,276    21,048
+all placed cells         23,637    13,776   108,324
+=======================  ========  =======  =======================
+
+Every flop of the kit has a reset pin, and a flop without a reset ties it
+off, so ties make a fifth of the count. NREF is 8, the largest setting that
+the stream can fill, so the planned size is the one measured here.
+
 RTL freeze
 ----------
 

@@ -49,6 +49,11 @@ the grid keeps its straps. The via stacks under the straps remain the
 busiest shapes (68% of the LEF's DC limit in the partition, read per square
 micron of cut).
 
+On the layouts of the clean rebuild (run 014), whose top has a rebuilt
+balance and routed hold stage, the top's drop is 0.108% (VDD) and 0.116%
+(VSS), and the partition's 0.082% and 0.078%. Its worst via stack carries
+33.0% of its limit at the top and 68.3% in the partition.
+
 The partition's drop is taken with its feed points held ideal. In the chip
 each crossing sits at the top grid's own voltage there, so the two levels'
 drops add, which the 3% budget already assumes. The chip's grid and its

@@ -76,5 +76,10 @@ ric_top     setup +1.969,     setup +1.858,
 ==========  ================  ================
 
 The hold cells of the partition went from 1.93% to 2.29% of the cell area
-by the flow's count. ``make timing-correlation`` fails on a case that holds
+by the flow's count. The top's hold margin of 0.2 ns was later replaced by a
+hold stage on its routed extraction (run 014). On the layouts of that clean
+rebuild ``make timing-correlation`` gives at most 0.5 ps in the partition
+and 1.3 ps on the top's register endpoints, and -70.9 ps (fast) and
+-167.7 ps (shift, slow) on the top's ``scan_out`` rows, with sign-off's hold
+at +0.052 ns (partition) and +0.101 ns (top). ``make timing-correlation`` fails on a case that holds
 one endpoint 30 ps off in each check (``timing-correlation-bad``).

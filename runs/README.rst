@@ -27,9 +27,16 @@ Record  Commit   Level     Stage reached     WNS (ns)  TNS     Hold      Overflo
                            (flat timing)
 008     f417fe9  ric_part  sign-off, PASS    +1.715    0       +0.025    122        0      414,754
 008     f417fe9  ric_top   sign-off, PASS    +1.969    0       +0.092    368        0      306,966
+010     9aef12d  ric_part  slack only        +1.716    0       +0.052    n/a        n/a    414,942
+010     9aef12d  ric_top   slack only        +1.858    0       +0.132    n/a        n/a    n/a
+014     109e3e3  ric_part  sign-off, PASS    +1.716    0       +0.052    97         0      414,942
+014     109e3e3  ric_top   sign-off, PASS    +1.756    0       +0.101    117        0      309,377
+014     109e3e3  both      own checks        +1.716    0       +0.010    n/a        n/a    n/a
+                           (flat timing)
 ======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
 
-Synthesis "met" is the synthesis tool's own layout estimate. Placement hold
+Synthesis "met" is the synthesis tool's own layout estimate. Run 010 timed
+its layouts with ``signoff run --only slack`` and nothing else. Placement hold
 is with ideal clocks, before hold repair. Runs 007 and 008 judged the layouts of
 commit ecf219a with the RTL of 61b84ae, whose netlists are the same; run
 008 also has the directed cases of 355e20b and the top's extra rules.
@@ -46,4 +53,11 @@ Record                                 What it decided
 006-own-checks.rst                     the project's own checks on routed data
 007-top-signoff.rst                    top sign-off, own checks on its extraction
 008-directed-cases-and-antenna.rst     new directed cases, extra rules, antenna check
+009-supply-feed-points.rst             static IR fed at the chip's joins
+010-flow-signoff-correlation.rst       the flow's parasitics matched to sign-off's
+011-reset-inside-the-cycle.rst         reset falls and rises inside the cycle
+012-views-and-liberty.rst              hand-off views, Liberty against sign-off,
+                                       H-tree script
+013-fill-trial.rst                     the kit's fill and density rules on a copy
+014-clean-rebuild.rst                  one clean make signoff for every figure
 =====================================  ==============================================
