@@ -5,13 +5,14 @@ BUILD ?= build
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/fill.mk
 -include flow/views.mk
 -include checks/checks.mk
 
 .PHONY: help vectors model-check vectors-check signoff-bench ci signoff
 
 help:
-	@echo "targets: ci signoff vectors sim synth place-part route-part place-top route-top gds-top views handoff equivalence early checks"
+	@echo "targets: ci signoff vectors sim synth place-part route-part place-top route-top gds-top views handoff equivalence early checks fill-trial"
 
 # Test vectors from the reference model
 vectors:
