@@ -1,5 +1,5 @@
-Metal fill trial on the assembled top
-=====================================
+013 Metal fill trial on the assembled top
+=========================================
 
 The block is delivered without metal fill, because chip integration fills
 the whole chip with the three ``ric_top`` blocks in it. To learn what that
