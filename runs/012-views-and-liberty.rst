@@ -4,7 +4,7 @@
 ``make views`` builds both levels' hand-off views from the routed
 databases, and ``make handoff`` collects them with both GDS files under
 ``build/handoff/`` and writes ``MANIFEST.txt`` (size and sha256 of each of
-the 22 files). The figures below are from the clean rebuild of run 014
+the 22 files, in the release run 015). The figures below are from the clean rebuild of run 014
 (commit 109e3e3). ``make compare-views`` ran on its views and its sign-off
 runs.
 

@@ -33,6 +33,8 @@ Record  Commit   Level     Stage reached     WNS (ns)  TNS     Hold      Overflo
 014     109e3e3  ric_top   sign-off, PASS    +1.756    0       +0.101    117        0      309,377
 014     109e3e3  both      own checks        +1.716    0       +0.010    n/a        n/a    n/a
                            (flat timing)
+015     ea37d7c  ric_part  release, PASS     +1.716    0       +0.052    97         0      414,942
+015     ea37d7c  ric_top   release, PASS     +1.756    0       +0.101    117        0      309,377
 ======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
 
 Synthesis "met" is the synthesis tool's own layout estimate. Run 010 timed
@@ -60,4 +62,5 @@ Record                                 What it decided
                                        H-tree script
 013-fill-trial.rst                     the kit's fill and density rules on a copy
 014-clean-rebuild.rst                  one clean make signoff for every figure
+015-release-1.0.rst                    the release run and the hand-off files
 =====================================  ==============================================
