@@ -375,24 +375,39 @@ every word that enters after the packet.
 
 Registers, one set per line:
 
-=====  ========  ======  =======  ===============================================
-Addr   Name      Access  Reset    Contents
-=====  ========  ======  =======  ===============================================
-0x0    CTRL      RW      0x0013   bit 0 cancel enable, bit 1 adapt enable,
-                                  bits 7:4 step size k (mu = 2^-k)
-0x1    RESTART   RW      0x0000   any write sets the restart request; bit 0 reads
-                                  it; it clears when the line's next accepted
-                                  tone word takes it to the partition
-0x2    ERRORS    RW      0x0000   error count, saturating at 0xFFFF; any write
-                                  clears it
-0x3    REFCOUNT  RO      0x0000   reference count of the current symbol
-0x4    RECIPM    RO      0x0000   reciprocal mantissa R
-0x5    RECIPE    RO      0x0000   reciprocal exponent X in bits 4:0
-other  none      RO      0x0000   reads as zero, writes are ignored
-=====  ========  ======  =======  ===============================================
+=====  =========  ======  =======  ===============================================
+Addr   Name       Access  Reset    Contents
+=====  =========  ======  =======  ===============================================
+0x0    CTRL       RW      0x0013   bit 0 cancel enable, bit 1 adapt enable,
+                                   bits 7:4 step size k (mu = 2^-k)
+0x1    RESTART    RW      0x0000   any write sets the restart request; bit 0 reads
+                                   it; it clears when the line's next accepted
+                                   tone word takes it to the partition
+0x2    ERRORS     RW      0x0000   error count, saturating at 0xFFFF; any write
+                                   clears it
+0x3    REFCOUNT   RO      0x0000   reference count of the current symbol
+0x4    RECIPM     RO      0x0000   reciprocal mantissa R
+0x5    RECIPE     RO      0x0000   reciprocal exponent X in bits 4:0
+0x6    DATACOUNT  RO      0x0000   data count of the current symbol in bits 10:0,
+                                   0 to 2047 (release 1.1)
+other  none       RO      0x0000   reads as zero, writes are ignored
+=====  =========  ======  =======  ===============================================
 
 Unused bits read as zero. Writes to read-only registers are ignored. A word
 entering in the cycle after a write sees the new value.
+
+DATACOUNT is the data count that the top keeps for the stream rules (see
+Symbols). It counts every accepted data tone of the symbol, including those
+that pass unchanged or carry a surplus error, and holds at 2047. A line that
+has seen no tone word since reset reads 0. Read in the idle cycles after a
+symbol, DATACOUNT gives the number of data tones that the line accepted in it,
+so lost tones show per line without summing ERRORS over time. For example,
+after a symbol of 8 references and 1,024 data tones it reads 0x0400.
+
+A dropped duplicate tone word (one whose index is not above the previous
+word's) still starts a new symbol. A read after such a symbol then gives the
+data tones accepted since the drop, not the total of the symbol that the FEQ
+sent.
 
 Where requests meet
 -------------------
@@ -419,6 +434,18 @@ Where requests meet
      - returns the value before or after that reference (before a reference that starts a symbol, the previous symbol's value or zero); the order is free. A symbol start of the line, by any word including a dropped one, ends that window, and later reads return the new symbol's value
    * - read of REFCOUNT after a reference
      - includes that reference
+   * - read of DATACOUNT after a data tone of the line
+     - includes that tone, whether it was computed, passed or a surplus word
+   * - read of DATACOUNT after a dropped word of the line that starts no symbol
+     - the count is unchanged, because a dropped word is not counted
+   * - read of DATACOUNT after a symbol start of the line by an accepted word
+     - the count restarts, at 1 if the starting word is a data tone and at 0 if it is a reference
+   * - read of DATACOUNT after a symbol start of the line by a dropped word
+     - 0, and later data tones count from there
+   * - read of DATACOUNT before the line's first tone word since reset, from the first cycle in which a word can be accepted
+     - 0
+   * - read of DATACOUNT after the line's 2,046th, 2,047th and later data tones of a symbol
+     - 2046, then 2047 for every later data tone of that symbol
    * - coefficient read and a buffered write-back of the same address
      - the read takes the buffered data
    * - two partitions' outputs and a response at the output merge
@@ -500,3 +527,11 @@ branch coverage of the testbench above 90% at both levels. A later change to
 ``rtl/`` needs a reason from a sign-off report, a review item or a failing
 test, named in its commit message, and then repeats synthesis, layout and
 the whole sign-off of every level that it touches.
+
+Release 1.1 adds the register DATACOUNT. Its reason is that lost tones per
+line can be seen without summing ERRORS over time. The change is confined to
+``ric_top`` (the classify stage and the line registers) and is made on the
+released layout of ``ric_top`` rather than by a new place and route.
+``ric_part`` is unchanged and keeps its 1.0 netlist, layout and sign-off.
+Ports, latency, the tone path and every other register are as in release
+1.0.
