@@ -42,7 +42,8 @@
       "+test=long",
       "+test=random",
       "+test=directed",
-      "+test=reset_async"
+      "+test=reset_async",
+      "+test=datacount"
     ]
   },
   "spec": "doc/interface.rst",
