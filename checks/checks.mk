@@ -122,14 +122,25 @@ flat_session = env PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) RIC_MODE=$(
   timeout $(CHECK_TIMEOUT) $(CHECK_PIN) $(call check_timer,checks/flat_timing.tcl) > $(1)/$(2)_$(3).log 2>&1 \
   || { tail -5 $(1)/$(2)_$(3).log; rm -f $(1)/$(2)_$(3).rpt; };
 
+# $(call flat_reference,FOLDER,MODE,CORNER): the top's constraints with the budgets' reference register
+# named, picked over the top's own registers with the partition's Liberty view of the corner, as the
+# top's sign-off picks it
+CHECK_PART_VIEWS ?= $(BUILD)/ric_part/views
+flat_reference = env PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) RIC_MODE=$(2) CORNER=$(3) \
+  SDC_FILE=constraints/ric_top.sdc TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(call check_spef,TOP,$(3)) \
+  PART_LEF=$(CHECK_PART_LEF) PART_VIEW=$(CHECK_PART_VIEWS)/ric_part_$(3).lib REFERENCE_SDC=$(1)/$(2)_$(3).sdc \
+  timeout $(CHECK_TIMEOUT) $(CHECK_PIN) $(call check_timer,checks/flat_timing.tcl) > $(1)/$(2)_$(3)_reference.log 2>&1 \
+  || { tail -5 $(1)/$(2)_$(3)_reference.log; rm -f $(1)/$(2)_$(3).sdc; };
+
 # Routed and extracted: both levels' final netlists and parasitics
 FLAT_OUT := $(CHECKS_OUT)/flat
 flat-reports:
 	@mkdir -p $(FLAT_OUT)
-	@rm -f $(FLAT_OUT)/*.rpt
-	@echo "flat timing: $(CHECK_TOP_NETLIST) with $(CHECK_PART_NETLIST)"
-	@$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(FLAT_OUT),$(mode),$(corner),\
-	  $(CHECK_TOP_NETLIST),$(CHECK_PART_NETLIST),$(call check_spef,TOP,$(corner)),$(call check_spef,PART,$(corner)),1))) true
+	@rm -f $(FLAT_OUT)/*.rpt $(FLAT_OUT)/*.sdc
+	@echo "flat timing: $(CHECK_TOP_NETLIST) with $(CHECK_PART_NETLIST), budgets' reference on $(CHECK_PART_VIEWS)"
+	@$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_reference,$(FLAT_OUT),$(mode),$(corner)) \
+	  $(call flat_session,$(FLAT_OUT),$(mode),$(corner),$(CHECK_TOP_NETLIST),$(CHECK_PART_NETLIST),\
+	  $(call check_spef,TOP,$(corner)),$(call check_spef,PART,$(corner)),1,$(FLAT_OUT)/$(mode)_$(corner).sdc))) true
 
 check-flat: flat-reports
 	@$(PYTHON) scripts/flat_timing.py --routed $(wildcard $(FLAT_OUT)/*.rpt)

@@ -2,8 +2,6 @@
 
 set corner $::env(CORNER)
 set mode $::env(RIC_MODE)
-set report $::env(REPORT)
-set partitions $::env(PARTITIONS)
 
 # Kit views of the corner. The SRAM's Liberty comes from the kit, like the flow's.
 set lef_dir $::env(PLATFORM_DIR)/lef
@@ -21,7 +19,26 @@ read_lef $lef_dir/$sram.lef
 read_liberty $lib_dir/sg13g2_stdcell_[lindex $suffix 0].lib
 read_liberty $sram_lib_dir/${sram}_[lindex $suffix 1].lib
 
+# Budgets' reference session. The top's sign-off and its views time each
+# partition as its Liberty view, so the mean clock arrival that places the
+# port budgets is taken over the top's own registers alone. We link the top
+# the same way here, let the SDC pick its reference register, and write the
+# constraints with that register named, for the flat session to read.
+if {[info exists ::env(REFERENCE_SDC)]} {
+  read_lef $::env(PART_LEF)
+  read_liberty $::env(PART_VIEW)
+  read_verilog $::env(TOP_NETLIST)
+  link_design ric_top
+  read_spef $::env(TOP_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  write_sdc $::env(REFERENCE_SDC)
+  exit
+}
+
 # Both levels' netlists, linked with the hierarchy kept so that each SPEF lands on its instance
+set report $::env(REPORT)
+set partitions $::env(PARTITIONS)
 read_verilog $::env(PART_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design -hier ric_top
@@ -44,7 +61,7 @@ proc read_parasitics {partitions} {
 set spef_files [read_parasitics $partitions]
 set parasitics [lindex {none partial extracted} [llength $spef_files]]
 
-# The SDC places its port budgets at the mean clock arrival once the tree is built
+# With a tree, the SDC is the reference session's, so its budgets already name their reference register
 set clocks ideal
 if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "1"} {
   set ::clock_tree_built 1
@@ -83,6 +100,23 @@ puts $out [format "setup_tns %.4f" [total_negative_slack -max]]
 puts $out [format "hold_wns %.4f" [worst_slack -min]]
 puts $out [format "hold_tns %.4f" [total_negative_slack -min]]
 
+# Worst slack through each group of the top's ports
+set port_groups {
+  in       {in_valid in_data*}
+  out      {out_valid out_data*}
+  scan_in  {scan_in*}
+  scan_out {scan_out*}
+}
+dict for {group patterns} $port_groups {
+  set worst {}
+  foreach property {slack_max slack_min} {
+    set slacks [lmap port [get_ports $patterns] { get_property $port $property }]
+    set slack [tcl::mathfunc::min {*}$slacks]
+    lappend worst [expr {$slack > 1e20 ? "none" : [format %.4f $slack]}]
+  }
+  puts $out "port $group [join $worst]"
+}
+
 # Clock arrival at every flop and SRAM clock pin, once there is a tree to propagate through.
 # Late is the derated maximum, and mid lies halfway between early and late, as the sign-off
 # counts latency.
@@ -95,6 +129,9 @@ if {$clocks eq "ideal"} {
   set mid_max {-1e9 none}
   set mid_min {1e9 none}
   set sinks 0
+  set mid_sum 0.0
+  set top_sinks 0
+  set top_sum 0.0
   foreach pin [all_registers -clock_pins -rise_clock clk] {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
@@ -106,12 +143,31 @@ if {$clocks eq "ideal"} {
     if {$mid > [lindex $mid_max 0]} { set mid_max [list $mid $name] }
     if {$mid < [lindex $mid_min 0]} { set mid_min [list $mid $name] }
     incr sinks
+    set mid_sum [expr {$mid_sum + $mid}]
+    if {[lindex [split $name /] 0] ni $partitions} {
+      incr top_sinks
+      set top_sum [expr {$top_sum + $mid}]
+    }
   }
   puts $out "arrivals $sinks"
   puts $out [format "late_max %.4f %s" {*}$late_max]
   puts $out [format "late_min %.4f %s" {*}$late_min]
   puts $out [format "mid_max %.4f %s" {*}$mid_max]
   puts $out [format "mid_min %.4f %s" {*}$mid_min]
+  puts $out [format "mid_mean %.4f %.4f" [expr {$mid_sum / $sinks}] [expr {$top_sum / $top_sinks}]]
+
+  # Register that the budgets count from, as the SDC names it
+  set sdc_text [read [set file [open $::env(SDC_FILE)]]]
+  close $file
+  set matches [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} $sdc_text]
+  set references [lsort -unique [lmap {match name} $matches { set name }]]
+  if {[llength $references] != 1} {
+    error "the SDC names [llength $references] reference registers, not one"
+  }
+  set reference [get_pins [lindex $references 0]]
+  set late [get_property $reference arrival_max_rise]
+  set early [get_property $reference arrival_min_rise]
+  puts $out [format "reference %s %.4f" [get_full_name $reference] [expr {($late + $early) / 2.0}]]
 
   # Tap arrival: the partition's clock port, read at the cells inside that it drives
   foreach instance $partitions {

@@ -50,13 +50,13 @@ registers hang off the root through their own tree, balanced to the
 partitions' mean insertion with delay cells. The chip's clock tree must
 balance to the block's insertion at the ``clk`` pin:
 
-======  ==========  ==================  ==================  ==========
-Corner  Taps (ns)   Spine registers     Latest register     Skew (ns)
-                    mean (ns)           (ns)
-======  ==========  ==================  ==================  ==========
-slow    1.050-1.055 2.334               2.524               0.333
-fast    0.453-0.455 0.981               1.097               0.157
-======  ==========  ==================  ==================  ==========
+======  ===========  ==================  ==================  ==========
+Corner  Taps (ns)    Spine registers     Latest register     Skew (ns)
+                     mean (ns)           (ns)
+======  ===========  ==================  ==================  ==========
+slow    1.050-1.055  2.334               2.524               0.333
+fast    0.453-0.455  0.981               1.097               0.157
+======  ===========  ==================  ==================  ==========
 
 The figures are the flow's routed clock reports of run 014, at 5% OCV.
 Inside the block the port registers count their budgets from the mean
@@ -97,14 +97,112 @@ shift    every port       10 ns in and out at a 40 ns period, ``scan_en``
                           held high, ``rst_n`` held high
 =======  ===============  ==================================================
 
-Inputs are timed as driven by ``sg13g2_buf_4`` and outputs into 40 fF, and
-every port has a buffer at the block's edge. The Liberty views hold the
-block's arcs at the slow, typical and fast corners. One arc cannot be held
-in Liberty: the bound on ``rst_n`` ignores the clock's latency, and the
-view's recovery arc counts the synchronizer's clock insertion, so the chip
-must keep ``set_max_delay 5.0 -ignore_clock_latency`` on the paths from its
-reset driver to ``rst_n`` itself. runs/012-views-and-liberty.rst compares the
-views with sign-off's timing of the layout.
+Inputs are timed as driven by ``sg13g2_buf_4`` and outputs into 40 fF.
+Every output and most inputs have a buffer near the pin, but ten inputs
+reach their first buffer over a long wire (see below). The Liberty views
+hold the block's arcs at the slow, typical and fast corners. One arc cannot
+be held in Liberty: the bound on ``rst_n`` ignores the clock's latency, and
+the view's recovery arc counts the synchronizer's clock insertion, so the
+chip must keep ``set_max_delay 5.0 -ignore_clock_latency`` on the paths from
+its reset driver to ``rst_n`` itself. runs/012-views-and-liberty.rst
+compares the views with sign-off's timing of the layout, and ``make
+compare-views`` repeats that comparison port by port.
+
+Reference of the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off, its views and the flat timing of both levels (``make
+check-flat``) count the budgets from the same point: the register of the top
+whose clock arrival, taken midway between early and late, lies nearest the
+mean of the top's own 3,277 registers. That mean is 2.22 ns at the slow
+corner and 0.93 ns at the fast corner. Flat timing finds the register in a
+session of its own, which links the top over the partition's Liberty view as
+sign-off does and writes the constraints with the register named, and the
+flat session then reads those constraints. Among registers within a
+picosecond of the mean the two timers may settle on different ones, whose
+arrivals differ by less than a picosecond.
+
+Flat timing used to take the mean over all 17,721 flop and SRAM clock pins
+of the block, 2.39 ns slow and 1.03 ns fast, because the partitions'
+registers sit deeper in the tree. Every budget then moved 0.16 ns (slow) and
+0.09 ns (fast) later, and ``out_data`` showed only 0.010 ns of hold at the
+fast corner. The worst slack at the ports in mode ``func``, in ns:
+
+======  ==========  ======  ========  ===========  ==========
+Corner  Ports       Check   Sign-off  Flat before  Flat now
+======  ==========  ======  ========  ===========  ==========
+slow    ``in_*``    setup   4.839     4.668        4.839
+slow    ``in_*``    hold    0.435     0.591        0.436
+slow    ``out_*``   setup   5.001     4.988        4.855
+slow    ``out_*``   hold    0.526     0.188        0.381
+slow    scan_in     setup   4.782     4.609        4.781
+slow    scan_in     hold    0.515     0.671        0.516
+slow    scan_out    setup   2.494     2.497        2.331
+slow    scan_out    hold    0.607     0.269        0.462
+fast    ``in_*``    setup   6.043     5.944        6.043
+fast    ``in_*``    hold    0.124     0.213        0.124
+fast    ``out_*``   setup   5.709     5.729        5.648
+fast    ``out_*``   hold    0.178     0.010        0.117
+fast    scan_in     setup   6.018     5.919        6.018
+fast    scan_in     hold    0.103     0.193        0.104
+fast    scan_out    setup   4.715     4.740        4.646
+fast    scan_out    hold    0.214     0.046        0.152
+======  ==========  ======  ========  ===========  ==========
+
+Mode ``shift`` has the same hold figures, and its setup figures differ
+between sign-off and flat timing by the same amounts. The inputs now agree
+to 2 ps. The outputs stay 61 ps (fast) to 163 ps (slow) lower in flat
+timing, because the two timers treat the reference register of an output
+delay differently. Sign-off's timer derates its arrival in the direction of
+the data path, late for setup and early for hold. The layout tool's timer,
+which runs flat timing, treats it like a capturing register, early for
+setup and late for hold, and credits the part of the tree that it shares
+with the launching register. Both treat the reference of an input delay as
+a launching register, so the inputs agree. The chip should plan the
+outputs with the flat figures, which are the lower ones and count the
+variation of the reference register's clock against the block.
+
+Input pins with long wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ten inputs reach their first buffer only well up the spine, so their pins
+carry the whole wire:
+
+=================================  ====================  ================
+Pins                               First buffer (mm up)  Capacitance (fF)
+=================================  ====================  ================
+``scan_in[7:4]`` (``u_part1``)     1.46 to 1.52          224 to 275
+``scan_in[15:12]`` (``u_part3``)   1.48 to 1.56          202 to 263
+``in_data[24]``, ``in_data[43]``   0.78                  151, 157
+=================================  ====================  ================
+
+``scan_en`` (74 fF, 0.38 mm) is held constant in both modes. A Liberty pin
+carries only a capacitance, so the chip's timer loads the driver with all of
+it at once. Sign-off drives the extracted wire instead, whose resistance
+hides part of that capacitance from the driver. The view therefore gives
+these pins a slower driver than sign-off does, which makes them up to 74 ps
+pessimistic for setup and up to 67 ps optimistic for hold at the slow corner
+(39 ps and 32 ps at the fast corner). The other inputs agree to 2 ps. The
+setup rows of ``in_*`` (-18 to -25 ps) and ``scan_in`` (-35 to -70 ps) in
+runs/012-views-and-liberty.rst are this effect. For example, ``scan_in[5]``
+at the slow corner, captured by ``u_part1/scan_in[1]``:
+
+=====================================  ============================  ==============
+Setup of ``scan_in[5]``, slow          Sign-off                      Liberty view
+=====================================  ============================  ==============
+driver ``sg13g2_buf_4`` into           extracted wire, 242.5 fF      242.5 fF
+driver delay                           0.221 ns                      0.296 ns
+pin to capture with setup, less the    -0.602 ns                     -0.607 ns
+capture clock
+slack                                  4.782 ns                      4.712 ns
+=====================================  ============================  ==============
+
+The view's own arc is 5 ps optimistic here and its driver 75 ps slower,
+which leaves the 70 ps of the comparison. No Liberty view can give a
+resistive pin load, so the view is left as it is. Sign-off keeps at least
+0.22 ns of hold at these ten pins at the fast corner, so the chip meets hold
+there as long as it keeps the 0 ns minimum input delay. For hold at these
+pins the chip should take sign-off's figures, not the view's.
 
 Routing, keep-outs and fill
 ---------------------------

@@ -12,13 +12,17 @@
 #
 # The wrapper and sign-off then time the same paths against the same budgets,
 # so the difference between the wrapper's worst slack and sign-off's worst
-# slack in a port group is the error of the view's arcs (positive: the view
-# is optimistic). Sign-off lists only the worst path of each endpoint, which
-# for an input is its own path wherever a register captures the port
-# directly. The clock port is compared on its latest insertion: the wrapper's
-# latest clock arrival, to which the timer adds the view's clock tree arcs as
-# they stand, against sign-off's latest register arrival, both without
-# derates.
+# slack in a port group is the error of the view as a chip timer reads it
+# (positive: the view is optimistic). That error includes the input driver's
+# delay, which the wrapper takes into the pin's whole capacitance at once and
+# sign-off into the extracted wire behind the pin. A group's worst ports can
+# differ between the two, so each row also gives the spread of the same
+# difference port by port. Sign-off lists only the worst path of each
+# endpoint, which for an input is its own path wherever a register captures
+# the port directly. The clock port is compared on its latest insertion: the
+# wrapper's latest clock arrival, to which the timer adds the view's clock
+# tree arcs as they stand, against sign-off's latest register arrival, both
+# without derates.
 
 import argparse
 import csv
@@ -246,6 +250,21 @@ def worst(values):
     return min(values) if values else None
 
 
+# (level, corner, group, check, difference in ps, port) of every port compared on its own
+PORT_DIFFERENCES = []
+
+
+def port_spread(wrapper, by_port, members, delay, is_output):
+    """Differences (view minus sign-off, ps) of the group's ports, each against its own paths."""
+    differences = []
+    for port in sorted(members):
+        signoff = by_port.get((delay, is_output, port))
+        view = wrapper.get(port, (None, UNCONSTRAINED, UNCONSTRAINED))[1 if delay == "max" else 2]
+        if signoff is not None and view < UNCONSTRAINED:
+            differences.append(((view - signoff) * 1000, port))
+    return differences
+
+
 def compare_corner(level, views, signoff, short, corner):
     """Rows (group, check, view, sign-off, note) and failures of one level and corner."""
     view_lib = Path(views) / f"{level}_{short}.lib"
@@ -256,6 +275,11 @@ def compare_corner(level, views, signoff, short, corner):
     cell_lib = args.cell_lib.format(corner=corner)
     work = Path(args.out) / level / short
     wrapper, view_latency = run_wrapper(work, cell_lib, view_lib, sdc_text, level, ports)
+
+    by_port = {}
+    for delay, _, is_output, slack, endpoint, startpoint in slacks:
+        key = (delay, is_output, endpoint if is_output else startpoint)
+        by_port[key] = min(slack, by_port.get(key, slack))
 
     rows, failures = [], []
     for port in sorted(set(ports) | set(signoff_ports)):
@@ -288,6 +312,12 @@ def compare_corner(level, views, signoff, short, corner):
             kinds = sorted({line[1] for line in found})
             label = ("output " if is_output else "") + check
             note = "/".join(kind for kind in kinds if kind not in (check, "output " + check))
+            differences = port_spread(wrapper, by_port, members, delay, is_output)
+            PORT_DIFFERENCES.extend((level, short, group, label, *item) for item in differences)
+            if len(differences) > 1:
+                (low, low_port), (high, high_port) = min(differences), max(differences)
+                spread = f"ports {low:+.0f} ({low_port}) to {high:+.0f} ({high_port})"
+                note = f"{note}, {spread}" if note else spread
             if view_value is None and signoff_value is None:
                 if members <= case_ports:
                     rows.append((group, label, None, None, "constant by case analysis"))
@@ -341,6 +371,11 @@ def main():
         if compared:
             top = max(compared, key=lambda line: abs(line[6]))
             print(f"{level}: worst difference {top[6]:+.0f} ps ({top[1]}, {top[2]}, {top[3]})")
+        ports = [item for item in PORT_DIFFERENCES if item[0] == level and item[2] != "rst_n"]
+        if ports:
+            low, high = min(ports, key=lambda item: item[4]), max(ports, key=lambda item: item[4])
+            print(f"{level}: ports from {low[4]:+.0f} ps ({low[1]}, {low[5]} {low[3]}) "
+                  f"to {high[4]:+.0f} ps ({high[1]}, {high[5]} {high[3]}), rst_n aside")
 
     with open(out / "compare_views.csv", "w", newline="") as file:
         writer = csv.writer(file)

@@ -8,13 +8,26 @@ KEYS = ("mode", "corner", "parasitics", "clocks", "unannotated", "setup_wns", "s
 
 
 def read_report(path):
-    values = {}
+    values = {"ports": {}}
     with open(path) as stream:
         for line in stream:
             words = line.split()
-            if words:
+            if len(words) == 4 and words[0] == "port":
+                values["ports"][words[1]] = words[2:]
+            elif words:
                 values[words[0]] = " ".join(words[1:])
     return values
+
+
+def port_note(values):
+    """The budgets' reference register and the worst slack at each port group, as one line."""
+    groups = ", ".join(f"{group} {setup}/{hold}" for group, (setup, hold) in values["ports"].items())
+    if "reference" not in values:
+        return f"ports, setup/hold in ns, budgets from the ideal edge: {groups or 'none'}"
+    name, arrival = values["reference"].split()
+    means = values.get("mid_mean", "? ?").split()
+    return (f"ports, setup/hold in ns, budgets from {name} at {float(arrival):.3f} ns "
+            f"(mean of the top's registers {means[1]}, of all {means[0]}): {groups or 'none'}")
 
 
 def main():
@@ -35,6 +48,7 @@ def main():
                 raise ValueError(f"unfinished, missing {', '.join(missing) or 'its last line'}")
             for key in KEYS[5:]:
                 values[key] = float(values[key])
+            note = port_note(values)
         except (OSError, ValueError) as error:
             print(f"FAIL report {path}: {error}")
             failed += 1
@@ -42,6 +56,7 @@ def main():
         found[(values["mode"], values["corner"])] = values
         print(f"note: {values['mode']} {values['corner']} read {values.get('netlists', '?')}, "
               f"parasitics {values.get('spef') or 'none'}")
+        print(f"note: {values['mode']} {values['corner']} {note}")
 
     for mode in arguments.modes.split(","):
         for corner in arguments.corners.split(","):
@@ -53,6 +68,9 @@ def main():
                 continue
             basis = f"{values['clocks']} clocks, parasitics {values['parasitics']}"
             estimate = values["parasitics"] != "extracted" or values["clocks"] != "propagated"
+            if values["clocks"] == "propagated" and "reference" not in values:
+                basis += ", budgets without a reference register"
+                estimate = True
             if values["parasitics"] != "none":
                 missing, partial = (int(word) for word in values["unannotated"].split())
                 basis += f", {missing} drivers unannotated and {partial} partly"
