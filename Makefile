@@ -4,7 +4,9 @@ PYTHON ?= python3
 BUILD ?= build
 
 -include tools/tools.mk
+-include flow/release.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include flow/fill.mk
 -include flow/views.mk
 -include checks/checks.mk
@@ -12,7 +14,7 @@ BUILD ?= build
 .PHONY: help vectors model-check vectors-check signoff-bench ci signoff
 
 help:
-	@echo "targets: ci signoff vectors sim synth place-part route-part place-top route-top gds-top views handoff equivalence early checks fill-trial"
+	@echo "targets: ci signoff vectors sim synth place-part route-part release-1.0 eco route-top gds-top views handoff equivalence early checks fill-trial"
 
 # Test vectors from the reference model
 vectors:

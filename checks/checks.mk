@@ -30,6 +30,8 @@ CHECK_PART_LEF = $(or $(wildcard $(BUILD)/ric_part/views/ric_part.lef),$(BUILD)/
 signoff_def = $(shell $(PYTHON) -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["def"])' $(1))
 CHECK_PART_PNR := $(BUILD)/ric_part/pnr
 CHECK_TOP_PNR := $(BUILD)/ric_top/pnr
+# The top keeps release 1.0's placement, which only its rebuild holds
+CHECK_TOP_PLACED := $(REL10_TOP_PNR)
 CHECK_PART_FINAL := $(call signoff_def,signoff/ric_part.toml)
 CHECK_TOP_FINAL := $(call signoff_def,signoff/ric_top.toml)
 CHECK_PART_SIGNOFF := $(BUILD)/signoff/ric_part
@@ -37,7 +39,7 @@ CHECK_TOP_SIGNOFF := $(BUILD)/signoff/ric_top
 
 # Netlists: the sign-off's own where it has run, else the flow's final one, else the placed one
 CHECK_PART_NETLIST = $(firstword $(wildcard $(CHECK_PART_SIGNOFF)/layout/final.v $(CHECK_PART_FINAL:.def=.v)) $(CHECK_PART_PNR)/3_place.v)
-CHECK_TOP_NETLIST = $(firstword $(wildcard $(CHECK_TOP_SIGNOFF)/layout/final.v $(CHECK_TOP_FINAL:.def=.v)) $(CHECK_TOP_PNR)/3_place.v)
+CHECK_TOP_NETLIST = $(firstword $(wildcard $(CHECK_TOP_SIGNOFF)/layout/final.v $(CHECK_TOP_FINAL:.def=.v)) $(CHECK_TOP_PLACED)/3_place.v)
 
 # $(call check_spef,LEVEL,CORNER): the sign-off's extraction of the corner, else the flow's single one
 check_spef = $(firstword $(wildcard $(CHECK_$(1)_SIGNOFF)/parasitics/$(CHECK_CORNER_NAME_$(2)).spef $(CHECK_$(1)_FINAL:.def=.spef)))
@@ -150,9 +152,9 @@ FLAT_PLACED_OUT := $(CHECKS_OUT)/flat_placed
 flat-reports-placed:
 	@mkdir -p $(FLAT_PLACED_OUT)
 	@rm -f $(FLAT_PLACED_OUT)/*.rpt
-	@echo "flat timing: $(CHECK_TOP_PNR)/3_place.v and $(CHECK_PART_PNR)/3_place.v, no parasitics, ideal clocks"
+	@echo "flat timing: $(CHECK_TOP_PLACED)/3_place.v and $(CHECK_PART_PNR)/3_place.v, no parasitics, ideal clocks"
 	@$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(FLAT_PLACED_OUT),$(mode),$(corner),\
-	  $(CHECK_TOP_PNR)/3_place.v,$(CHECK_PART_PNR)/3_place.v,,,0))) true
+	  $(CHECK_TOP_PLACED)/3_place.v,$(CHECK_PART_PNR)/3_place.v,,,0))) true
 
 check-flat-placed: flat-reports-placed
 	@$(PYTHON) scripts/flat_timing.py $(wildcard $(FLAT_PLACED_OUT)/*.rpt)
@@ -162,7 +164,7 @@ FLAT_BAD_SDC := tests/cases/flat_timing_bad/ric_top.sdc
 check-flat-bad:
 	@mkdir -p $(CHECKS_OUT)/bad/flat
 	@rm -f $(CHECKS_OUT)/bad/flat/*.rpt
-	@$(call flat_session,$(CHECKS_OUT)/bad/flat,func,slow,$(CHECK_TOP_PNR)/3_place.v,$(CHECK_PART_PNR)/3_place.v,,,0,$(FLAT_BAD_SDC)) true
+	@$(call flat_session,$(CHECKS_OUT)/bad/flat,func,slow,$(CHECK_TOP_PLACED)/3_place.v,$(CHECK_PART_PNR)/3_place.v,,,0,$(FLAT_BAD_SDC)) true
 	$(call expect_failure,flat_timing_bad,$(PYTHON) scripts/flat_timing.py --modes func --corners slow $(CHECKS_OUT)/bad/flat/func_slow.rpt)
 
 # Targets of the block
@@ -176,7 +178,7 @@ check-targets: flat-reports
 
 check-targets-placed: flat-reports-placed
 	@$(PYTHON) scripts/block_targets.py $(TARGET_INPUTS) \
-	  --part-def $(CHECK_PART_PNR)/3_place.def --top-def $(CHECK_TOP_PNR)/3_place.def \
+	  --part-def $(CHECK_PART_PNR)/3_place.def --top-def $(CHECK_TOP_PLACED)/3_place.def \
 	  $(addprefix --flat-report ,$(wildcard $(FLAT_PLACED_OUT)/func_*.rpt))
 
 TARGETS_BAD := tests/cases/block_targets_bad
