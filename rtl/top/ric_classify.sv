@@ -222,21 +222,22 @@ module ric_classify
   );
 
   // A packet carries its line's reference count for a REFCOUNT read, or its data count for a
-  // DATACOUNT read. The count field has 10 bits, so the data count's eleventh bit rides in bit 0
-  // of the power term, which a packet leaves unused. The data count has no reset, so a line that
-  // has seen no tone word since reset reads 0 through its seen bit.
+  // DATACOUNT read. The count field has 10 bits, so the data count's eleventh bit rides in the
+  // pass bit, which a packet leaves unused. The data count has no reset, so a line that has seen
+  // no tone word since reset reads 0 through its seen bit.
   logic [3:0] packet_addr;
   logic [10:0] read_data_count;
-  logic [23:0] power;
 
   assign packet_addr = word[27:24];
   assign read_data_count = seen_all[line] ? current_data_count : '0;
-  assign power = $unsigned(square_i) + $unsigned(square_q);
 
   always_ff @(posedge word_clk) begin
     class_word <= word;
-    class_power <= {power[23:1], packet ? read_data_count[10] : power[0]};
-    class_pass <= pass_state | (is_ref ? !slot_free : data_base[10]);
+    class_power <= $unsigned(square_i) + $unsigned(square_q);
+    if (packet)
+      class_pass <= read_data_count[10];
+    else
+      class_pass <= pass_state | (is_ref ? !slot_free : data_base[10]);
     if (packet && packet_addr == ADDR_DATACOUNT)
       class_count <= read_data_count[9:0];
     else if (packet)

@@ -207,7 +207,7 @@ module ric_line_regs
       ADDR_REFCOUNT: read_data = {12'b0, class_count[3:0]};
       ADDR_RECIPM: read_data = recip_zero ? '0 : mantissa;
       ADDR_RECIPE: read_data = recip_zero ? '0 : {11'b0, exponent};
-      ADDR_DATACOUNT: read_data = {5'b0, class_power[0], class_count};
+      ADDR_DATACOUNT: read_data = {5'b0, class_pass, class_count};
       default: read_data = '0;
     endcase
   end
