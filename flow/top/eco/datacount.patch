@@ -14,7 +14,7 @@
 #   bit  6: ~_01995_ (1 nets)
 #   bit  7: ~_02007_ (1 nets)
 #   bit  8: ~_02019_ (1 nets)
-#   bit  9:  _02221_ (2 nets)
+#   bit  9: ~_02031_ (1 nets)
 #   bit 10: ~_02178_ (1 nets)
 
 # Packet to address 0x6 in the classify stage
@@ -33,10 +33,10 @@ cell eco_dc_count5_nor sg13g2_nor2_1 A=_01982_ B=eco_dc_unseen Y=eco_dc_count[5]
 cell eco_dc_count6_nor sg13g2_nor2_1 A=_01995_ B=eco_dc_unseen Y=eco_dc_count[6]
 cell eco_dc_count7_nor sg13g2_nor2_1 A=_02007_ B=eco_dc_unseen Y=eco_dc_count[7]
 cell eco_dc_count8_nor sg13g2_nor2_1 A=_02019_ B=eco_dc_unseen Y=eco_dc_count[8]
-cell eco_dc_count9_nor sg13g2_nor2b_1 A=eco_dc_unseen B_N=_02221_ Y=eco_dc_count[9]
+cell eco_dc_count9_nor sg13g2_nor2_1 A=_02031_ B=eco_dc_unseen Y=eco_dc_count[9]
 cell eco_dc_count10_nor sg13g2_nor2_1 A=_02178_ B=eco_dc_unseen Y=eco_dc_count[10]
 
-# Count field of the classify register, and bit 10 in the power term's bit 0
+# Count field of the classify register, and bit 10 in its pass bit
 cell eco_cc_mux0 sg13g2_mux2_1 A0=_01884_ A1=eco_dc_count[0] S=eco_dc_select X=eco_cc_d[0]
 move u_classify.class_count[0]$_DFF_P_ D eco_cc_d[0]
 cell eco_cc_mux1 sg13g2_mux2_1 A0=_01908_ A1=eco_dc_count[1] S=eco_dc_select X=eco_cc_d[1]
@@ -57,8 +57,8 @@ cell eco_cc_mux8 sg13g2_mux2_1 A0=_02020_ A1=eco_dc_count[8] S=eco_dc_select X=e
 move u_classify.class_count[8]$_DFF_P_ D eco_cc_d[8]
 cell eco_cc_mux9 sg13g2_mux2_1 A0=_02032_ A1=eco_dc_count[9] S=eco_dc_select X=eco_cc_d[9]
 move u_classify.class_count[9]$_DFF_P_ D eco_cc_d[9]
-cell eco_cp_mux0 sg13g2_mux2_1 A0=_04826_ A1=eco_dc_count[10] S=eco_dc_packet X=eco_cp_d[0]
-move u_classify.class_power[0]$_DFF_P_ D eco_cp_d[0]
+cell eco_cp_mux sg13g2_mux2_1 A0=_05204_ A1=eco_dc_count[10] S=eco_dc_packet X=eco_cp_d
+move u_classify.class_pass$_DFF_P_ D eco_cp_d
 
 # Register read of address 0x6 into the response
 cell eco_rd_addr_nor sg13g2_nor2_1 A=u_classify.class_word[27] B=u_classify.class_word[24] Y=eco_rd_addr_low
@@ -83,5 +83,5 @@ cell eco_rd_or8 sg13g2_a21o_1 A1=eco_rd_select A2=u_classify.class_count[8] B1=_
 move u_response_delay.g_stage[0].data[39]$_DFF_P_ D eco_rd_d[8]
 cell eco_rd_or9 sg13g2_a21o_1 A1=eco_rd_select A2=u_classify.class_count[9] B1=_05123_ X=eco_rd_d[9]
 move u_response_delay.g_stage[0].data[40]$_DFF_P_ D eco_rd_d[9]
-cell eco_rd_or10 sg13g2_a21o_1 A1=eco_rd_select A2=u_classify.class_power[0] B1=_05125_ X=eco_rd_d[10]
+cell eco_rd_or10 sg13g2_a21o_1 A1=eco_rd_select A2=u_classify.class_pass B1=_05125_ X=eco_rd_d[10]
 move u_response_delay.g_stage[0].data[41]$_DFF_P_ D eco_rd_d[10]

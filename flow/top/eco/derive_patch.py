@@ -16,7 +16,11 @@ import re
 import sys
 from collections import defaultdict
 
-PATTERNS = 512
+PATTERNS = 4096
+# Each block of 512 patterns draws its bits with its own probability of a 1,
+# so that nets which differ from a function only in rare corners (a carry out
+# of nine ones, say) still show the difference
+BIASES = (1, 1, 2, -2, 3, -3, 6, -6)
 MASK = (1 << PATTERNS) - 1
 LINES = 16
 COUNT_BITS = 11
@@ -91,12 +95,25 @@ def read_netlist(path):
     return inputs, instances
 
 
+def draw(rng):
+    """Random patterns, block by block with a bias: n > 1 ORs n words, -n ANDs them."""
+    block = PATTERNS // len(BIASES)
+    result = 0
+    for index, bias in enumerate(BIASES):
+        words = [rng.getrandbits(block) for _ in range(abs(bias))]
+        bits = words[0]
+        for word in words[1:]:
+            bits = bits | word if bias > 0 else bits & word
+        result |= bits << (index * block)
+    return result
+
+
 def simulate(liberty, inputs, instances, seed):
     """Values of every net on random patterns; sequential outputs and blocks are sources."""
     rng = random.Random(seed)
     value = {}
     for name in inputs:
-        value[name] = rng.getrandbits(PATTERNS)
+        value[name] = draw(rng)
     logic = []
     for master, name, pins, body in instances:
         if master not in liberty:
@@ -109,11 +126,11 @@ def simulate(liberty, inputs, instances, seed):
             if pin not in pins:
                 continue
             if function is None or re.search(r"IQ|int_", function):
-                value[pins[pin]] = rng.getrandbits(PATTERNS)
+                value[pins[pin]] = draw(rng)
             else:
                 logic.append((pins[pin], python_expression(function), pins, name))
     for net in [net for net, known in value.items() if known is None]:
-        value[net] = rng.getrandbits(PATTERNS)
+        value[net] = draw(rng)
 
     driven = {output: (expression, pins) for output, expression, pins, _ in logic}
     order = []
@@ -210,9 +227,9 @@ def main():
         word = {bit: q(f"spine_data[{bit}]") for bit in (0, 24, 25, 26, 27)}
         word_valid = q("spine_valid")
         class_word = {bit: q(f"u_classify.class_word[{bit}]") for bit in (24, 25, 26, 27)}
-        class_count = [q(f"u_classify.class_count[{bit}]") for bit in range(10)] + [q("u_classify.class_power[0]")]
+        class_count = [q(f"u_classify.class_count[{bit}]") for bit in range(10)] + [q("u_classify.class_pass")]
         count_d = [pin_net(instances, register(f"u_classify.class_count[{bit}]"), "D") for bit in range(10)]
-        power_d = pin_net(instances, register("u_classify.class_power[0]"), "D")
+        pass_d = pin_net(instances, register("u_classify.class_pass"), "D")
         read_d = [pin_net(instances, register(f"u_response_delay.g_stage[0].data[{31 + bit}]"), "D")
                   for bit in range(COUNT_BITS)]
     except (PatchError, OSError, ValueError) as error:
@@ -250,12 +267,12 @@ def main():
         else:
             lines.append(f"cell {name}_nor sg13g2_nor2_1 A={net} B={seen_name} Y=eco_dc_count[{bit}]")
 
-    lines += ["", "# Count field of the classify register, and bit 10 in the power term's bit 0"]
+    lines += ["", "# Count field of the classify register, and bit 10 in its pass bit"]
     for bit in range(10):
         lines.append(f"cell eco_cc_mux{bit} sg13g2_mux2_1 A0={count_d[bit]} A1=eco_dc_count[{bit}] S=eco_dc_select X=eco_cc_d[{bit}]")
         lines.append(f"move u_classify.class_count[{bit}]$_DFF_P_ D eco_cc_d[{bit}]")
-    lines.append(f"cell eco_cp_mux0 sg13g2_mux2_1 A0={power_d} A1=eco_dc_count[10] S=eco_dc_packet X=eco_cp_d[0]")
-    lines.append("move u_classify.class_power[0]$_DFF_P_ D eco_cp_d[0]")
+    lines.append(f"cell eco_cp_mux sg13g2_mux2_1 A0={pass_d} A1=eco_dc_count[10] S=eco_dc_packet X=eco_cp_d")
+    lines.append("move u_classify.class_pass$_DFF_P_ D eco_cp_d")
 
     lines += ["", "# Register read of address 0x6 into the response"]
     lines.append(f"cell eco_rd_addr_nor sg13g2_nor2_1 A={class_word[27]} B={class_word[24]} Y=eco_rd_addr_low")
