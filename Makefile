@@ -39,7 +39,7 @@ signoff-bench:
 	exit $$status
 
 # Continuous integration, in the order that fails soonest
-CI_STEPS := model-check vectors-check signoff-bench synth ci-flow equivalence early
+CI_STEPS := model-check vectors-check sim-all signoff-bench synth ci-flow equivalence early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -193,3 +193,49 @@ benches were read against the requirements in the same way (IR rows).
      - ``make signoff`` makes each level in a make call of its own, and every figure in the README comes from one clean rebuild.
      - runs/014-clean-rebuild.rst
 
+
+Release 1.1 review
+------------------
+
+The plan for the DATACOUNT register and its ECO on the released top was
+worked through against the specification before the RTL changed (ECO rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - The classify register carries a packet's count in 10 bits. After 8 references and 1,024 data tones the count is 0x400 and would read 0x000, and a saturated 2047 would read 1023.
+     - serious
+     - The eleventh bit rides in the classify register's pass bit, which a packet leaves unused (only accepted tone words take the sideband to the partitions), so no flop is added. The RTL is written the same way, and equivalence pairs every register.
+     - run ``datacount``: reads at 1,022 to 1,025 and 2,045 to 2,049 data tones and after symbols of 1,024 to 2,062; sign-off ``equiv`` and ``rtl``; runs/016-datacount-eco.rst
+   * - ECO-2
+     - The data count has no reset and loads with the line's first tone word, so a read of an idle line right after a minimum reset would return X where 0 is specified.
+     - serious
+     - The read returns 0 while the line's reset ``seen`` bit is clear (11 gates in the patch).
+     - run ``datacount``: all 16 lines read from the first cycle after reset and after 16 minimum resets in mid-traffic. Only a four-state simulation shows the X: the simulator (``make sim``) fails a copy without the gating, while sign-off's two-state bench passes it, because the clock gates stay open during reset and clear the count through the datapath.
+   * - ECO-3
+     - A new flop for the eleventh bit would be a new clock-tree sink, which ``[frozen]`` clock_tree rejects, and a flop that scan must stitch into a chain.
+     - serious
+     - No flop is added (ECO-1).
+     - sign-off ``frozen`` with placement and clock_tree kept, no exception listed; runs/016-datacount-eco.rst
+   * - ECO-4
+     - The 1.0 layout has no free site, since filler fills every one, and the 1.0 hold stage's general detailed placement may move cells of the start.
+     - minor
+     - New cells go on runs of abutting filler cells near their loads or drivers, and the stage checks that no start cell moved. Hold is repaired by a patch of delay cells placed the same way.
+     - ``eco``; sign-off ``frozen`` placement
+   * - ECO-5
+     - "Where requests meet" had no DATACOUNT rows: a read after a data tone includes it, and any symbol start, by a dropped word too, restarts the count.
+     - minor
+     - Six rows in doc/interface.rst.
+     - run ``datacount`` (reads next to tones, each kind of symbol start, drops)
+   * - ECO-6
+     - A dropped duplicate tone starts a new symbol, so a read after the symbol gives the tones since the drop, not the symbol's total.
+     - minor
+     - The specification says so under Configuration packets.
+     - run ``datacount`` (a read after a dropped duplicate shows 3 of the 5 tones sent)
