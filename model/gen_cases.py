@@ -812,10 +812,10 @@ def truncation_sample(rng, refs, step, read_refs):
 
 
 def directed(rng):
-    """Cases aimed at faults that the other runs leave unseen: forwarding of a buffered write-back,
-    bank select, low bits of the reciprocal, both shift clamps, every reference slot, rounding at
-    a shift of 14, a reciprocal in flight, data tones joining a reference-only symbol (RP-8) and
-    the data count held at 2047."""
+    """Cases aimed at faults that the other runs leave unseen: forwarding of a buffered write-back
+    and its write in the first idle cycle, bank select, low bits of the reciprocal, both shift
+    clamps, every reference slot, rounding at a shift of 14, a reciprocal in flight, data tones
+    joining a reference-only symbol (RP-8) and the data count held at 2047."""
     trace = Trace("directed")
     lines = range(16)
     readbacks = []
@@ -989,7 +989,19 @@ def directed(rng):
     edge = read_registers(trace, edge, long_lines, [ERRORS, REFCOUNT])
     edge = place_words(trace, edge + ROW, {line: random_refs(rng, line, REF_TONES[:4], 600)
                                            + random_data(rng, line, tones[:4]) for line in long_lines}, readbacks)
-    read_registers(trace, edge, long_lines, [ERRORS])
+    edge = read_registers(trace, edge, long_lines, [ERRORS]) + ROW
+
+    # Buffered write-back after an idle cycle. As in the forwarding case, but B follows A by 18
+    # cycles on every line. The bank then has exactly one idle cycle to write A's odd word before
+    # B reads it, and B must find it in the SRAM.
+    edge = configure(edge, lambda line: ctrl_value(1, 1, 0))
+    for _ in range(2):
+        edge = place_words(trace, edge, {line: random_refs(rng, line, REF_TONES[:4], 600)
+                                         + random_data(rng, line, [100]) for line in lines})
+    for line in lines:
+        trace.put(edge + line + 2, random_data(rng, line, [60])[0])
+    edge = place_words(trace, edge + 2 * ROW, {line: random_refs(rng, line, REF_TONES[:4], 1000)
+                                               + random_data(rng, line, [100]) for line in lines}, readbacks)
     trace.finish()
 
     # Read-back tones carry their own prediction, so that the cleaned sample stays off the rails
