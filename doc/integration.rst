@@ -256,7 +256,7 @@ constraints, per mode          ``ric_top/ric_top_{func,shift}.sdc``           ``
 partition GDS                  ``ric_part/ric_part.gds``                      ``gds-part``
 partition abstract, Liberty,   ``ric_part/``                                  ``views-part``
 SPEF, netlist, constraints
-H-tree script                  ``flow/top/htree.tcl`` (in the repository)     ``cts-top``
+H-tree script                  ``flow/top/htree.tcl`` (in the repository)     ``release-1.0``
 budgets                        doc/budgets.rst (in the repository)
 =============================  =============================================  ================
 
@@ -265,3 +265,11 @@ Their budgets name the register nearest the mean clock arrival as their
 ``-reference_pin``, so they are read with the block's own netlist. Each
 Liberty view was written in a session of its own, from constraints without
 the input driver, so that one corner's delays never stand in another's.
+
+Release 1.1 changes only the top, by an ECO on release 1.0's routed layout
+(runs/016-datacount-eco.rst). The partition's files are the same as in 1.0,
+apart from the date line of each SPEF, and so is the top's abstract, which
+``make compare-release-1.0`` checks. The top's netlist, Liberty, SPEF,
+constraints and GDS are new. The clock tree is release 1.0's, so the clock
+figures above still hold. Release 1.0 itself is rebuilt by ``make
+release-1.0`` from its commit, under ``build/release-1.0/``.
