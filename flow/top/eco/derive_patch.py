@@ -251,13 +251,18 @@ def main():
     lines += ["", "# Packet to address 0x6 in the classify stage"]
     lines.append(f"cell eco_dc_addr_nor sg13g2_nor2_1 A={word[27]} B={word[24]} Y=eco_dc_addr_low")
     lines.append(f"cell eco_dc_packet_and sg13g2_and2_1 A={word_valid} B={word[0]} X=eco_dc_packet")
-    lines.append(f"cell eco_dc_select_and sg13g2_and4_2 A={word[26]} B={word[25]} C=eco_dc_addr_low D=eco_dc_packet X=eco_dc_select")
+    # Liberty allows a fanout of 8, so the wide selects and the seen bit have two drivers each
+    for half in (0, 1):
+        lines.append(f"cell eco_dc_select_and{half} sg13g2_and4_2 A={word[26]} B={word[25]} C=eco_dc_addr_low "
+                     f"D=eco_dc_packet X=eco_dc_select[{half}]")
 
     lines += ["", "# Data count of the line, zero until the line's first tone word"]
-    seen_name = "eco_dc_unseen" if seen_inverted else "eco_dc_seen"
-    lines.append(f"cell eco_dc_seen_buf sg13g2_buf_2 A={seen_net} X={seen_name}")
+    seen_base = "eco_dc_unseen" if seen_inverted else "eco_dc_seen"
+    for half in (0, 1):
+        lines.append(f"cell eco_dc_seen_buf{half} sg13g2_buf_2 A={seen_net} X={seen_base}[{half}]")
     for bit, (net, inverted, _) in enumerate(counts):
         name = f"eco_dc_count{bit}"
+        seen_name = f"{seen_base}[{bit // 6}]"
         if not inverted and not seen_inverted:
             lines.append(f"cell {name}_and sg13g2_and2_1 A={net} B={seen_name} X=eco_dc_count[{bit}]")
         elif inverted and not seen_inverted:
@@ -269,16 +274,25 @@ def main():
 
     lines += ["", "# Count field of the classify register, and bit 10 in its pass bit"]
     for bit in range(10):
-        lines.append(f"cell eco_cc_mux{bit} sg13g2_mux2_1 A0={count_d[bit]} A1=eco_dc_count[{bit}] S=eco_dc_select X=eco_cc_d[{bit}]")
+        lines.append(f"cell eco_cc_mux{bit} sg13g2_mux2_1 A0={count_d[bit]} A1=eco_dc_count[{bit}] "
+                     f"S=eco_dc_select[{bit // 5}] X=eco_cc_d[{bit}]")
         lines.append(f"move u_classify.class_count[{bit}]$_DFF_P_ D eco_cc_d[{bit}]")
     lines.append(f"cell eco_cp_mux sg13g2_mux2_1 A0={pass_d} A1=eco_dc_count[10] S=eco_dc_packet X=eco_cp_d")
     lines.append("move u_classify.class_pass$_DFF_P_ D eco_cp_d")
 
     lines += ["", "# Register read of address 0x6 into the response"]
     lines.append(f"cell eco_rd_addr_nor sg13g2_nor2_1 A={class_word[27]} B={class_word[24]} Y=eco_rd_addr_low")
-    lines.append(f"cell eco_rd_select_and sg13g2_and3_2 A={class_word[26]} B={class_word[25]} C=eco_rd_addr_low X=eco_rd_select")
+    for half in (0, 1):
+        lines.append(f"cell eco_rd_select_and{half} sg13g2_and3_2 A={class_word[26]} B={class_word[25]} C=eco_rd_addr_low "
+                     f"X=eco_rd_select[{half}]")
+
+    # The response's first stage lies along the spine, up to a millimetre from the count
+    # field, so each bit goes there through a buffer beside its register
     for bit in range(COUNT_BITS):
-        lines.append(f"cell eco_rd_or{bit} sg13g2_a21o_1 A1=eco_rd_select A2={class_count[bit]} B1={read_d[bit]} X=eco_rd_d[{bit}]")
+        lines.append(f"cell eco_rd_buf{bit} sg13g2_buf_4 A={class_count[bit]} X=eco_rd_count[{bit}]")
+    for bit in range(COUNT_BITS):
+        lines.append(f"cell eco_rd_or{bit} sg13g2_a21o_1 A1=eco_rd_select[{bit // 6}] A2=eco_rd_count[{bit}] "
+                     f"B1={read_d[bit]} X=eco_rd_d[{bit}]")
         lines.append(f"move u_response_delay.g_stage[0].data[{31 + bit}]$_DFF_P_ D eco_rd_d[{bit}]")
 
     with open(args.output, "w") as handle:
