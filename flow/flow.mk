@@ -239,7 +239,7 @@ gds-top: $(BUILD)/ric_top/final.gds
 
 TOP_SIGNOFF_JOBS ?= 4
 
-signoff-top: $(TOP_PNR)/final.def $(BUILD)/ric_top/final.gds
+signoff-top: $(TOP_PNR)/final.def $(BUILD)/ric_top/final.gds $(TOP_SYNTH)/ric_top.v
 	$(SIGNOFF) run signoff/ric_top.toml -D part_views=$(TOP_PART_VIEWS) --out $(BUILD)/signoff/ric_top -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Floorplan and scan targets, and the check's own failing case
