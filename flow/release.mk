@@ -47,7 +47,7 @@ REL10_PART_FILES := synth/ric_part.v final.def final.v final.gds views/ric_part.
   $(foreach corner,slow typ fast,views/ric_part_$(corner).lib views/ric_part_$(corner).spef) \
   $(foreach mode,func shift,views/ric_part_$(mode).sdc)
 
-compare-release-1.0:
+compare-release-1.0: release-1.0-views
 	@status=0; \
 	for file in $(addprefix ric_part/,$(REL10_PART_FILES)) ric_top/views/ric_top.lef; do \
 	  new=$(BUILD)/$$file; old=$(REL10_BUILD)/$$file; \
