@@ -217,7 +217,7 @@ worked through against the specification before the RTL changed (ECO rows).
    * - ECO-2
      - The data count has no reset and loads with the line's first tone word, so a read of an idle line right after a minimum reset would return X where 0 is specified.
      - serious
-     - The read returns 0 while the line's reset ``seen`` bit is clear (11 gates in the patch).
+     - The read returns 0 while the line's reset ``seen`` bit is clear (11 gates and two buffers in the patch).
      - run ``datacount``: all 16 lines read from the first cycle after reset and after 16 minimum resets in mid-traffic. Only a four-state simulation shows the X: the simulator (``make sim``) fails a copy without the gating, while sign-off's two-state bench passes it, because the clock gates stay open during reset and clear the count through the datapath.
    * - ECO-3
      - A new flop for the eleventh bit would be a new clock-tree sink, which ``[frozen]`` clock_tree rejects, and a flop that scan must stitch into a chain.

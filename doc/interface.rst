@@ -499,19 +499,20 @@ Size
 
 The plan estimates 18,000 cells a partition and 10,000 at the top, about
 82,000 cells and 16 SRAMs in the block. As placed and routed, the block
-holds 108,324 cells, fill, antenna diodes and macros aside (``make
-cell-count``, run 014):
+holds 108,384 cells, fill, antenna diodes and macros aside (``make
+cell-count``, run 017). The top's count includes the 60 cells of the
+release 1.1 ECO:
 
 =======================  ========  =======  =======================
 Class                    ric_part  ric_top  Block (top + 4 copies)
 =======================  ========  =======  =======================
-logic                    13,945    5,993    61,773
+logic                    13,945    6,046    61,826
 scan flops               3,607     3,277    17,705
 clock buffers and gates  706       724      3,548
-hold cells               749       396      3,392
+hold cells               749       403      3,399
 port buffers             187       110      858
 ties                     4,443     3,276    21,048
-all placed cells         23,637    13,776   108,324
+all placed cells         23,637    13,836   108,384
 =======================  ========  =======  =======================
 
 Every flop of the kit has a reset pin, and a flop without a reset ties it

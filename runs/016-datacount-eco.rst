@@ -22,17 +22,18 @@ register's 10-bit count field for address 0x6, and its eleventh bit in the
 register's pass bit, which packets leave unused. The read returns 0 while
 the line's ``seen`` bit is clear. No flop is added.
 
-The patch is ``flow/top/eco/datacount.patch``, 39 cells and 22 moved pins:
+The patch is ``flow/top/eco/datacount.patch``, 53 cells and 22 moved pins:
 
 ======================================  =====  =================================
 Group                                   Cells  Cells used
 ======================================  =====  =================================
-packet to address 0x6 (classify)        3      nor2, and2, and4
-seen gating of the data count           12     buf_2, 10 nor2, 1 nor2b
+packet to address 0x6 (classify)        4      nor2, and2, two and4
+seen gating of the data count           13     two buf_2, 10 nor2, 1 nor2b
 count field and pass bit, new D inputs  11     mux2 before 10 count flops and
                                                the pass flop
-read of address 0x6 (line registers)    13     nor2, and3, 11 a21o before the
-                                               response's first stage
+read of address 0x6 (line registers)    25     nor2, two and3, 11 buf_4 beside
+                                               the count field, 11 a21o before
+                                               the response's first stage
 ======================================  =====  =================================
 
 The count and the seen bit of the packet's line are already formed in the
@@ -73,14 +74,14 @@ From ``build/ric_top/eco/eco.rpt`` (``make eco-report``) and sign-off's
 ======  ======  ==========  ============  ============  ========  ==========
 Stage   Added   By router   Fillers out   Nets changed  Rerouted  Outside
 ======  ======  ==========  ============  ============  ========  ==========
-patch   39      0           68            94            94        0
-hold    8       0           17            16            16        0
+patch   53      0           92            108           108       0
+hold    7       0           15            14            14        0
 ======  ======  ==========  ============  ============  ========  ==========
 
 ::
 
     PASS  frozen       6 of 6 items passed
-    cells_added 47, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 110
+    cells_added 60, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 122
     PASS  equiv        6 of 6 items passed, 22 s
     PASS  rtl          7 of 7 items passed, 51 s
             note: not a full proof: 17 of 10460 compare points rest on 20000 random cycles
@@ -95,16 +96,16 @@ Flow timing of the final top (``report_routed``), start against ECO, in ns:
 ======  ======  ===============  ===============
 Mode    Corner  Setup WNS        Hold WNS
 ======  ======  ===============  ===============
-func    slow    +1.754 / +1.754  +0.312 / +0.306
-func    fast    +4.645 / +4.650  +0.101 / +0.100
-shift   slow    +4.616 / +4.616  +0.312 / +0.306
+func    slow    +1.754 / +1.754  +0.312 / +0.322
+func    fast    +4.645 / +4.645  +0.101 / +0.100
+shift   slow    +4.616 / +4.616  +0.312 / +0.322
 shift   fast    +4.850 / +4.850  +0.101 / +0.100
 ======  ======  ===============  ===============
 
 The setup WNS sits in the reciprocal, which the ECO does not touch. On the
-rewired data pins the worst setup slack is +2.865 ns (func, slow) and the
-worst hold +0.352 ns (fast). The eight delay cells went on scan paths
-(``SCD`` pins) whose hold read 0.093 to 0.100 ns in the hold stage's
+rewired data pins the worst setup slack is +2.852 ns (func, slow) and the
+worst hold +0.381 ns (fast). The seven delay cells went on scan paths
+(``SCD`` pins) whose hold read 0.092 to 0.099 ns in the hold stage's
 two-corner session, against 0.101 ns or more in the start's final reports.
 
 Failures on the way
@@ -128,6 +129,15 @@ Failures on the way
   ``equiv`` and ``rtl`` both failed ``u_classify.class_count[9]``. The
   patterns now come in eight blocks with a probability of a one from 0.02 to
   0.98, and bit 9 maps to the selection's own output.
+* The first release run failed sign-off's ``electrical`` check at the top.
+  The seen buffer and both address selects drove 10 or 11 pins, against
+  Liberty's fanout limit of 8, and two count-field registers reached 323 fF
+  against 300 fF, now that their Q nets also ran along the spine to the
+  response's first stage.
+  Each wide net now has two drivers, and each count bit reaches its read
+  gate through a ``buf_4`` beside its register, which took the patch from
+  39 to 53 cells. ``electrical``, ``slack``, ``equiv``, ``frozen`` and
+  ``clocks`` then passed.
 * With the eleventh bit in bit 0 of the power term, synthesis restructured
   the squaring adder, and ``equiv`` left 14 bits of ``class_power``
   undecided. The bit moved to the pass bit, whose logic is small, and

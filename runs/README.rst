@@ -35,13 +35,22 @@ Record  Commit   Level     Stage reached     WNS (ns)  TNS     Hold      Overflo
                            (flat timing)
 015     ea37d7c  ric_part  release, PASS     +1.716    0       +0.052    97         0      414,942
 015     ea37d7c  ric_top   release, PASS     +1.756    0       +0.101    117        0      309,377
+016     5877e07  ric_top   ECO, partial      +1.756    0       +0.101    n/a        not    310,157
+                           sign-off                                                  run
+017     81ba651  ric_part  release, PASS     +1.716    0       +0.052    97         0      414,942
+017     81ba651  ric_top   release, PASS     +1.756    0       +0.101    n/a        0      310,157
+017     81ba651  both      own checks        +1.716    0       +0.052    n/a        n/a    n/a
+                           (flat timing)
 ======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
 
 Synthesis "met" is the synthesis tool's own layout estimate. Run 010 timed
 its layouts with ``signoff run --only slack`` and nothing else. Placement hold
 is with ideal clocks, before hold repair. Runs 007 and 008 judged the layouts of
 commit ecf219a with the RTL of 61b84ae, whose netlists are the same; run
-008 also has the directed cases of 355e20b and the top's extra rules.
+008 also has the directed cases of 355e20b and the top's extra rules. From
+run 016 on the top is routed by the ECO alone, so it has no global-route
+overflow of its own; run 016's figures come from sign-off runs with
+``--only``.
 
 =====================================  ==============================================
 Record                                 What it decided
@@ -63,4 +72,6 @@ Record                                 What it decided
 013-fill-trial.rst                     the kit's fill and density rules on a copy
 014-clean-rebuild.rst                  one clean make signoff for every figure
 015-release-1.0.rst                    the release run and the hand-off files
+016-datacount-eco.rst                  DATACOUNT as an ECO on the routed 1.0 top
+017-release-1.1.rst                    the release run of 1.1
 =====================================  ==============================================
