@@ -8,15 +8,16 @@ BOUNDARY_OUT = $(CHECKS_OUT)/boundary
 # results reach the top through the south copy's chain inputs.
 BOUNDARY_OPEN := u_part1:sp_out u_part3:sp_out
 
-# $(call boundary_session,FOLDER,MODE,CORNER)
+# $(call boundary_session,FOLDER,MODE,CORNER): flat timing's constraints, whose budgets count
+# from the top's reference register, as the top's sign-off and views do
 boundary_session = env PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) RIC_MODE=$(2) CORNER=$(3) \
-  SDC_FILE=constraints/ric_top.sdc PARTITIONS="$(CHECK_PARTITIONS)" \
+  SDC_FILE=$(FLAT_OUT)/$(2)_$(3).sdc PARTITIONS="$(CHECK_PARTITIONS)" \
   TOP_NETLIST=$(CHECK_TOP_NETLIST) PART_NETLIST=$(CHECK_PART_NETLIST) \
   TOP_SPEF=$(call check_spef,TOP,$(3)) PART_SPEF=$(call check_spef,PART,$(3)) REPORT=$(1)/$(2)_$(3).rpt \
   timeout $(CHECK_TIMEOUT) $(CHECK_PIN) $(call check_timer,checks/boundary_timing.tcl) > $(1)/$(2)_$(3).log 2>&1 \
   || { tail -5 $(1)/$(2)_$(3).log; rm -f $(1)/$(2)_$(3).rpt; };
 
-boundary-reports:
+boundary-reports: flat-reports
 	@mkdir -p $(BOUNDARY_OUT)
 	@rm -f $(BOUNDARY_OUT)/*.rpt
 	@echo "boundary timing: $(CHECK_TOP_NETLIST) with $(CHECK_PART_NETLIST)"

@@ -138,8 +138,9 @@ show that the same budgets hold wherever a copy is placed, we time the whole
 block flat and read the worst slack of the paths that cross each copy's
 boundary. One timer session per mode and corner links both levels' final
 netlists with the hierarchy kept, reads the top's extraction and the
-partition's once for every instance, propagates the clocks and applies
-``constraints/ric_top.sdc``, as the flat timing check does. For every pin
+partition's once for every instance, propagates the clocks and applies the constraints that the flat timing check
+writes from ``constraints/ric_top.sdc``, whose budgets count from the top's
+own reference register, as the top's sign-off and views do. For every pin
 ``u_partN/PORT`` of a group it finds the worst setup and hold path through
 that pin. Most of these run from register to register with real clock
 arrivals at both ends, so no partition budget enters the figure and the
@@ -160,9 +161,10 @@ and ``scripts/boundary_table.py``). It read
 ``build/signoff/ric_top/layout/final.v`` and
 ``build/signoff/ric_part/layout/final.v`` with the sign-off's
 ``parasitics/slow_1p08V_125C.spef`` and ``parasitics/fast_1p32V_m40C.spef`` of
-both levels, from the whole sign-off runs of the clean rebuild (run 014,
-commit 109e3e3). Every driver was annotated, and the run ended with ``112
-passed, 0 failed``. Each cell gives setup at the slow corner, then hold at the
+both levels, from the whole sign-off runs of the release run of 1.1 (run
+017, commit 81ba651), and was run again on them once the check took flat
+timing's constraints. Every driver was annotated, and the run ended with
+``112 passed, 0 failed``. Each cell gives setup at the slow corner, then hold at the
 fast corner, as worst slack in ns.
 
 Mode ``func``:
@@ -170,11 +172,11 @@ Mode ``func``:
 ========  ================  ================  ================  ================
 Ports     u_part0           u_part1           u_part2           u_part3
 ========  ================  ================  ================  ================
-sp_in_*   +7.720 / +0.197   +8.503 / +0.149   +7.713 / +0.200   +8.497 / +0.152
-rst_n     +10.253 / +0.157  +10.299 / +0.133  +10.306 / +0.144  +10.281 / +0.136
-scan_in   +5.092 / +0.193   +4.609 / +0.389   +5.010 / +0.249   +4.634 / +0.311
-sp_out_*  +7.502 / +0.550   open              +7.617 / +0.522   open
-scan_out  +2.543 / +0.496   +2.609 / +0.769   +2.497 / +0.537   +2.579 / +0.659
+sp_in_*   +7.687 / +0.208   +8.465 / +0.159   +7.679 / +0.211   +8.458 / +0.162
+rst_n     +10.236 / +0.163  +10.297 / +0.134  +10.289 / +0.149  +10.279 / +0.137
+scan_in   +5.248 / +0.109   +4.766 / +0.305   +5.166 / +0.166   +4.789 / +0.227
+sp_out_*  +7.517 / +0.544   open              +7.633 / +0.516   open
+scan_out  +2.374 / +0.583   +2.375 / +0.858   +2.345 / +0.619   +2.426 / +0.717
 ch_in_*   +8.322 / +0.614   +8.333 / +0.614   +8.322 / +0.615   +8.333 / +0.613
 ch_out_*  +8.333 / +0.614   +8.322 / +0.614   +8.333 / +0.613   +8.322 / +0.615
 ========  ================  ================  ================  ================
@@ -184,11 +186,11 @@ Mode ``shift``:
 ========  ================  ================  ================  ================
 Ports     u_part0           u_part1           u_part2           u_part3
 ========  ================  ================  ================  ================
-sp_in_*   +35.956 / +0.197  +36.739 / +0.149  +35.948 / +0.200  +36.733 / +0.152
-rst_n     +38.489 / +0.157  +38.535 / +0.133  +38.542 / +0.144  +38.517 / +0.136
-scan_in   +28.028 / +0.193  +27.546 / +0.389  +27.946 / +0.249  +27.570 / +0.311
-sp_out_*  +35.738 / +0.550  open              +35.853 / +0.522  open
-scan_out  +26.079 / +0.496  +26.145 / +0.769  +26.033 / +0.537  +26.115 / +0.659
+sp_in_*   +35.922 / +0.208  +36.701 / +0.159  +35.915 / +0.211  +36.694 / +0.162
+rst_n     +38.472 / +0.163  +38.533 / +0.134  +38.525 / +0.149  +38.515 / +0.137
+scan_in   +28.184 / +0.109  +27.701 / +0.305  +28.102 / +0.166  +27.725 / +0.227
+sp_out_*  +35.754 / +0.544  open              +35.869 / +0.516  open
+scan_out  +25.910 / +0.583  +25.911 / +0.858  +25.881 / +0.619  +25.962 / +0.717
 ch_in_*   +36.558 / +0.614  +36.569 / +0.614  +36.558 / +0.615  +36.569 / +0.613
 ch_out_*  +36.569 / +0.614  +36.558 / +0.614  +36.569 / +0.613  +36.558 / +0.615
 ========  ================  ================  ================  ================
@@ -196,11 +198,14 @@ ch_out_*  +36.569 / +0.614  +36.558 / +0.614  +36.569 / +0.613  +36.558 / +0.615
 The copies differ by at most 0.79 ns of setup slack in any group (on the
 spine inputs), and the chain hops of
 both columns are within 11 ps of each other. The smallest setup slack is on
-``scan_out`` (2.497 ns in ``u_part2``). That path runs from the last flop of
+``scan_out`` (2.345 ns in ``u_part2``). That path runs from the last flop of
 a chain down the spine to the top's ``scan_out`` port, so it is bound by the
 top's 5.3 ns output budget rather than by the partition's share. The smallest
-hold slack is 0.133 ns on ``rst_n`` of ``u_part1``, and the spine inputs,
-which have a minimum delay of 0, keep at least 0.149 ns. The chain hops keep
+hold slack is 0.109 ns on ``scan_in`` of ``u_part0``, from a top port with a
+minimum delay of 0, and the spine inputs keep at least 0.159 ns. Before the
+check took flat timing's constraints, the scan ports' budgets counted from
+the mean of all registers of the block, 0.09 ns later at the fast corner,
+and ``scan_in`` read 0.194 ns there in run 017. The chain hops keep
 0.613 ns of hold slack at the fast corner, so the padding that each copy
 carries on its chain inputs covers the unshared clock path in every placement.
 Hold slack is the same in both modes to within 1 ps, since the period does not

@@ -75,6 +75,14 @@ endpoint within 1.5 ps and failed 52 items, all the top's output-port
 setup (``scan_out``, ``out_data``), where the flow reads 71 to 169 ps more
 pessimistic than sign-off, as in 1.0.
 
+The boundary check still took ``constraints/ric_top.sdc`` in the release
+run, so its scan ports counted from the mean of all registers of the block.
+It now takes flat timing's constraints (``checks/boundary.mk``), and was run
+again in the same clone on the release run's data: 112 passed, worst setup
++2.345 ns (``scan_out`` of ``u_part2``, was +2.499) and worst hold +0.109 ns
+(``scan_in`` of ``u_part0``, was +0.194; the worst before was +0.134 ns on
+``rst_n`` of ``u_part1``). doc/budgets.rst holds the new tables.
+
 At a release of over 10,000 cells the sign-off leaves out the kit's extra
 DRC rules, and says so. The partition's layout is 1.0's, on which they
 passed in run 014; at the top they were not run on the ECO'd layout.
