@@ -85,7 +85,11 @@ again in the same clone on the release run's data: 112 passed, worst setup
 
 At a release of over 10,000 cells the sign-off leaves out the kit's extra
 DRC rules, and says so. The partition's layout is 1.0's, on which they
-passed in run 014; at the top they were not run on the ECO'd layout.
+passed in run 014. On the ECO'd top they ran afterwards in the same clone,
+``signoff run signoff/ric_top.toml --only drc``, with the partition as a
+black box signed off by its own run::
+
+    PASS  drc          3 of 3 items passed, 1137 s
 
 Hand-off files are those of runs/015, under ``build/handoff/``. The
 partition's ten files equal 1.0's; the top's LEF is unchanged, and its
