@@ -59,17 +59,25 @@ $(PART_SYNTH)/ric_part.v: $(PART_SYNTH)/inputs.sha256
 	  > $(PART_SYNTH)/synth.log 2>&1 || { tail -20 $(PART_SYNTH)/synth.log; rm -f $@; exit 1; }
 	@grep -h 'FLOW-040\|PROOF-001' $(PART_SYNTH)/synth.log; cat $(PART_SYNTH)/counts.txt
 
-$(TOP_SYNTH)/ric_top.v: $(TOP_SYNTH)/inputs.sha256
-	rm -rf $(TOP_SYNTH)/stages
-	RIC_MODE=func SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH) tools/synth.tcl ric_top $(TOP_SYNTH) constraints/ric_top.sdc -blackbox ric_part $(TOP_RTL) \
-	  > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; rm -f $@; exit 1; }
-	@grep -h 'FLOW-040\|PROOF-001' $(TOP_SYNTH)/synth.log; cat $(TOP_SYNTH)/counts.txt
+# $(call synth_top,FOLDER,SOURCES): the top with the partition as a black box,
+# also used for an ECO's patched copy of the RTL
+define synth_top
+	rm -rf $(1)/stages
+	RIC_MODE=func SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH) tools/synth.tcl ric_top $(1) constraints/ric_top.sdc -blackbox ric_part $(2) \
+	  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; rm -f $@; exit 1; }
+	@grep -h 'FLOW-040\|PROOF-001' $(1)/synth.log; cat $(1)/counts.txt
+endef
 
-# RTL bench, one run a call: make sim TEST=packets, or SIM_ARGS='+test=random +seed=2'
+$(TOP_SYNTH)/ric_top.v: $(TOP_SYNTH)/inputs.sha256
+	$(call synth_top,$(TOP_SYNTH),$(TOP_RTL))
+
+# RTL bench, one run a call: make sim TEST=packets, or SIM_ARGS='+test=random +seed=2'.
+# SIM_DESIGN names another design file, such as an ECO's patched copy.
 TEST ?= workload
 SEED ?= 1
 SIM_ARGS ?= +test=$(TEST)
-SIM_DIR := $(BUILD)/sim
+SIM_DESIGN ?= design.json
+SIM_DIR ?= $(BUILD)/sim
 SIM_LOG = $(SIM_DIR)/$(subst $(eval) ,_,$(strip $(subst +,,$(SIM_ARGS)))).log
 SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -78,15 +86,17 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 sim:
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' $(TOP_RTL) $(BENCH_FILES) $(addprefix -v ,$(SIM_MODELS)) > $(SIM_DIR)/files.f
+	@printf '%s\n' $(call json_get,$(SIM_DESIGN),files) $(call json_get,$(SIM_DESIGN),bench.files) $(addprefix -v ,$(SIM_MODELS)) \
+	  > $(SIM_DIR)/files.f
 	@echo "sim $(SIM_ARGS)"
-	@$(SIM) sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --seed $(SEED) -nospecify $(SIM_ARGS) +period_ns=$(PERIOD_NS) \
+	@$(SIM) sim -f $(SIM_DIR)/files.f --top $(call json_get,$(SIM_DESIGN),bench.top) --seed $(SEED) -nospecify $(SIM_ARGS) \
+	  +period_ns=$(call json_get,$(SIM_DESIGN),clocks.0.period_ns) \
 	  > $(SIM_LOG) 2>&1; status=$$?; tail -3 $(SIM_LOG); \
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(SIM_LOG) && ! grep -q 'BENCH FAIL' $(SIM_LOG)
 
 sim-all:
 	@mkdir -p $(SIM_DIR)
-	@$(JSON_GET) design.json bench.plusargs > $(SIM_DIR)/runs.txt
+	@$(JSON_GET) $(SIM_DESIGN) bench.plusargs > $(SIM_DIR)/runs.txt
 	@failed=0; \
 	while read -r args; do \
 	  $(MAKE) --no-print-directory sim SIM_ARGS="$$args" < /dev/null || failed=$$((failed + 1)); \
