@@ -4,7 +4,6 @@ PYTHON ?= python3
 BUILD ?= build
 
 -include tools/tools.mk
--include flow/release.mk
 -include flow/flow.mk
 -include flow/eco.mk
 -include flow/fill.mk
@@ -14,7 +13,7 @@ BUILD ?= build
 .PHONY: help vectors model-check vectors-check signoff-bench ci signoff
 
 help:
-	@echo "targets: ci signoff vectors sim synth place-part route-part release-1.0 eco route-top gds-top views handoff equivalence early checks fill-trial"
+	@echo "targets: ci signoff vectors sim synth place-part route-part place-top route-top eco gds-top views handoff equivalence early checks fill-trial"
 
 # Test vectors from the reference model
 vectors:
@@ -32,23 +31,27 @@ vectors-check:
 # Sign-off's design, bench, coverage and mutant checks at both levels
 SIGNOFF_JOBS ?= 8
 
-signoff-bench:
+signoff-bench: $(ECO_SRC)/design.json
 	@status=0; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/ric_part.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/part_bench || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/ric_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/top_bench || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_bench || status=1; \
 	exit $$status
 
 # Continuous integration, in the order that fails soonest
-CI_STEPS := model-check vectors-check sim-all signoff-bench synth ci-flow equivalence early
+CI_STEPS := model-check vectors-check sim-all check-clock-gates check-clock-gates-bad eco-source eco-model-check eco-sim-all \
+  eco-clock-gates signoff-bench synth ci-flow equivalence early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
-# Every level from a clean checkout to GDS, the whole sign-off and the own
-# checks. The top's flow takes the partition's routed views only if they exist
-# when make starts, so each level gets a make of its own. SIGNOFF_FLAGS passes
-# --record or --release to both sign-off runs.
+# Every level from a clean checkout to GDS, the ECO included, the whole
+# sign-off of each and the own checks on the ECO'd top. The top's flow takes
+# the partition's routed views only if they exist when make starts, so each
+# level gets a make of its own. SIGNOFF_FLAGS passes --record or --release to
+# every sign-off run.
 signoff:
 	$(MAKE) --no-print-directory views-part signoff-part
 	$(MAKE) --no-print-directory views-top signoff-top
+	$(MAKE) --no-print-directory eco-views eco-report signoff-eco
 	$(MAKE) --no-print-directory -k checks

@@ -39,8 +39,7 @@
       "+test=long",
       "+test=random",
       "+test=directed",
-      "+test=reset_async",
-      "+test=datacount"
+      "+test=reset_async"
     ]
   },
   "spec": "doc/interface.rst",

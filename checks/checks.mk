@@ -14,9 +14,11 @@ CHECK_TIMEOUT ?= 3600
   check-targets check-targets-placed check-targets-bad check-em check-em-bad check-antenna check-antenna-bad \
   cell-count cell-count-bad timing-correlation timing-correlation-bad feed-points check-feed-points check-feed-points-bad
 
-checks: check-scan check-reset-x check-flat check-targets check-em check-antenna cell-count boundary-timing check-feed-points
+checks: check-scan check-reset-x check-clock-gates eco-clock-gates check-flat check-targets check-em check-antenna cell-count \
+  boundary-timing check-feed-points
 checks-bad: check-scan-bad check-reset-x-bad check-flat-bad check-targets-bad check-em-bad check-antenna-bad cell-count-bad \
-  boundary-timing-bad timing-correlation-bad check-feed-points-bad compare-views-bad
+  boundary-timing-bad timing-correlation-bad check-feed-points-bad compare-views-bad compare-builds-bad \
+  check-clock-gates-bad
 checks-placed: check-scan check-reset-x check-flat-placed check-targets-placed
 
 # Kit views
@@ -28,14 +30,15 @@ CHECK_PART_LEF = $(or $(wildcard $(BUILD)/ric_part/views/ric_part.lef),$(BUILD)/
 # Layouts and the sign-off's outputs. The final layout of a level is the DEF that its sign-off
 # configuration names, with the netlist and parasitics that the flow writes beside it.
 signoff_def = $(shell $(PYTHON) -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["def"])' $(1))
+# The top is the ECO's (flow/eco.mk), whose placement is that of the start.
+CHECK_TOP_CONFIG ?= $(ECO_CONFIG)
 CHECK_PART_PNR := $(BUILD)/ric_part/pnr
-CHECK_TOP_PNR := $(BUILD)/ric_top/pnr
-# The top keeps release 1.0's placement, which only its rebuild holds
-CHECK_TOP_PLACED := $(REL10_TOP_PNR)
+CHECK_TOP_PNR ?= $(ECO_PNR)
+CHECK_TOP_PLACED ?= $(BUILD)/ric_top/pnr
 CHECK_PART_FINAL := $(call signoff_def,signoff/ric_part.toml)
-CHECK_TOP_FINAL := $(call signoff_def,signoff/ric_top.toml)
+CHECK_TOP_FINAL := $(call signoff_def,$(CHECK_TOP_CONFIG))
 CHECK_PART_SIGNOFF := $(BUILD)/signoff/ric_part
-CHECK_TOP_SIGNOFF := $(BUILD)/signoff/ric_top
+CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/$(basename $(notdir $(CHECK_TOP_CONFIG)))
 
 # Netlists: the sign-off's own where it has run, else the flow's final one, else the placed one
 CHECK_PART_NETLIST = $(firstword $(wildcard $(CHECK_PART_SIGNOFF)/layout/final.v $(CHECK_PART_FINAL:.def=.v)) $(CHECK_PART_PNR)/3_place.v)
@@ -229,7 +232,7 @@ check-em-bad:
 # diode, and the sign-off reads a partition as its abstract, which has no antenna figures.
 ANTENNA_THREADS ?= 6
 signoff_gds = $(shell $(PYTHON) -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["gds"])' $(1))
-CHECK_TOP_GDS := $(call signoff_gds,signoff/ric_top.toml)
+CHECK_TOP_GDS := $(call signoff_gds,$(CHECK_TOP_CONFIG))
 
 check-antenna:
 	@echo "antenna ratios: $(CHECK_TOP_GDS)"
@@ -245,6 +248,7 @@ check-antenna-bad:
 	  --top antenna_bad --work $(CHECKS_OUT)/bad/antenna --threads 2 --timeout 600)
 
 -include checks/boundary.mk
+-include checks/clock_gates.mk
 
 # The flow's routed slack against sign-off's, on sign-off's 20 worst endpoints of
 # each check. A report for the run records, not one of the checks above.

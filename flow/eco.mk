@@ -1,83 +1,192 @@
-# Release 1.1: the DATACOUNT change as an ECO on the routed top of release 1.0
+# The DATACOUNT change as an ECO on the routed top that the tree builds
 #
-# The start is 1.0's final top (flow/release.mk). The patch is committed and
-# must equal a fresh derivation from the start's netlist. Each patch is placed
-# on filler sites and routed net by net; cells of the start never move.
+# The tree holds the frozen design. eco/datacount holds the change: an RTL and
+# a test patch, applied to a copy of the tree under the build folder, and the
+# netlist patch that the ECO places and routes on the start's database. The
+# start is the top's own final layout, so this file names it by its path and
+# not by TOP_PNR, which the ECO's finish points at its own folder.
 
-.PHONY: eco eco-patch eco-patch-check eco-report
+.PHONY: eco eco-source eco-patch eco-patch-check eco-report eco-top eco-views eco-sim-all eco-model-check \
+  eco-bench signoff-eco
 
-ECO_PATCH := flow/top/eco/datacount.patch
+ECO_NAME := datacount
+ECO_DIR := eco/$(ECO_NAME)
+ECO := $(BUILD)/eco/$(ECO_NAME)
+ECO_SRC := $(ECO)/src
+ECO_SYNTH := $(ECO)/synth
+ECO_PNR := $(ECO)/pnr
+ECO_VIEWS := $(ECO)/views
+ECO_GDS := $(ECO)/final.gds
+ECO_CONFIG := signoff/ric_top_$(ECO_NAME).toml
+ECO_START := $(BUILD)/ric_top/pnr/final
+
+# Patched copy of the tree
+# The bench of the copy reads its vectors at build/eco/datacount/src, as the
+# sign-off runs it from the project's root, so the copy must sit there.
+ECO_TREE := rtl tb model design.json tests/cases/README.rst
+ECO_SOURCE_PATCHES := $(ECO_DIR)/rtl.patch $(ECO_DIR)/test.patch
+ECO_RTL = $(call json_get,$(ECO_SRC)/design.json,files)
+
+$(ECO)/source.sha256: FORCE
+	@mkdir -p $(@D)
+	@find $(ECO_TREE) $(ECO_SOURCE_PATCHES) scripts/eco_design.py -name __pycache__ -prune -o -type f -print | sort | xargs sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/design.json: $(ECO)/source.sha256
+	@test "$(ECO_SRC)" = build/eco/$(ECO_NAME)/src || { echo "the ECO's copy must be build/eco/$(ECO_NAME)/src, not $(ECO_SRC)"; exit 1; }
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r --parents $(ECO_TREE) $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/model/__pycache__
+	@for patch in $(ECO_SOURCE_PATCHES); do \
+	  log=$(ECO)/$$(basename $$patch .patch).log; \
+	  patch -p1 -d $(ECO_SRC) --fuzz=0 --no-backup-if-mismatch --forward < $$patch > $$log 2>&1 && ! grep -q 'Hunk\|fuzz\|offset' $$log \
+	    || { cat $$log; echo "$$patch does not apply cleanly to the tree"; rm -f $@; exit 1; }; \
+	  echo "applied $$patch ($$(grep -c '^patching file' $$log) files)"; \
+	done
+	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases > $(ECO)/vectors.log
+	$(PYTHON) scripts/eco_design.py --folder $(ECO_SRC) $(ECO_SRC)/design.json
+
+eco-source: $(ECO_SRC)/design.json
+
+# The copy's model tests and its bench in the four-state simulator
+eco-model-check: $(ECO_SRC)/design.json
+	$(PYTHON) $(ECO_SRC)/model/test_model.py
+
+eco-sim-all: $(ECO_SRC)/design.json
+	@$(MAKE) --no-print-directory sim-all SIM_DESIGN=$(ECO_SRC)/design.json SIM_DIR=$(ECO)/sim
+
+# Sign-off's design, bench, coverage and mutant checks of the copy
+eco-bench: $(ECO_SRC)/design.json
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_bench
+
+# Synthesis of the copy, for the sign-off's equivalence with the ECO'd layout
+$(ECO_SYNTH)/inputs.sha256: $(ECO_SRC)/design.json FORCE
+	$(call stamp,tools/synth.tcl constraints/ric_top.sdc $(ECO_SRC)/design.json $(ECO_RTL))
+
+$(ECO_SYNTH)/ric_top.v: $(ECO_SYNTH)/inputs.sha256
+	$(call synth_top,$(ECO_SYNTH),$(ECO_RTL))
+
+# Netlist patch
+# It is committed and must equal a fresh derivation from the start's netlist.
+ECO_PATCH := $(ECO_DIR)/netlist.patch
 ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-ECO_START := $(REL10_TOP_PNR)/final
 ECO_SCRIPTS := $(TOP_SCRIPTS) flow/top/eco/eco.tcl
 ECO_PART_LEF := $(TOP_PART_VIEWS)/ric_part.lef
 
-$(ECO_START).odb $(ECO_START).def $(ECO_START).v &: release-1.0-top ;
-
-# The patch, derived again from the start
 eco-patch: $(ECO_START).v
 	$(PYTHON) flow/top/eco/derive_patch.py --netlist $(ECO_START).v --liberty $(ECO_LIBERTY) -o $(ECO_PATCH)
 
-$(TOP_ECO)/patch.checked: $(ECO_START).v $(ECO_PATCH) flow/top/eco/derive_patch.py
+$(ECO_PNR)/patch.checked: $(ECO_START).v $(ECO_PATCH) flow/top/eco/derive_patch.py
 	@mkdir -p $(@D)
-	$(PYTHON) flow/top/eco/derive_patch.py --netlist $(ECO_START).v --liberty $(ECO_LIBERTY) -o $(TOP_ECO)/derived.patch
-	@diff -u $(ECO_PATCH) $(TOP_ECO)/derived.patch || { echo "$(ECO_PATCH) differs from its derivation; make eco-patch writes it again"; exit 1; }
+	$(PYTHON) flow/top/eco/derive_patch.py --netlist $(ECO_START).v --liberty $(ECO_LIBERTY) -o $(ECO_PNR)/derived.patch
+	@diff -u $(ECO_PATCH) $(ECO_PNR)/derived.patch || { echo "$(ECO_PATCH) differs from its derivation; make eco-patch writes it again"; exit 1; }
 	@touch $@
 
-eco-patch-check: $(TOP_ECO)/patch.checked
+eco-patch-check: $(ECO_PNR)/patch.checked
 
 # $(call eco_sites,PATCH,DEF): sites of a patch's cells on a layout
 define eco_sites
 	$(PYTHON) flow/top/eco/place_patch.py --def $(2) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --patch $(1) -o $@
 endef
 
-# Stage 1: the DATACOUNT patch
-$(TOP_ECO)/1_patch.sites: $(ECO_PATCH) $(ECO_START).def flow/top/eco/place_patch.py $(TOP_ECO)/patch.checked
+# Stage 1: the netlist patch, on filler sites, routed net by net
+$(ECO_PNR)/1_patch.sites: $(ECO_PATCH) $(ECO_START).def flow/top/eco/place_patch.py $(ECO_PNR)/patch.checked
 	$(call eco_sites,$(ECO_PATCH),$(ECO_START).def)
 
-$(TOP_ECO)/1_patch.stamp: flow/top/eco/apply_patch.tcl $(ECO_SCRIPTS) $(ECO_PATCH) $(TOP_ECO)/1_patch.sites $(ECO_START).def FORCE
+$(ECO_PNR)/1_patch.stamp: flow/top/eco/apply_patch.tcl $(ECO_SCRIPTS) $(ECO_PATCH) $(ECO_PNR)/1_patch.sites $(ECO_START).def FORCE
 	$(call pnr_stamp)
 
-$(TOP_ECO)/1_patch.odb $(TOP_ECO)/1_patch.def &: $(TOP_ECO)/1_patch.stamp
-	$(call stage,$(TOP_ECO),top/eco,apply_patch,STAGE=1_patch PATCH=$(abspath $(ECO_PATCH)) \
-	  SITES=$(abspath $(TOP_ECO))/1_patch.sites IN_DB=$(abspath $(ECO_START)).odb,1_patch)
+$(ECO_PNR)/1_patch.odb $(ECO_PNR)/1_patch.def &: $(ECO_PNR)/1_patch.stamp
+	$(call stage,$(ECO_PNR),top/eco,apply_patch,STAGE=1_patch PATCH=$(abspath $(ECO_PATCH)) \
+	  SITES=$(abspath $(ECO_PNR))/1_patch.sites IN_DB=$(abspath $(ECO_START)).odb,1_patch)
 
-$(TOP_ECO)/1_patch.spef: $(TOP_ECO)/1_patch.def $(ECO_PART_LEF) flow/common/extract.tcl
+$(ECO_PNR)/1_patch.spef: $(ECO_PNR)/1_patch.def $(ECO_PART_LEF) flow/common/extract.tcl
 	$(call extract,$<,$@,$(ECO_PART_LEF))
 
-$(TOP_ECO)/1_patch_%.spef: $(TOP_ECO)/1_patch.spef flow/common/scale_spef.py
+$(ECO_PNR)/1_patch_%.spef: $(ECO_PNR)/1_patch.spef flow/common/scale_spef.py
 	$(PYTHON) flow/common/scale_spef.py $< $@ --capacitance $(SPEF_SCALE_$*) --corner $*
 
 # Stage 2: hold on the patched layout, and a patch of delay cells if it misses the margin
-$(TOP_ECO)/2_hold.stamp: flow/top/eco/2_hold.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(TOP_ECO)/1_patch.def \
-  $(foreach corner,$(TOP_CORNERS),$(TOP_ECO)/1_patch_$(corner).spef) FORCE
+$(ECO_PNR)/2_hold.stamp: flow/top/eco/2_hold.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(ECO_PNR)/1_patch.def \
+  $(foreach corner,$(TOP_CORNERS),$(ECO_PNR)/1_patch_$(corner).spef) FORCE
 	$(call pnr_stamp,$(TOP_LATE_ENV))
 
-$(TOP_ECO)/2_hold.patch: $(TOP_ECO)/2_hold.stamp
-	$(call stage,$(TOP_ECO),top/eco,2_hold,$(TOP_LATE_ENV) $(foreach corner,$(TOP_CORNERS),SPEF_$(corner)=$(abspath $(TOP_ECO))/1_patch_$(corner).spef) \
-	  IN_DB=$(abspath $(TOP_ECO))/1_patch.odb)
+$(ECO_PNR)/2_hold.patch: $(ECO_PNR)/2_hold.stamp
+	$(call stage,$(ECO_PNR),top/eco,2_hold,$(TOP_LATE_ENV) $(foreach corner,$(TOP_CORNERS),SPEF_$(corner)=$(abspath $(ECO_PNR))/1_patch_$(corner).spef) \
+	  IN_DB=$(abspath $(ECO_PNR))/1_patch.odb)
 
 # Stage 3: the delay cells, placed and routed as the first patch was
-$(TOP_ECO)/2_hold.sites: $(TOP_ECO)/2_hold.patch $(TOP_ECO)/1_patch.def flow/top/eco/place_patch.py
-	$(call eco_sites,$<,$(TOP_ECO)/1_patch.def)
+$(ECO_PNR)/2_hold.sites: $(ECO_PNR)/2_hold.patch $(ECO_PNR)/1_patch.def flow/top/eco/place_patch.py
+	$(call eco_sites,$<,$(ECO_PNR)/1_patch.def)
 
-$(TOP_ECO)/3_hold.stamp: flow/top/eco/apply_patch.tcl $(ECO_SCRIPTS) $(TOP_ECO)/2_hold.patch $(TOP_ECO)/2_hold.sites $(TOP_ECO)/1_patch.def FORCE
+$(ECO_PNR)/3_hold.stamp: flow/top/eco/apply_patch.tcl $(ECO_SCRIPTS) $(ECO_PNR)/2_hold.patch $(ECO_PNR)/2_hold.sites $(ECO_PNR)/1_patch.def FORCE
 	$(call pnr_stamp)
 
-$(TOP_ECO)/3_hold.odb $(TOP_ECO)/3_hold.def &: $(TOP_ECO)/3_hold.stamp
-	$(call stage,$(TOP_ECO),top/eco,apply_patch,STAGE=3_hold PATCH=$(abspath $(TOP_ECO))/2_hold.patch \
-	  SITES=$(abspath $(TOP_ECO))/2_hold.sites IN_DB=$(abspath $(TOP_ECO))/1_patch.odb,3_hold)
+$(ECO_PNR)/3_hold.odb $(ECO_PNR)/3_hold.def &: $(ECO_PNR)/3_hold.stamp
+	$(call stage,$(ECO_PNR),top/eco,apply_patch,STAGE=3_hold PATCH=$(abspath $(ECO_PNR))/2_hold.patch \
+	  SITES=$(abspath $(ECO_PNR))/2_hold.sites IN_DB=$(abspath $(ECO_PNR))/1_patch.odb,3_hold)
+
+eco: $(ECO_PNR)/3_hold.def
+
+# Finish, timing, GDS and views of the ECO'd top, by the top's own rules in a
+# make call that points them at the ECO's folder
+ECO_MAKE = $(MAKE) --no-print-directory TOP_PNR=$(ECO_PNR) TOP_FINISH_FROM=$(ECO_PNR)/3_hold TOP_GDS=$(ECO_GDS) TOP_VIEWS=$(ECO_VIEWS)
+
+eco-top: $(ECO_PNR)/3_hold.def
+	@$(ECO_MAKE) route-top gds-top
+
+eco-views: eco-top
+	@$(ECO_MAKE) views-top
+
+signoff-eco: eco-top $(ECO_SYNTH)/ric_top.v
+	$(SIGNOFF) run $(ECO_CONFIG) -D part_views=$(TOP_PART_VIEWS) --out $(BUILD)/signoff/ric_top_$(ECO_NAME) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The ECO's report: its changes, and timing against the start
-$(TOP_ECO)/eco.rpt: $(TOP_TIMING) $(TOP_ECO)/1_patch.def $(TOP_ECO)/3_hold.def flow/top/eco/eco_report.py
-	$(PYTHON) flow/top/eco/eco_report.py --start $(REL10_TOP_PNR) --final $(TOP_PNR) --eco $(TOP_ECO) \
+$(ECO_PNR)/eco.rpt: $(ECO_PNR)/final.def $(ECO_PNR)/1_patch.def $(ECO_PNR)/3_hold.def flow/top/eco/eco_report.py
+	$(PYTHON) flow/top/eco/eco_report.py --start $(dir $(ECO_START)) --final $(ECO_PNR) --eco $(ECO_PNR) \
 	  --patch $(ECO_PATCH) -o $@
 	@cat $@
 
-eco: $(TOP_ECO)/3_hold.def
-eco-report: $(TOP_ECO)/eco.rpt
+eco-report: eco-top $(ECO_PNR)/eco.rpt
 
 # The patch's cells (red) in the classify stage of the spine, drawn from the final DEF
-doc/images/ric_top_eco.png: $(TOP_PNR)/final.def flow/top/eco/picture.py
+doc/images/ric_top_eco.png: $(ECO_PNR)/final.def flow/top/eco/picture.py
 	$(PYTHON) flow/top/eco/picture.py --def $< --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ECO_PART_LEF) \
 	  --window 1680 990 1860 1260 --scale 3 -o $@
+
+# Checks and views of the delivered top are the ECO's
+COMPARE_TOP = $(ECO_VIEWS) $(COMPARE_SIGNOFF)/ric_top_$(ECO_NAME)
+
+# This build against builds of release 1.0 and release 1.1, for the partition,
+# the start and the ECO'd top: every netlist, layout and view, SPEF dates aside.
+# make compare-releases RELEASE_10_BUILD=FOLDER RELEASE_11_BUILD=FOLDER
+.PHONY: compare-releases compare-builds-bad
+
+COMPARE_PART_FILES := synth/ric_part.v final.def final.v final.gds views/ric_part.lef views/ric_part.v views/ric_part.sdc \
+  $(foreach corner,slow typ fast,views/ric_part_$(corner).lib views/ric_part_$(corner).spef) \
+  $(foreach mode,func shift,views/ric_part_$(mode).sdc)
+COMPARE_TOP_FILES := synth/ric_top.v pnr/final.def pnr/final.v pnr/final.spef final.gds views/ric_top.lef views/ric_top.v \
+  $(foreach corner,slow typ fast,views/ric_top_$(corner).lib views/ric_top_$(corner).spef) \
+  $(foreach mode,func shift,views/ric_top_$(mode).sdc)
+HANDOFF_FILES = $(shell cut -d' ' -f3 $(RELEASE_11_BUILD)/handoff/MANIFEST.txt 2>/dev/null)
+
+compare-releases:
+	@test -n "$(RELEASE_10_BUILD)" -a -n "$(RELEASE_11_BUILD)" || { echo "set RELEASE_10_BUILD and RELEASE_11_BUILD"; exit 1; }
+	@test -n "$(HANDOFF_FILES)" || { echo "no $(RELEASE_11_BUILD)/handoff/MANIFEST.txt"; exit 1; }
+	$(PYTHON) scripts/compare_builds.py \
+	  $(foreach file,$(COMPARE_PART_FILES),--pair "part 1.0 $(file)" $(BUILD)/ric_part/$(file) $(RELEASE_10_BUILD)/ric_part/$(file)) \
+	  $(foreach file,$(COMPARE_PART_FILES),--pair "part 1.1 $(file)" $(BUILD)/ric_part/$(file) $(RELEASE_11_BUILD)/ric_part/$(file)) \
+	  $(foreach file,$(COMPARE_TOP_FILES),--pair "start 1.0 $(file)" $(BUILD)/ric_top/$(file) $(RELEASE_10_BUILD)/ric_top/$(file)) \
+	  $(foreach file,$(COMPARE_TOP_FILES),--pair "ECO 1.1 $(file)" $(ECO)/$(file) $(RELEASE_11_BUILD)/ric_top/$(file)) \
+	  $(foreach file,$(HANDOFF_FILES),--pair "hand-off 1.1 $(file)" $(BUILD)/handoff/$(file) $(RELEASE_11_BUILD)/handoff/$(file))
+
+# The bad case: two different vector files must differ
+compare-builds-bad:
+	$(call expect_failure,compare_builds_bad,$(PYTHON) scripts/compare_builds.py \
+	  --pair same tests/cases/random/stim.hex tests/cases/random/stim.hex --pair other tests/cases/random/stim.hex tests/cases/packets/stim.hex)
+
+# Clock gate edges on the copy's RTL (checks/clock_gates.mk)
+.PHONY: eco-clock-gates
+eco-clock-gates: $(ECO_SRC)/design.json
+	@$(MAKE) --no-print-directory check-clock-gates CLOCK_GATE_DESIGN=$(ECO_SRC)/design.json CLOCK_GATE_OUT=$(ECO)/clock_gates

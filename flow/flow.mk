@@ -5,7 +5,11 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 PART_PNR := $(BUILD)/ric_part/pnr
-TOP_PNR := $(BUILD)/ric_top/pnr
+# The top's folders. An ECO finishes its own layout with the same rules, in a
+# make call that points these at its folder and names its last stage.
+TOP_PNR ?= $(BUILD)/ric_top/pnr
+TOP_FINISH_FROM ?= $(TOP_PNR)/6_hold
+TOP_GDS ?= $(BUILD)/ric_top/final.gds
 PART_NETLIST ?= $(BUILD)/ric_part/synth/ric_part.v
 TOP_NETLIST ?= $(BUILD)/ric_top/synth/ric_top.v
 PART_SDC ?= constraints/ric_part.sdc
@@ -17,7 +21,7 @@ TOP_SCRIPTS := flow/top/settings.tcl $(FLOW_COMMON)
 
 .PRECIOUS: $(PART_PNR)/3_place_%.stamp $(PART_PNR)/6_timing_%.stamp $(TOP_PNR)/3_place_%.stamp
 
-.PHONY: floorplan-part place-part abstract-part route-part views-part gds-part signoff-part floorplan-check floorplan-check-bad ci-flow layout-images FORCE
+.PHONY: floorplan-part place-part abstract-part route-part views-part gds-part signoff-part place-top floorplan-check floorplan-check-bad ci-flow layout-images FORCE
 
 # A stage's inputs, its environment and the layout tool's version are hashed
 # into its stamp, which is rewritten only when the hash changes, so stages
@@ -171,28 +175,90 @@ signoff-part: $(PART_FINAL)/final.gds $(PART_FINAL)/final.def
 	$(SIGNOFF) run signoff/ric_part.toml --out $(BUILD)/signoff/ric_part -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Top level
-# Release 1.1 changes the routed top of release 1.0 by an ECO (flow/eco.mk),
-# so the top's place-and-route stages run only in the rebuild of 1.0
-# (flow/release.mk). Its final database, timing and GDS are made here from
-# the ECO's last stage. The partition's routed views take over from its placed
-# abstract once they exist, and bring the fast corner with them.
+# The partition's routed views take over from its placed abstract once they
+# exist, and bring the fast corner with them
 ifndef TOP_PART_VIEWS
 TOP_PART_VIEWS := $(if $(wildcard $(BUILD)/ric_part/views/ric_part_fast.lib),$(BUILD)/ric_part/views,$(PART_PNR))
 endif
 TOP_CORNERS := $(if $(wildcard $(TOP_PART_VIEWS)/ric_part_fast.lib),slow fast,slow)
 
-.PHONY: route-top gds-top signoff-top
+TOP_ENV = NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) RIC_MODE=$(PNR_MODE) \
+  BLOCK_LEFS=$(abspath $(TOP_PART_VIEWS))/ric_part.lef BLOCK_LIBS=$(abspath $(TOP_PART_VIEWS))/ric_part_slow.lib
+
+$(TOP_PNR)/1_floorplan.stamp: flow/top/1_floorplan.tcl $(TOP_SCRIPTS) $(TOP_NETLIST) $(TOP_SDC) $(TOP_PART_VIEWS)/ric_part.lef FORCE
+	$(call pnr_stamp,$(TOP_ENV))
+
+$(TOP_PNR)/1_floorplan.odb $(TOP_PNR)/1_floorplan.def &: $(TOP_PNR)/1_floorplan.stamp
+	$(call stage,$(TOP_PNR),top,1_floorplan,$(TOP_ENV))
+
+$(TOP_PNR)/2_grid.stamp: flow/top/2_grid.tcl $(TOP_SCRIPTS) $(TOP_PNR)/1_floorplan.def FORCE
+	$(call pnr_stamp)
+
+$(TOP_PNR)/2_grid.odb $(TOP_PNR)/2_grid.def &: $(TOP_PNR)/2_grid.stamp
+	$(call stage,$(TOP_PNR),top,2_grid,$(TOP_ENV) IN_DB=$(abspath $(TOP_PNR))/1_floorplan.odb)
+
+$(TOP_PNR)/3_place.stamp: flow/top/3_place.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_PART_VIEWS)/ric_part_slow.lib $(TOP_PNR)/2_grid.def FORCE
+	$(call pnr_stamp,$(TOP_ENV))
+
+$(TOP_PNR)/3_place.odb $(TOP_PNR)/3_place.def $(TOP_PNR)/3_place.v &: $(TOP_PNR)/3_place.stamp
+	$(call stage,$(TOP_PNR),top,3_place,$(TOP_ENV) IN_DB=$(abspath $(TOP_PNR))/2_grid.odb)
+
+# Timing of the placed top in each mode
+$(TOP_PNR)/3_place_%.stamp: flow/common/report_mode.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_PART_VIEWS)/ric_part_slow.lib $(TOP_PNR)/3_place.def FORCE
+	$(call pnr_stamp)
+
+$(TOP_PNR)/3_place_%.summary.rpt: $(TOP_PNR)/3_place_%.stamp
+	$(call stage,$(TOP_PNR),common,report_mode,LEVEL=top RIC_MODE=$* SDC_FILE=$(abspath $(TOP_SDC)) BLOCK_LIBS=$(abspath $(TOP_PART_VIEWS))/ric_part_slow.lib IN_DB=$(abspath $(TOP_PNR))/3_place.odb,3_place_$*)
+
+place-top: $(TOP_PNR)/3_place.def $(TOP_PNR)/3_place_func.summary.rpt $(TOP_PNR)/3_place_shift.summary.rpt
+
+# Clock tree, routing and finish of the top, timed at both corners where the
+# partition's views have them
+.PHONY: cts-top route-top gds-top signoff-top
 .PRECIOUS: $(TOP_PNR)/final_%.stamp
 
 TOP_LATE_SCRIPTS := $(TOP_SCRIPTS) flow/top/common.tcl
 TOP_LATE_ENV = SDC_FILE=$(abspath $(TOP_SDC)) RIC_MODE=$(PNR_MODE) CORNERS="$(TOP_CORNERS)" PART_VIEWS=$(abspath $(TOP_PART_VIEWS))
 PART_TIMING_VIEWS = $(foreach corner,$(TOP_CORNERS),$(TOP_PART_VIEWS)/ric_part_$(corner).lib)
 
-$(TOP_PNR)/7_finish.stamp: flow/top/7_finish.tcl $(TOP_LATE_SCRIPTS) $(TOP_ECO_LAST).def FORCE
+$(TOP_PNR)/4_cts.stamp: flow/top/4_cts.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(TOP_PNR)/3_place.def FORCE
+	$(call pnr_stamp,$(TOP_LATE_ENV))
+
+$(TOP_PNR)/4_cts.odb $(TOP_PNR)/4_cts.def &: $(TOP_PNR)/4_cts.stamp
+	$(call stage,$(TOP_PNR),top,4_cts,$(TOP_LATE_ENV) IN_DB=$(abspath $(TOP_PNR))/3_place.odb)
+
+$(TOP_PNR)/5_grt.stamp: flow/top/5_grt.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(TOP_PNR)/4_cts.def FORCE
+	$(call pnr_stamp,$(TOP_LATE_ENV))
+
+$(TOP_PNR)/5_grt.odb $(TOP_PNR)/5_grt.def &: $(TOP_PNR)/5_grt.stamp
+	$(call stage,$(TOP_PNR),top,5_grt,$(TOP_LATE_ENV) IN_DB=$(abspath $(TOP_PNR))/4_cts.odb)
+
+$(TOP_PNR)/6_route.stamp: flow/top/6_route.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(TOP_PNR)/5_grt.def FORCE
+	$(call pnr_stamp,$(TOP_LATE_ENV))
+
+$(TOP_PNR)/6_route.odb $(TOP_PNR)/6_route.def &: $(TOP_PNR)/6_route.stamp
+	$(call stage,$(TOP_PNR),top,6_route,$(TOP_LATE_ENV) IN_DB=$(abspath $(TOP_PNR))/5_grt.odb)
+
+# Hold repair on the routed top, against its own extraction
+$(TOP_PNR)/6_route.spef: $(TOP_PNR)/6_route.def $(TOP_PART_VIEWS)/ric_part.lef flow/common/extract.tcl
+	$(call extract,$<,$@,$(TOP_PART_VIEWS)/ric_part.lef)
+
+$(TOP_PNR)/6_route_%.spef: $(TOP_PNR)/6_route.spef flow/common/scale_spef.py
+	$(PYTHON) flow/common/scale_spef.py $< $@ --capacitance $(SPEF_SCALE_$*) --corner $*
+
+$(TOP_PNR)/6_hold.stamp: flow/top/6_hold.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(TOP_PNR)/6_route.def \
+  $(foreach corner,$(TOP_CORNERS),$(TOP_PNR)/6_route_$(corner).spef) FORCE
+	$(call pnr_stamp,$(TOP_LATE_ENV))
+
+$(TOP_PNR)/6_hold.odb $(TOP_PNR)/6_hold.def &: $(TOP_PNR)/6_hold.stamp
+	$(call stage,$(TOP_PNR),top,6_hold,$(TOP_LATE_ENV) $(foreach corner,$(TOP_CORNERS),SPEF_$(corner)=$(abspath $(TOP_PNR))/6_route_$(corner).spef) \
+	  IN_DB=$(abspath $(TOP_PNR))/6_route.odb)
+
+$(TOP_PNR)/7_finish.stamp: flow/top/7_finish.tcl $(TOP_LATE_SCRIPTS) $(TOP_FINISH_FROM).def FORCE
 	$(call pnr_stamp,$(TOP_LATE_ENV))
 
 $(TOP_PNR)/final.odb $(TOP_PNR)/final.def $(TOP_PNR)/final.v &: $(TOP_PNR)/7_finish.stamp
-	$(call stage,$(TOP_PNR),top,7_finish,$(TOP_LATE_ENV) IN_DB=$(abspath $(TOP_ECO_LAST)).odb)
+	$(call stage,$(TOP_PNR),top,7_finish,$(TOP_LATE_ENV) IN_DB=$(abspath $(TOP_FINISH_FROM)).odb)
 
 $(TOP_PNR)/final.spef: $(TOP_PNR)/final.def $(TOP_PART_VIEWS)/ric_part.lef flow/common/extract.tcl
 	$(call extract,$<,$@,$(TOP_PART_VIEWS)/ric_part.lef)
@@ -224,7 +290,7 @@ $(TOP_PNR)/ric_top.gds: $(TOP_PNR)/final.def $(TOP_PART_VIEWS)/ric_part.lef flow
 	  > $(TOP_PNR)/gds.log 2>&1 || { grep -v 'No mapping' $(TOP_PNR)/gds.log | tail -5; rm -f $@; exit 1; }
 	@tail -1 $(TOP_PNR)/gds.log
 
-$(BUILD)/ric_top/final.gds: $(TOP_PNR)/ric_top.gds $(PART_GDS) flow/top/merge_gds.py
+$(TOP_GDS): $(TOP_PNR)/ric_top.gds $(PART_GDS) flow/top/merge_gds.py
 	$(PYTHON) flow/top/merge_gds.py --top $(TOP_PNR)/ric_top.gds --block $(PART_GDS) --top-cell ric_top -o $@ \
 	  > $(TOP_PNR)/merge_gds.log 2>&1 || { cat $(TOP_PNR)/merge_gds.log; rm -f $@; exit 1; }
 	@tail -1 $(TOP_PNR)/merge_gds.log
@@ -234,19 +300,20 @@ doc/images/ric_top_route.png: $(TOP_PNR)/final.def flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=800 DEF=$(abspath $<) IMAGE=$(abspath $@) \
 	  BLOCK_LEFS=$(abspath $(TOP_PART_VIEWS))/ric_part.lef $(OPENROAD) -exit -no_init flow/common/image.tcl > $(TOP_PNR)/image_route.log 2>&1
 
+cts-top: $(TOP_PNR)/4_cts.def
 route-top: $(TOP_PNR)/final.def $(TOP_TIMING)
-gds-top: $(BUILD)/ric_top/final.gds
+gds-top: $(TOP_GDS)
 
 TOP_SIGNOFF_JOBS ?= 4
 
-signoff-top: $(TOP_PNR)/final.def $(BUILD)/ric_top/final.gds $(TOP_SYNTH)/ric_top.v
+signoff-top: $(TOP_PNR)/final.def $(TOP_GDS) $(TOP_SYNTH)/ric_top.v
 	$(SIGNOFF) run signoff/ric_top.toml -D part_views=$(TOP_PART_VIEWS) --out $(BUILD)/signoff/ric_top -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Floorplan and scan targets, and the check's own failing case
 floorplan-check: $(PART_PNR)/3_place.def floorplan-check-bad
 	$(PYTHON) scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef --part-def $(PART_PNR)/3_place.def \
 	  --part-floorplan-def $(PART_PNR)/1_floorplan.def --part-settings flow/part/settings.tcl \
-	  $(if $(wildcard $(REL10_TOP_PNR)/3_place.def),--top-def $(REL10_TOP_PNR)/3_place.def --top-settings flow/top/settings.tcl \
+	  $(if $(wildcard $(TOP_PNR)/3_place.def),--top-def $(TOP_PNR)/3_place.def --top-settings flow/top/settings.tcl \
 	  --block-lef $(PART_PNR)/ric_part.lef)
 
 # The bad case must end in failed checks, not in a crash
@@ -274,10 +341,10 @@ doc/images/ric_part_place.png: $(PART_PNR)/3_place.def flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=600 DEF=$(abspath $<) IMAGE=$(abspath $@) \
 	  $(OPENROAD) -exit -no_init flow/common/image.tcl > $(PART_PNR)/image.log 2>&1
 
-doc/images/ric_top_place.png: $(REL10_TOP_PNR)/3_place.def flow/common/image.tcl
+doc/images/ric_top_place.png: $(TOP_PNR)/3_place.def flow/common/image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=1400 DEF=$(abspath $<) IMAGE=$(abspath $@) \
-	  BLOCK_LEFS=$(abspath $(PART_PNR))/ric_part.lef $(OPENROAD) -exit -no_init flow/common/image.tcl > $(REL10_TOP_PNR)/image.log 2>&1
+	  BLOCK_LEFS=$(abspath $(PART_PNR))/ric_part.lef $(OPENROAD) -exit -no_init flow/common/image.tcl > $(TOP_PNR)/image.log 2>&1
 
 doc/images/ric_part_route.png: $(PART_FINAL)/final.def flow/common/image.tcl
 	@mkdir -p $(@D)

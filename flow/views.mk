@@ -65,7 +65,7 @@ $(foreach mode,$(VIEW_MODES),$(PART_VIEWS)/ric_part_$(mode).checks): $(PART_VIEW
 views-part: $(PART_VIEW_FILES)
 
 # Top level, from its final database, with the partition's views of the same corner
-TOP_VIEWS := $(BUILD)/ric_top/views
+TOP_VIEWS ?= $(BUILD)/ric_top/views
 TOP_VIEW_FILES := $(TOP_VIEWS)/ric_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/ric_top_$(corner).lib \
   $(TOP_VIEWS)/ric_top_$(corner).spef) $(TOP_VIEWS)/ric_top.v \
   $(foreach mode,$(VIEW_MODES),$(TOP_VIEWS)/ric_top_$(mode).sdc $(TOP_VIEWS)/ric_top_$(mode).checks)
@@ -123,18 +123,20 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_PART := $(filter-out %.checks $(PART_VIEWS)/ric_part.sdc,$(PART_VIEW_FILES))
 HANDOFF_TOP := $(filter-out %.checks,$(TOP_VIEW_FILES))
 
+# The top that is handed off is the ECO's (flow/eco.mk)
 handoff:
 	@$(MAKE) --no-print-directory views-part gds-part
-	@$(MAKE) --no-print-directory views-top gds-top handoff-folder
+	@$(MAKE) --no-print-directory eco-top
+	@$(ECO_MAKE) views-top gds-top handoff-folder
 
-handoff-folder: $(HANDOFF_PART) $(PART_FINAL)/final.gds $(HANDOFF_TOP) $(BUILD)/ric_top/final.gds
+handoff-folder: $(HANDOFF_PART) $(PART_FINAL)/final.gds $(HANDOFF_TOP) $(TOP_GDS)
 	@for file in $^; do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/ric_part $(HANDOFF)/ric_top
 	cp $(HANDOFF_PART) $(HANDOFF)/ric_part/
 	cp $(PART_FINAL)/final.gds $(HANDOFF)/ric_part/ric_part.gds
 	cp $(HANDOFF_TOP) $(HANDOFF)/ric_top/
-	cp $(BUILD)/ric_top/final.gds $(HANDOFF)/ric_top/ric_top.gds
+	cp $(TOP_GDS) $(HANDOFF)/ric_top/ric_top.gds
 	@cd $(HANDOFF) && find ric_part ric_top -type f | sort | while read -r file; do \
 	  test -s $$file || { echo "handoff: $$file is empty" >&2; exit 1; }; \
 	  echo "$$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $$file"; \
@@ -143,12 +145,13 @@ handoff-folder: $(HANDOFF_PART) $(PART_FINAL)/final.gds $(HANDOFF_TOP) $(BUILD)/
 
 # Each level's Liberty against sign-off's timing of its routed layout, mode func
 COMPARE_SIGNOFF ?= $(BUILD)/signoff
+COMPARE_TOP ?= $(TOP_VIEWS) $(COMPARE_SIGNOFF)/ric_top
 COMPARE_CORNERS := slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
 COMPARE_ARGS = --timer '$(PNR) -exit -no_init' --cell-lib '$(PLATFORM_DIR)/lib/sg13g2_stdcell_{corner}.lib' --mode func
 
 compare-views:
 	@$(PYTHON) scripts/compare_views.py $(COMPARE_ARGS) $(addprefix --corner ,$(COMPARE_CORNERS)) \
-	  --level ric_part $(PART_VIEWS) $(COMPARE_SIGNOFF)/ric_part --level ric_top $(TOP_VIEWS) $(COMPARE_SIGNOFF)/ric_top \
+	  --level ric_part $(PART_VIEWS) $(COMPARE_SIGNOFF)/ric_part --level ric_top $(COMPARE_TOP) \
 	  --out $(BUILD)/compare_views
 
 # The bad case's partition view has no chain outputs

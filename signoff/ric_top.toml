@@ -17,12 +17,6 @@ synth = "build/ric_top/synth/ric_top.v"
 def = "build/ric_top/pnr/final.def"
 gds = "build/ric_top/final.gds"
 
-# Release 1.1 is an ECO on release 1.0's routed top, rebuilt from its commit
-# by make release-1.0 (flow/release.mk)
-[frozen]
-start = "build/release-1.0/src/build/ric_top/pnr/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
