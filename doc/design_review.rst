@@ -239,3 +239,13 @@ worked through against the specification before the RTL changed (ECO rows).
      - minor
      - The specification says so under Configuration packets.
      - run ``datacount`` (a read after a dropped duplicate shows 3 of the 5 tones sent)
+   * - ECO-7
+     - Release 1.1 changed ``rtl/``, the bench, the model, the vectors, the design file and ``signoff/ric_top.toml`` in place and rebuilt release 1.0 out of git history, so a clone without that history (``git clone --depth 1``) stopped at the start, a tree exported without history could not build it at all, and the ECO had no sign-off configuration or targets of its own.
+     - serious
+     - The tree holds release 1.0's RTL, tests and top configuration again, and ``make`` builds the start from it. The change is ``eco/datacount`` (RTL, test and netlist patches), applied to a copy under ``build/``, and ``signoff/ric_top_datacount.toml`` signs off the ECO'd top with the same limits, ``[frozen]`` and goals of its own (release 1.1.1).
+     - ``make signoff`` with three sign-off runs and ``make compare-releases``; runs/018-eco-form.rst, runs/019-release-1.1.1.rst
+   * - ECO-8
+     - Survivor 11 of the seed 11 draw, a store clock gate with its CLK pin inverted, loads its slot half a cycle early, which no port shows in zero-delay simulation, so no test failed on it.
+     - minor
+     - The project's own check binds a checker to every clock gate and fails on a rise of a gated clock without a rise of ``clk``. The RTL is not changed.
+     - ``check-clock-gates`` (CI and ``make checks``, tree and ECO copy); the single faulty gate gives 5 bad edges; runs/018-eco-form.rst

@@ -247,16 +247,16 @@ sha256.
 =============================  =============================================  ================
 View                           File in ``build/handoff/``                     Target
 =============================  =============================================  ================
-assembled GDS                  ``ric_top/ric_top.gds``                        ``gds-top``
-abstract                       ``ric_top/ric_top.lef``                        ``views-top``
-Liberty, per corner            ``ric_top/ric_top_{slow,typ,fast}.lib``        ``views-top``
-SPEF, per corner               ``ric_top/ric_top_{slow,typ,fast}.spef``       ``views-top``
-final netlist                  ``ric_top/ric_top.v``                          ``views-top``
-constraints, per mode          ``ric_top/ric_top_{func,shift}.sdc``           ``views-top``
+assembled GDS                  ``ric_top/ric_top.gds``                        ``eco-top``
+abstract                       ``ric_top/ric_top.lef``                        ``eco-views``
+Liberty, per corner            ``ric_top/ric_top_{slow,typ,fast}.lib``        ``eco-views``
+SPEF, per corner               ``ric_top/ric_top_{slow,typ,fast}.spef``       ``eco-views``
+final netlist                  ``ric_top/ric_top.v``                          ``eco-views``
+constraints, per mode          ``ric_top/ric_top_{func,shift}.sdc``           ``eco-views``
 partition GDS                  ``ric_part/ric_part.gds``                      ``gds-part``
 partition abstract, Liberty,   ``ric_part/``                                  ``views-part``
 SPEF, netlist, constraints
-H-tree script                  ``flow/top/htree.tcl`` (in the repository)     ``release-1.0``
+H-tree script                  ``flow/top/htree.tcl`` (in the repository)     ``route-top``
 budgets                        doc/budgets.rst (in the repository)
 =============================  =============================================  ================
 
@@ -266,10 +266,13 @@ Their budgets name the register nearest the mean clock arrival as their
 Liberty view was written in a session of its own, from constraints without
 the input driver, so that one corner's delays never stand in another's.
 
-Release 1.1 changes only the top, by an ECO on release 1.0's routed layout
-(runs/016-datacount-eco.rst). The partition's files are the same as in 1.0,
-apart from the date line of each SPEF, and so is the top's abstract, which
-``make compare-release-1.0`` checks. The top's netlist, Liberty, SPEF,
-constraints and GDS are new. The clock tree is release 1.0's, so the clock
-figures above still hold. Release 1.0 itself is rebuilt by ``make
-release-1.0`` from its commit, under ``build/release-1.0/``.
+The top that is handed off is the DATACOUNT ECO's (``eco/datacount``,
+runs/016-datacount-eco.rst), made on the routed top that the repository's
+tree builds, which is release 1.0's. ``make`` builds that start under
+``build/ric_top/`` and the ECO'd top, with its views, under
+``build/eco/datacount/``. The partition's files are the same as in 1.0,
+apart from the date line of each SPEF, and so is the top's abstract. The
+top's netlist, Liberty, SPEF, constraints and GDS are new. The clock tree is
+release 1.0's, so the clock figures above still hold. ``make
+compare-releases`` compares a build with builds of releases 1.0 and 1.1
+(runs/018-eco-form.rst).
