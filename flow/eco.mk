@@ -190,3 +190,8 @@ compare-builds-bad:
 .PHONY: eco-clock-gates
 eco-clock-gates: $(ECO_SRC)/design.json
 	@$(MAKE) --no-print-directory check-clock-gates CLOCK_GATE_DESIGN=$(ECO_SRC)/design.json CLOCK_GATE_OUT=$(ECO)/clock_gates
+
+# The README's picture of the assembled layout, from the ECO'd top's merged GDS
+.PHONY: layout-picture
+layout-picture: eco-top scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --gds $(ECO_GDS) --width 1100 -o doc/images/ric_top_layout.png
