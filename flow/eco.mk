@@ -142,8 +142,9 @@ eco-views: eco-top
 signoff-eco: eco-top $(ECO_SYNTH)/ric_top.v
 	$(SIGNOFF) run $(ECO_CONFIG) -D part_views=$(TOP_PART_VIEWS) --out $(BUILD)/signoff/ric_top_$(ECO_NAME) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# The ECO's report: its changes, and timing against the start
-$(ECO_PNR)/eco.rpt: $(ECO_PNR)/final.def $(ECO_PNR)/1_patch.def $(ECO_PNR)/3_hold.def flow/top/eco/eco_report.py
+# The ECO's report: its changes, and timing against the start's, whose
+# reports the start's own rules make
+$(ECO_PNR)/eco.rpt: $(TOP_TIMING) $(ECO_PNR)/final.def $(ECO_PNR)/1_patch.def $(ECO_PNR)/3_hold.def flow/top/eco/eco_report.py
 	$(PYTHON) flow/top/eco/eco_report.py --start $(dir $(ECO_START)) --final $(ECO_PNR) --eco $(ECO_PNR) \
 	  --patch $(ECO_PATCH) -o $@
 	@cat $@
