@@ -74,4 +74,7 @@ Record                                 What it decided
 015-release-1.0.rst                    the release run and the hand-off files
 016-datacount-eco.rst                  DATACOUNT as an ECO on the routed 1.0 top
 017-release-1.1.rst                    the release run of 1.1
+018-eco-form.rst                       the ECO as patches on the frozen tree, clock
+                                       gate check, builds against 1.0 and 1.1
+019-release-1.1.1.rst                  the release run of 1.1.1
 =====================================  ==============================================
