@@ -31,27 +31,23 @@ vectors-check:
 # Sign-off's design, bench, coverage and mutant checks at both levels
 SIGNOFF_JOBS ?= 8
 
-signoff-bench: $(ECO_SRC)/design.json
+signoff-bench:
 	@status=0; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/ric_part.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/part_bench || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/ric_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/top_bench || status=1; \
-	signoff run -j $(SIGNOFF_JOBS) $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_bench || status=1; \
 	exit $$status
 
 # Continuous integration, in the order that fails soonest
-CI_STEPS := model-check vectors-check sim-all check-clock-gates check-clock-gates-bad eco-source eco-model-check eco-sim-all \
-  eco-clock-gates signoff-bench synth ci-flow equivalence early
+CI_STEPS := model-check vectors-check sim-all check-clock-gates check-clock-gates-bad signoff-bench synth ci-flow equivalence early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
-# Every level from a clean checkout to GDS, the ECO included, the whole
-# sign-off of each and the own checks on the ECO'd top. The top's flow takes
-# the partition's routed views only if they exist when make starts, so each
-# level gets a make of its own. SIGNOFF_FLAGS passes --record or --release to
-# every sign-off run.
+# Both levels from a clean checkout to GDS, the whole sign-off of each and
+# the own checks. The top's flow takes the partition's routed views only if
+# they exist when make starts, so each level gets a make of its own.
+# SIGNOFF_FLAGS passes --record or --release to every sign-off run.
 signoff:
 	$(MAKE) --no-print-directory views-part signoff-part
 	$(MAKE) --no-print-directory views-top signoff-top
-	$(MAKE) --no-print-directory eco-views eco-report signoff-eco
 	$(MAKE) --no-print-directory -k checks

@@ -39,7 +39,8 @@
       "+test=long",
       "+test=random",
       "+test=directed",
-      "+test=reset_async"
+      "+test=reset_async",
+      "+test=datacount"
     ]
   },
   "spec": "doc/interface.rst",

@@ -14,10 +14,10 @@ CHECK_TIMEOUT ?= 3600
   check-targets check-targets-placed check-targets-bad check-em check-em-bad check-antenna check-antenna-bad \
   cell-count cell-count-bad timing-correlation timing-correlation-bad feed-points check-feed-points check-feed-points-bad
 
-checks: check-scan check-reset-x check-clock-gates eco-clock-gates check-flat check-targets check-em check-antenna cell-count \
+checks: check-scan check-reset-x check-clock-gates check-flat check-targets check-em check-antenna cell-count \
   boundary-timing check-feed-points
 checks-bad: check-scan-bad check-reset-x-bad check-flat-bad check-targets-bad check-em-bad check-antenna-bad cell-count-bad \
-  boundary-timing-bad timing-correlation-bad check-feed-points-bad compare-views-bad compare-builds-bad \
+  boundary-timing-bad timing-correlation-bad check-feed-points-bad compare-views-bad \
   check-clock-gates-bad
 checks-placed: check-scan check-reset-x check-flat-placed check-targets-placed
 
@@ -30,10 +30,9 @@ CHECK_PART_LEF = $(or $(wildcard $(BUILD)/ric_part/views/ric_part.lef),$(BUILD)/
 # Layouts and the sign-off's outputs. The final layout of a level is the DEF that its sign-off
 # configuration names, with the netlist and parasitics that the flow writes beside it.
 signoff_def = $(shell $(PYTHON) -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["def"])' $(1))
-# The top is the ECO's (flow/eco.mk), whose placement is that of the start.
-CHECK_TOP_CONFIG ?= $(ECO_CONFIG)
+CHECK_TOP_CONFIG ?= signoff/ric_top.toml
 CHECK_PART_PNR := $(BUILD)/ric_part/pnr
-CHECK_TOP_PNR ?= $(ECO_PNR)
+CHECK_TOP_PNR ?= $(BUILD)/ric_top/pnr
 CHECK_TOP_PLACED ?= $(BUILD)/ric_top/pnr
 CHECK_PART_FINAL := $(call signoff_def,signoff/ric_part.toml)
 CHECK_TOP_FINAL := $(call signoff_def,$(CHECK_TOP_CONFIG))

@@ -247,12 +247,12 @@ sha256.
 =============================  =============================================  ================
 View                           File in ``build/handoff/``                     Target
 =============================  =============================================  ================
-assembled GDS                  ``ric_top/ric_top.gds``                        ``eco-top``
-abstract                       ``ric_top/ric_top.lef``                        ``eco-views``
-Liberty, per corner            ``ric_top/ric_top_{slow,typ,fast}.lib``        ``eco-views``
-SPEF, per corner               ``ric_top/ric_top_{slow,typ,fast}.spef``       ``eco-views``
-final netlist                  ``ric_top/ric_top.v``                          ``eco-views``
-constraints, per mode          ``ric_top/ric_top_{func,shift}.sdc``           ``eco-views``
+assembled GDS                  ``ric_top/ric_top.gds``                        ``gds-top``
+abstract                       ``ric_top/ric_top.lef``                        ``views-top``
+Liberty, per corner            ``ric_top/ric_top_{slow,typ,fast}.lib``        ``views-top``
+SPEF, per corner               ``ric_top/ric_top_{slow,typ,fast}.spef``       ``views-top``
+final netlist                  ``ric_top/ric_top.v``                          ``views-top``
+constraints, per mode          ``ric_top/ric_top_{func,shift}.sdc``           ``views-top``
 partition GDS                  ``ric_part/ric_part.gds``                      ``gds-part``
 partition abstract, Liberty,   ``ric_part/``                                  ``views-part``
 SPEF, netlist, constraints
@@ -266,13 +266,6 @@ Their budgets name the register nearest the mean clock arrival as their
 Liberty view was written in a session of its own, from constraints without
 the input driver, so that one corner's delays never stand in another's.
 
-The top that is handed off is the DATACOUNT ECO's (``eco/datacount``,
-runs/016-datacount-eco.rst), made on the routed top that the repository's
-tree builds, which is release 1.0's. ``make`` builds that start under
-``build/ric_top/`` and the ECO'd top, with its views, under
-``build/eco/datacount/``. The partition's files are the same as in 1.0,
-apart from the date line of each SPEF, and so is the top's abstract. The
-top's netlist, Liberty, SPEF, constraints and GDS are new. The clock tree is
-release 1.0's, so the clock figures above still hold. ``make
-compare-releases`` compares a build with builds of releases 1.0 and 1.1
-(runs/018-eco-form.rst).
+From release 1.2 on, both levels are built from the tree, whose RTL holds
+DATACOUNT. Release 1.1.1 (commit 22d4c86) builds its ECO'd top from its own
+commit.

@@ -389,7 +389,7 @@ Addr   Name       Access  Reset    Contents
 0x4    RECIPM     RO      0x0000   reciprocal mantissa R
 0x5    RECIPE     RO      0x0000   reciprocal exponent X in bits 4:0
 0x6    DATACOUNT  RO      0x0000   data count of the current symbol in bits 10:0,
-                                   0 to 2047 (release 1.1, ECO ``datacount``)
+                                   0 to 2047 (from release 1.1)    
 other  none       RO      0x0000   reads as zero, writes are ignored
 =====  =========  ======  =======  ===============================================
 
@@ -529,16 +529,18 @@ branch coverage of the testbench above 90% at both levels. A later change to
 test, named in its commit message, and then repeats synthesis, layout and
 the whole sign-off of every level that it touches.
 
-Release 1.1 adds the register DATACOUNT. Its reason is that lost tones per
-line can be seen without summing ERRORS over time. The change is confined to
-``ric_top`` (the classify stage and the line registers) and is made as an
-ECO on the released layout of ``ric_top`` rather than by a new place and
-route. ``rtl/`` therefore stays the frozen RTL of release 1.0, from which
-``make`` rebuilds the ECO's start. The register comes with the ECO
-``datacount``: its RTL change is ``eco/datacount/rtl.patch`` and its bench,
-model and vector changes are ``eco/datacount/test.patch``, which ``make``
-applies to a copy of the tree under ``build/eco/datacount/src``. Everything
-this document says of DATACOUNT holds for that copy and for the ECO'd
-layout, and an address of 0x6 reads zero in the tree's RTL. ``ric_part`` is
-unchanged and keeps its 1.0 netlist, layout and sign-off. Ports, latency,
-the tone path and every other register are as in release 1.0.
+Release 1.1 added the register DATACOUNT, so that lost tones per line can
+be seen without summing ERRORS over time. The change is confined to
+``ric_top`` (the classify stage and the line registers). It was made as an
+ECO on the released layout of ``ric_top``, and release 1.1.1 (commit
+22d4c86) keeps it in that form: the tree holds release 1.0's RTL and
+``eco/datacount`` the RTL and test patches, which that commit's ``make``
+applies to a copy and builds without git history.
+
+From release 1.2 on, the tree's ``rtl/`` holds DATACOUNT. Its reason is the
+released ECO, and the two patches of ``eco/datacount`` were applied to the
+RTL, the testbench, the model, the vector generator, the vectors and the run
+list unchanged, apart from the bench's vector folder, which is
+``tests/cases/`` again. This is the only RTL change since the freeze.
+``ric_part`` is unchanged. Ports, latency, the tone path and every other
+register are as in release 1.0.

@@ -1,15 +1,19 @@
-# The DATACOUNT change as an ECO on the routed top that the tree builds
+# A functional ECO on the routed top that the tree builds
 #
-# The tree holds the frozen design. eco/datacount holds the change: an RTL and
-# a test patch, applied to a copy of the tree under the build folder, and the
+# The tree holds the frozen design. eco/NAME holds a change: an RTL and a
+# test patch, applied to a copy of the tree under the build folder, and the
 # netlist patch that the ECO places and routes on the start's database. The
 # start is the top's own final layout, so this file names it by its path and
-# not by TOP_PNR, which the ECO's finish points at its own folder.
+# not by TOP_PNR, which the ECO's finish points at its own folder. Every rule
+# here needs ECO_NAME, for example make ECO_NAME=NAME eco-source, and the
+# sign-off configuration signoff/ric_top_NAME.toml.
+
+ECO_NAME ?=
+ifneq ($(ECO_NAME),)
 
 .PHONY: eco eco-source eco-patch eco-patch-check eco-report eco-top eco-views eco-sim-all eco-model-check \
   eco-bench signoff-eco
 
-ECO_NAME := datacount
 ECO_DIR := eco/$(ECO_NAME)
 ECO := $(BUILD)/eco/$(ECO_NAME)
 ECO_SRC := $(ECO)/src
@@ -21,8 +25,8 @@ ECO_CONFIG := signoff/ric_top_$(ECO_NAME).toml
 ECO_START := $(BUILD)/ric_top/pnr/final
 
 # Patched copy of the tree
-# The bench of the copy reads its vectors at build/eco/datacount/src, as the
-# sign-off runs it from the project's root, so the copy must sit there.
+# The copy sits at build/eco/NAME/src, where a test patch that moves the
+# bench's vectors must point it, since sign-off runs it from the project's root.
 ECO_TREE := rtl tb model design.json tests/cases/README.rst
 ECO_SOURCE_PATCHES := $(ECO_DIR)/rtl.patch $(ECO_DIR)/test.patch
 ECO_RTL = $(call json_get,$(ECO_SRC)/design.json,files)
@@ -151,48 +155,9 @@ $(ECO_PNR)/eco.rpt: $(TOP_TIMING) $(ECO_PNR)/final.def $(ECO_PNR)/1_patch.def $(
 
 eco-report: eco-top $(ECO_PNR)/eco.rpt
 
-# The patch's cells (red) in the classify stage of the spine, drawn from the final DEF
-doc/images/ric_top_eco.png: $(ECO_PNR)/final.def flow/top/eco/picture.py
-	$(PYTHON) flow/top/eco/picture.py --def $< --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ECO_PART_LEF) \
-	  --window 1680 990 1860 1260 --scale 3 -o $@
-
-# Checks and views of the delivered top are the ECO's
-COMPARE_TOP = $(ECO_VIEWS) $(COMPARE_SIGNOFF)/ric_top_$(ECO_NAME)
-
-# This build against builds of release 1.0 and release 1.1, for the partition,
-# the start and the ECO'd top: every netlist, layout and view, SPEF dates aside.
-# make compare-releases RELEASE_10_BUILD=FOLDER RELEASE_11_BUILD=FOLDER
-.PHONY: compare-releases compare-builds-bad
-
-COMPARE_PART_FILES := synth/ric_part.v final.def final.v final.gds views/ric_part.lef views/ric_part.v views/ric_part.sdc \
-  $(foreach corner,slow typ fast,views/ric_part_$(corner).lib views/ric_part_$(corner).spef) \
-  $(foreach mode,func shift,views/ric_part_$(mode).sdc)
-COMPARE_TOP_FILES := synth/ric_top.v pnr/final.def pnr/final.v pnr/final.spef final.gds views/ric_top.lef views/ric_top.v \
-  $(foreach corner,slow typ fast,views/ric_top_$(corner).lib views/ric_top_$(corner).spef) \
-  $(foreach mode,func shift,views/ric_top_$(mode).sdc)
-HANDOFF_FILES = $(shell cut -d' ' -f3 $(RELEASE_11_BUILD)/handoff/MANIFEST.txt 2>/dev/null)
-
-compare-releases:
-	@test -n "$(RELEASE_10_BUILD)" -a -n "$(RELEASE_11_BUILD)" || { echo "set RELEASE_10_BUILD and RELEASE_11_BUILD"; exit 1; }
-	@test -n "$(HANDOFF_FILES)" || { echo "no $(RELEASE_11_BUILD)/handoff/MANIFEST.txt"; exit 1; }
-	$(PYTHON) scripts/compare_builds.py \
-	  $(foreach file,$(COMPARE_PART_FILES),--pair "part 1.0 $(file)" $(BUILD)/ric_part/$(file) $(RELEASE_10_BUILD)/ric_part/$(file)) \
-	  $(foreach file,$(COMPARE_PART_FILES),--pair "part 1.1 $(file)" $(BUILD)/ric_part/$(file) $(RELEASE_11_BUILD)/ric_part/$(file)) \
-	  $(foreach file,$(COMPARE_TOP_FILES),--pair "start 1.0 $(file)" $(BUILD)/ric_top/$(file) $(RELEASE_10_BUILD)/ric_top/$(file)) \
-	  $(foreach file,$(COMPARE_TOP_FILES),--pair "ECO 1.1 $(file)" $(ECO)/$(file) $(RELEASE_11_BUILD)/ric_top/$(file)) \
-	  $(foreach file,$(HANDOFF_FILES),--pair "hand-off 1.1 $(file)" $(BUILD)/handoff/$(file) $(RELEASE_11_BUILD)/handoff/$(file))
-
-# The bad case: two different vector files must differ
-compare-builds-bad:
-	$(call expect_failure,compare_builds_bad,$(PYTHON) scripts/compare_builds.py \
-	  --pair same tests/cases/random/stim.hex tests/cases/random/stim.hex --pair other tests/cases/random/stim.hex tests/cases/packets/stim.hex)
-
 # Clock gate edges on the copy's RTL (checks/clock_gates.mk)
 .PHONY: eco-clock-gates
 eco-clock-gates: $(ECO_SRC)/design.json
 	@$(MAKE) --no-print-directory check-clock-gates CLOCK_GATE_DESIGN=$(ECO_SRC)/design.json CLOCK_GATE_OUT=$(ECO)/clock_gates
 
-# The README's picture of the assembled layout, from the ECO'd top's merged GDS
-.PHONY: layout-picture
-layout-picture: eco-top scripts/layout_picture.py
-	$(PYTHON) scripts/layout_picture.py --gds $(ECO_GDS) --width 1100 -o doc/images/ric_top_layout.png
+endif

@@ -1,8 +1,8 @@
 # Metal fill trial on a copy of the assembled top, with the kit's fill and density rules
 
 FILL_FROM ?= $(BUILD)
-FILL_GDS := $(FILL_FROM)/eco/datacount/final.gds
-FILL_DEF := $(FILL_FROM)/eco/datacount/pnr/final.def
+FILL_GDS := $(FILL_FROM)/ric_top/final.gds
+FILL_DEF := $(FILL_FROM)/ric_top/pnr/final.def
 FILL_OUT := $(BUILD)/fill_trial
 FILL_THREADS ?= 4
 FILL_TIMEOUT ?= 60m

@@ -352,3 +352,8 @@ doc/images/ric_part_route.png: $(PART_FINAL)/final.def flow/common/image.tcl
 	  $(OPENROAD) -exit -no_init flow/common/image.tcl > $(PART_FINAL)/image.log 2>&1
 
 layout-images: doc/images/ric_part_place.png doc/images/ric_top_place.png doc/images/ric_part_route.png
+
+# The README's picture of the assembled layout, from the top's merged GDS
+.PHONY: layout-picture
+layout-picture: $(TOP_GDS) scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --gds $(TOP_GDS) --width 1100 -o doc/images/ric_top_layout.png

@@ -123,11 +123,9 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_PART := $(filter-out %.checks $(PART_VIEWS)/ric_part.sdc,$(PART_VIEW_FILES))
 HANDOFF_TOP := $(filter-out %.checks,$(TOP_VIEW_FILES))
 
-# The top that is handed off is the ECO's (flow/eco.mk)
 handoff:
 	@$(MAKE) --no-print-directory views-part gds-part
-	@$(MAKE) --no-print-directory eco-top
-	@$(ECO_MAKE) views-top gds-top handoff-folder
+	@$(MAKE) --no-print-directory views-top gds-top handoff-folder
 
 handoff-folder: $(HANDOFF_PART) $(PART_FINAL)/final.gds $(HANDOFF_TOP) $(TOP_GDS)
 	@for file in $^; do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done

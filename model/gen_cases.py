@@ -12,7 +12,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from ric_model import (CTRL, ERRORS, LATENCY, PACKET_OTHER_MASK, RECIPE, RECIPM, REFCOUNT, RESTART,
+from ric_model import (CTRL, DATACOUNT, ERRORS, LATENCY, PACKET_OTHER_MASK, RECIPE, RECIPM, REFCOUNT, RESTART,
                        RicTop, grid_bits, nlms_update, packet_word, predict, reciprocal, saturate, slice_point,
                        tone_word, with_iq, word_iq)
 
@@ -23,7 +23,8 @@ WARM_UP_TONE = 4095
 REF_TONES = (420, 445, 825, 850, 890, 915, 1650, 3250)
 NOTCHES = ((417, 464), (811, 928), (1623, 1693), (3246, 3328))
 SEEDS = {"workload": 101, "packets": 202, "reset": 303, "restart": 404, "shapes": 505,
-         "rules": 606, "refs": 707, "long": 808, "random": 909, "directed": 1010, "reset_async": 1111}
+         "rules": 606, "refs": 707, "long": 808, "random": 909, "directed": 1010, "reset_async": 1111,
+         "datacount": 1212}
 DESIGN = json.loads((Path(__file__).resolve().parents[1] / "design.json").read_text())
 PERIOD_PS = round(1000 * DESIGN["clocks"][0]["period_ns"])
 
@@ -736,12 +737,19 @@ def random_run(rng):
             last_line[line] = edge
             last_part[line % 4] = edge
         edge += 1
+
+    # DATACOUNT packets in a fifth of the idle cycles. Drawing them after the stream leaves every
+    # other word as it was before the register existed.
+    for edge in range(len(trace.data)):
+        if not trace.valid[edge] and rng.random() < 0.2:
+            write = int(rng.random() < 0.2)
+            trace.put(edge, packet_word(rng.randrange(16), DATACOUNT, write, rng.randrange(1 << 16)))
     trace.finish()
     return trace
 
 
-def place_words(trace, start, plan, readbacks=None):
-    """Tone-major rows of ready words: the r-th entry of line l goes to edge start + 16 r + l.
+def place_words(trace, start, plan, readbacks=None, period=ROW):
+    """Tone-major rows of ready words: the r-th entry of line l goes to edge start + period r + l.
 
     None leaves a slot empty. The edges of data tones are added to readbacks when it is given."""
     rows = max(len(words) for words in plan.values())
@@ -749,11 +757,11 @@ def place_words(trace, start, plan, readbacks=None):
         for row, word in enumerate(words):
             if word is None:
                 continue
-            edge = start + ROW * row + line
+            edge = start + period * row + line
             trace.put(edge, word)
             if readbacks is not None and not word >> 1 & 1:
                 readbacks.append(edge)
-    return start + ROW * rows
+    return start + period * rows
 
 
 def random_refs(rng, line, tones, scale):
@@ -1007,6 +1015,162 @@ def directed(rng):
     return trace
 
 
+def read_counts(trace, edge, lines):
+    """DATACOUNT reads of the given lines on the free edges from edge on; returns the edge after them."""
+    for line in lines:
+        while not trace.free(edge):
+            edge += 1
+        trace.put(edge, packet_word(line, DATACOUNT, 0))
+        edge += 1
+    return edge
+
+
+def count_events(trace, edge, line):
+    """Symbol starts and drops on one line with DATACOUNT reads right after each word. Tone words
+    come 16 edges apart, the dropped ones 4 edges after an accepted one (rule 2). partner, of the
+    same partition, is dropped by rule 1 and keeps its count, and other is read next to them."""
+    partner = line ^ 4
+    other = (line + 5) % 16
+    words = [
+        (0, tone_word(300, -200, 420, line, 0, 1)),     # accepted reference after data: 0
+        (16, tone_word(300, -200, 445, line, 0, 1)),
+        (32, tone_word(500, 500, 100, line, 2)),        # 1
+        (48, tone_word(500, 500, 110, line, 2)),        # 2
+        (50, tone_word(500, 500, 4001, partner, 2)),    # rule 1 drop of the partner
+        (52, tone_word(500, 500, 120, line, 2)),        # rule 2 drop, no start: 2
+        (64, tone_word(500, 500, 130, line, 2)),        # 3
+        (80, tone_word(500, 500, 130, line, 2)),        # accepted start: 1
+        (96, tone_word(500, 500, 140, line, 2)),        # 2
+        (100, tone_word(500, 500, 140, line, 2)),       # dropped start: 0
+        (116, tone_word(500, 500, 150, line, 2)),       # 1
+        (132, tone_word(500, 500, 160, line, 2)),       # 2
+        (148, tone_word(500, 500, 170, line, 2)),       # 3, the tones since the drop, not 5
+        (152, tone_word(300, -200, 420, line, 0, 1)),   # dropped reference, start: 0
+        (168, tone_word(300, -200, 445, line, 0, 1)),   # no start: 0
+        (184, tone_word(500, 500, 180, line, 2)),       # 1
+        (200, tone_word(300, -200, 420, line, 0, 1)),   # accepted start: 0
+    ]
+    for offset, word in words:
+        trace.put(edge + offset, word)
+        trace.put(edge + offset + 1, packet_word(word >> 6 & 15, DATACOUNT, 0))
+    for offset, read_line in ((2, other), (31, line), (34, other), (82, other), (140, line), (154, other)):
+        trace.put(edge + offset, packet_word(read_line, DATACOUNT, 0))
+    trace.put(edge + 141, packet_word(line, ERRORS, 0))
+    return edge + 216
+
+
+def datacount(rng):
+    """DATACOUNT reads after every reset, next to tone words, around symbol starts and drops, and
+    at counts up to 2047 (release 1.1)."""
+    trace = Trace("datacount")
+    lines = range(16)
+
+    # Minimum reset at the start. Words offered on edges k + 1 and k + 2 are ignored, and every
+    # line reads 0 from edge k + 3 on (ECO-2).
+    k = trace.hold_reset(0, 4)
+    trace.put(k + 1, tone_word(100, 100, 40, 0, 2))
+    trace.put(k + 2, packet_word(1, DATACOUNT, 1, 0x07FF))
+    edge = read_counts(trace, k + 3, lines)
+
+    # Sixteen minimum resets in mid-traffic, each after 3 to 11 data tones of every line. Rows of
+    # 20 edges leave edges 16 to 19 for reads of line 15 right after its tone, two other lines
+    # back to back, and line 0 right before its next tone. One line per segment carries no
+    # traffic, so it reads 0 all through the segment although it counted before the reset.
+    spaced = 20
+    tones = data_tones(12, first=40, spacing=7)
+    for number in range(16):
+        idle_line = (5 * number + 3) % 16
+        plan = {line: random_refs(rng, line, REF_TONES[:4], 600) + random_data(rng, line, tones)
+                for line in lines if line != idle_line}
+        cut = 7 + number % 8
+        fall = edge + spaced * cut + number
+        k = fall + 3
+        for line, words in plan.items():
+            for row, word in enumerate(words):
+                if edge + spaced * row + line <= k + 2:
+                    trace.put(edge + spaced * row + line, word)
+        for row in range(cut):
+            base = edge + spaced * row
+            others = rng.sample([line for line in lines if line not in (0, 15)], 2)
+            if row % 3 == 1:
+                others[0] = idle_line
+            for slot, line in zip(range(16, 20), [15] + others + [0]):
+                trace.put(base + slot, packet_word(line, DATACOUNT, 0))
+        trace.hold_reset(fall, 4)
+        edge = read_counts(trace, k + 3, [(number + offset) % 16 for offset in lines])
+    plan = {line: random_refs(rng, line, REF_TONES[:4], 600) + random_data(rng, line, tones) for line in lines}
+    edge = place_words(trace, edge, plan, period=spaced)
+    edge = read_counts(trace, edge, lines) + ROW
+
+    # Reads right before and after tone words. Lines 8 to 15 take the even edges of each row, and
+    # the odd edges read the line just before, the line just after, or an idle line. Each line
+    # has an ordinary symbol, a data-only symbol that starts with an accepted data tone whose
+    # index is not above the last, and a short ordinary symbol.
+    sparse = {}
+    for line in range(8, 16):
+        sparse[line] = (random_refs(rng, line, REF_TONES[:2], 600) + random_data(rng, line, data_tones(10, first=100))
+                        + random_data(rng, line, data_tones(5, first=60)) + random_refs(rng, line, REF_TONES[:2], 600)
+                        + random_data(rng, line, data_tones(6, first=100)))
+    rows = max(len(words) for words in sparse.values())
+    for line, words in sparse.items():
+        for row, word in enumerate(words):
+            trace.put(edge + ROW * row + 2 * (line - 8), word)
+    for row in range(rows):
+        for slot in range(1, ROW, 2):
+            if row % 4 == 3:
+                line = rng.randrange(8)
+            elif row % 2:
+                line = 8 + (slot + 1) % ROW // 2
+            else:
+                line = 8 + slot // 2
+            trace.put(edge + ROW * row + slot, packet_word(line, DATACOUNT, 0))
+    edge = read_counts(trace, edge + ROW * rows, lines) + ROW
+
+    # Symbol starts by accepted and dropped words, with a dropped duplicate tone in the middle of
+    # a symbol (see count_events)
+    for line in (3, 6, 9, 12):
+        edge = count_events(trace, edge, line)
+    edge = read_counts(trace, edge, lines) + ROW
+
+    # Full and saturated symbols (ECO-1). Line 1 has 1,024 data tones, line 14 has 1,025, line 6
+    # has 2,049 and line 9 has 2,062, whose last tones come after a minimum reset. Tones from
+    # count 1024 on pass unchanged with an error and still count. Reads come right after the tone
+    # that gives the count, and right before it for 1,024 and 2,047.
+    long_lines = {1: (8, 1024), 6: (8, 2049), 9: (4, 2062), 14: (8, 1025)}
+    targets = {1: (1, 1022, 1023, 1024), 6: (1023, 1024, 1025, 2045, 2046, 2047, 2048, 2049),
+               9: (2046, 2047, 2048, 2049), 14: (1024, 1025)}
+    before = (1024, 2047)
+    plan = {line: random_refs(rng, line, REF_TONES[:refs], 600) + random_data(rng, line, range(40, 40 + count))
+            for line, (refs, count) in long_lines.items()}
+    end = place_words(trace, edge, plan)
+    for line, (refs, _) in long_lines.items():
+        for count in targets[line]:
+            base = edge + ROW * (refs + count - 1)
+            trace.put(base + line + 1, packet_word(line, DATACOUNT, 0))
+            if count in before:
+                trace.put(base + line - 1, packet_word(line, DATACOUNT, 0))
+        for row in range(refs, refs + long_lines[line][1], 160):
+            if trace.free(edge + ROW * row + line + 1):
+                trace.put(edge + ROW * row + line + 1, packet_word(line, DATACOUNT, 0))
+    for row in range(0, 2049, 96):
+        read_counts(trace, edge + ROW * row, [rng.choice((0, 2, 3, 4, 5, 7, 8, 10, 11, 12, 13, 15))])
+
+    # Reads of the finished lines in idle cycles, then a minimum reset in row 2060, while line 9
+    # still sends. Line 6 offers tone words on edges k + 1 and k + 2, which are ignored, and line 9
+    # is read on both sides of its first tone word after the reset.
+    read_counts(trace, edge + ROW * 1038, [1, 14, 1, 14, 6])
+    read_registers(trace, edge + ROW * 2057, long_lines, [ERRORS])
+    read_counts(trace, edge + ROW * 2058, [1, 14, 6, 9, 1, 6, 14])
+    fall = edge + ROW * 2060 + 11
+    k = trace.hold_reset(fall, 4)
+    trace.put(k + 1, tone_word(100, 100, 3000, 6, 2))
+    trace.put(k + 2, tone_word(100, 100, 3001, 6, 2))
+    read_counts(trace, k + 3, [6, 9, 1, 14, 0, 2, 3, 4, 9] + [line for line in lines if line not in long_lines][4:])
+    read_counts(trace, end, lines)
+    trace.finish()
+    return trace
+
+
 RUNS = {
     "workload": workload,
     "packets": packets,
@@ -1019,6 +1183,7 @@ RUNS = {
     "random": random_run,
     "directed": directed,
     "reset_async": reset_async_run,
+    "datacount": datacount,
 }
 
 
@@ -1100,17 +1265,24 @@ class Coverage:
             if result.ordinal == 1023:
                 self.items["ordinal 1023"] += 1
         self.items.update(model.events)
-        for valid, data in zip(trace.valid, trace.data):
+        for edge, (valid, data) in enumerate(zip(trace.valid, trace.data)):
             if valid and data & 1:
                 access = "write" if data >> 23 & 1 else "read"
                 addr = data >> 24 & 15
-                self.items[f"{access} {min(addr, 6)}"] += 1
+                self.items[f"{access} {min(addr, 7)}"] += 1
+                response = expect[edge + LATENCY]
+                if addr == DATACOUNT and response[0]:
+                    count = response[1] >> 32
+                    self.items["data count 0" if count == 0 else
+                               "data count 1 to 1023" if count < 1024 else
+                               "data count 1024 to 2046" if count < 2047 else "data count 2047"] += 1
         self.items["open outputs"] += sum(1 for _, _, known in expect[1:] if not known)
 
     def required(self):
         return ([f"bit load {b}" for b in range(16)] + [f"step {k}" for k in range(16)]
                 + [f"held {m}" for m in range(9)] + ["cancel 0", "cancel 1", "adapt 0", "adapt 1"]
-                + [f"{access} {addr}" for access in ("read", "write") for addr in range(7)]
+                + [f"{access} {addr}" for access in ("read", "write") for addr in range(8)]
+                + ["data count 0", "data count 1 to 1023", "data count 1024 to 2046", "data count 2047"]
                 + ["tie in distance", "gain clamp", "cleaned sample saturated", "coefficient at its limit",
                    "read above the mark", "ordinal 1023", "dropped ref", "dropped data",
                    "surplus ref", "surplus data", "restart taken", "passed in pass state"])

@@ -11,7 +11,7 @@ SRAM_WORDS = 2048
 LINES = 16
 RECIP_OPEN_CYCLES = 16
 
-CTRL, RESTART, ERRORS, REFCOUNT, RECIPM, RECIPE = range(6)
+CTRL, RESTART, ERRORS, REFCOUNT, RECIPM, RECIPE, DATACOUNT = range(7)
 CTRL_RESET = 0x0013
 CTRL_MASK = 0x00F3
 
@@ -299,6 +299,7 @@ class Line:
             REFCOUNT: self.ref_count,
             RECIPM: self.recip_m,
             RECIPE: self.recip_e,
+            DATACOUNT: self.data_count,
         }
         return values.get(addr, 0)
 

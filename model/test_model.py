@@ -5,7 +5,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from ric_model import (CTRL, ERRORS, REFCOUNT, RECIPM, RECIPE, RESTART, Partition, RicTop, Sideband,
+from ric_model import (CTRL, DATACOUNT, ERRORS, REFCOUNT, RECIPM, RECIPE, RESTART, Partition, RicTop, Sideband,
                        UnknownCoefficient, decide, packet_word, reciprocal, select_refs, slice_point, tone_word,
                        word_iq)
 
@@ -254,6 +254,81 @@ bench.idle(2)
 check("CTRL after a reset in mid-traffic", (k - j, bench.read(2, CTRL)), (4, 0x0013))
 check("word due on edge j + 1", bench.outputs[j + 1], (1, packet_word(2, CTRL, 1, 0x0000) | 0x0013 << 32, True))
 check("words inside are lost", [bench.outputs[edge][:2] for edge in range(j + 2, j + 21)], [(0, 0)] * 19)
+
+# DATACOUNT: accepted data tones of the line's current symbol, as of the packet's entry
+
+bench = Bench()
+check("DATACOUNT before any tone word", [bench.read(line, DATACOUNT) for line in (0, 7, 15)], [0, 0, 0])
+before = bench.put(packet_word(2, DATACOUNT, 0))
+bench.put(tone_word(9, 9, 4000, 2, 0, ref=1))
+after = bench.put(packet_word(2, DATACOUNT, 0))
+other = bench.put(packet_word(3, DATACOUNT, 0))
+check("DATACOUNT around a reference", [bench.output_of(edge)[1] >> 32 for edge in (before, after, other)], [0, 0, 0])
+bench.idle(12)
+before = bench.put(packet_word(2, DATACOUNT, 0))
+bench.put(tone_word(9, 9, 100, 2, 3))
+after = bench.put(packet_word(2, DATACOUNT, 0))
+other = bench.put(packet_word(6, DATACOUNT, 0))
+check("DATACOUNT around a data tone", [bench.output_of(edge)[1] >> 32 for edge in (before, after, other)], [0, 1, 0])
+bench.idle(11)
+bench.put(tone_word(9, 9, 110, 2, 3))
+dropped = bench.put(tone_word(9, 9, 120, 2, 3))
+after_drop = bench.put(packet_word(2, DATACOUNT, 0))
+check("DATACOUNT after a dropped data tone", bench.output_of(after_drop)[1] >> 32, 2)
+check("the dropped tone gives no output", bench.output_of(dropped), (0, 0, True))
+
+# A write is ignored, and its response carries the count
+written = bench.put(packet_word(2, DATACOUNT, 1, 0x1234))
+check("DATACOUNT write response", bench.output_of(written)[1] >> 32, 2)
+check("DATACOUNT write ignored", bench.read(2, DATACOUNT), 2)
+
+# Symbol starts: an accepted data tone counts itself, an accepted reference or a dropped word
+# leaves zero
+bench.idle(15)
+bench.put(tone_word(9, 9, 110, 2, 3))
+check("start by an accepted data tone", bench.read(2, DATACOUNT), 1)
+bench.idle(15)
+bench.put(tone_word(9, 9, 200, 2, 3))
+bench.put(tone_word(9, 9, 200, 2, 3))
+check("start by a dropped data tone", bench.read(2, DATACOUNT), 0)
+bench.idle(15)
+for tone in (210, 220, 230):
+    bench.put(tone_word(9, 9, tone, 2, 3))
+    bench.idle(15)
+check("tones since the drop", bench.read(2, DATACOUNT), 3)
+bench.idle(15)
+bench.put(tone_word(9, 9, 240, 2, 3))
+bench.put(tone_word(9, 9, 420, 2, 0, ref=1))
+check("start by a dropped reference", bench.read(2, DATACOUNT), 0)
+bench.idle(15)
+bench.put(tone_word(9, 9, 250, 2, 3))
+bench.idle(15)
+bench.put(tone_word(9, 9, 420, 2, 0, ref=1))
+check("start by an accepted reference", bench.read(2, DATACOUNT), 0)
+
+# Full symbol and saturation on line 5: 1024 reads 0x400, the count holds at 2047
+bench.idle(15)
+counts = {}
+for tone in range(40, 40 + 2049):
+    bench.put(tone_word(1, 1, tone, 5, 2))
+    if tone - 39 in (1023, 1024, 2046, 2047, 2048, 2049):
+        counts[tone - 39] = bench.put(packet_word(5, DATACOUNT, 0))
+        bench.idle(14)
+    else:
+        bench.idle(15)
+check("DATACOUNT at 1023 to 2049 data tones", [bench.output_of(edge)[1] >> 32 for edge in counts.values()],
+      [1023, 1024, 2046, 2047, 2047, 2047])
+check("surplus data tones are errors", bench.read(5, ERRORS), 2049 - 1024)
+
+# Reset clears every count, since a line that has seen no tone word reads 0
+for _ in range(4):
+    bench.clock(0)
+bench.idle(2)
+first = bench.put(packet_word(5, DATACOUNT, 0))
+check("DATACOUNT in the first cycle after reset", bench.output_of(first), (1, packet_word(5, DATACOUNT, 0), True))
+check("DATACOUNT of line 2 after reset", bench.read(2, DATACOUNT), 0)
+bench.put(tone_word(9, 9, 300, 5, 3))
+check("first tone word after reset counts", bench.read(5, DATACOUNT), 1)
 
 passed = results.count(True)
 failed = len(results) - passed

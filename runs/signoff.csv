@@ -28,18 +28,3 @@ ric_top,setup_slack_ns,1.7555
 ric_top,synth_cells,8156
 ric_top,timed_endpoints,14538
 ric_top,wire_length_um,1.00137e+06
-ric_top_datacount,bench_symbol_cycles,16531
-ric_top_datacount,bench_symbol_tones,16512
-ric_top_datacount,cell_area_um2,310157
-ric_top_datacount,core_area_um2,558080
-ric_top_datacount,die_area_um2,1.15677e+07
-ric_top_datacount,excepted_endpoints,8
-ric_top_datacount,exceptions,4
-ric_top_datacount,hold_slack_ns,0.100548
-ric_top_datacount,max_delays_ns,5
-ric_top_datacount,period_ns,11.764
-ric_top_datacount,power_mw,72.54
-ric_top_datacount,setup_slack_ns,1.7555
-ric_top_datacount,synth_cells,8188
-ric_top_datacount,timed_endpoints,14538
-ric_top_datacount,wire_length_um,1.02137e+06

@@ -27,6 +27,7 @@ module ric_classify
   localparam int LINE_EDGES = 15;
   localparam int STREAM_REFS = 8;
   localparam int SLOTS = (NREF < STREAM_REFS) ? NREF : STREAM_REFS;
+  localparam logic [3:0] ADDR_DATACOUNT = 4'h6;
 
   // Word fields
   logic tone;
@@ -220,12 +221,26 @@ module ric_classify
     .gated_clk(word_clk)
   );
 
-  // A packet carries its line's reference count for a REFCOUNT read
+  // A packet carries its line's reference count for a REFCOUNT read, or its data count for a
+  // DATACOUNT read. The count field has 10 bits, so the data count's eleventh bit rides in the
+  // pass bit, which a packet leaves unused. The data count has no reset, so a line that has seen
+  // no tone word since reset reads 0 through its seen bit.
+  logic [3:0] packet_addr;
+  logic [10:0] read_data_count;
+
+  assign packet_addr = word[27:24];
+  assign read_data_count = seen_all[line] ? current_data_count : '0;
+
   always_ff @(posedge word_clk) begin
     class_word <= word;
     class_power <= $unsigned(square_i) + $unsigned(square_q);
-    class_pass <= pass_state | (is_ref ? !slot_free : data_base[10]);
     if (packet)
+      class_pass <= read_data_count[10];
+    else
+      class_pass <= pass_state | (is_ref ? !slot_free : data_base[10]);
+    if (packet && packet_addr == ADDR_DATACOUNT)
+      class_count <= read_data_count[9:0];
+    else if (packet)
       class_count <= {6'b0, current_ref_count};
     else if (is_ref)
       class_count <= {6'b0, ref_base};

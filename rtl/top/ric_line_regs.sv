@@ -42,6 +42,7 @@ module ric_line_regs
   localparam logic [3:0] ADDR_REFCOUNT = 4'h3;
   localparam logic [3:0] ADDR_RECIPM = 4'h4;
   localparam logic [3:0] ADDR_RECIPE = 4'h5;
+  localparam logic [3:0] ADDR_DATACOUNT = 4'h6;
 
   // CTRL is held as {step, adapt, cancel}
   localparam logic [5:0] CTRL_RESET = {4'd1, 1'b1, 1'b1};
@@ -206,6 +207,7 @@ module ric_line_regs
       ADDR_REFCOUNT: read_data = {12'b0, class_count[3:0]};
       ADDR_RECIPM: read_data = recip_zero ? '0 : mantissa;
       ADDR_RECIPE: read_data = recip_zero ? '0 : {11'b0, exponent};
+      ADDR_DATACOUNT: read_data = {5'b0, class_pass, class_count};
       default: read_data = '0;
     endcase
   end
