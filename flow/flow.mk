@@ -46,8 +46,12 @@ endef
 # period, so that repairs cover the shift paths too.
 PNR_MODE ?= both
 
+# A trial keeps release 1.0's outline (make trial)
+TRIAL_OUTLINE ?=
+TRIAL_ENV = $(if $(TRIAL_OUTLINE),TRIAL_OUTLINE=1)
+
 # Partition
-PART_ENV = NETLIST=$(abspath $(PART_NETLIST)) SDC_FILE=$(abspath $(PART_SDC)) RIC_MODE=$(PNR_MODE)
+PART_ENV = NETLIST=$(abspath $(PART_NETLIST)) SDC_FILE=$(abspath $(PART_SDC)) RIC_MODE=$(PNR_MODE) $(TRIAL_ENV)
 
 $(PART_PNR)/1_floorplan.stamp: flow/part/1_floorplan.tcl $(PART_SCRIPTS) $(PART_NETLIST) $(PART_SDC) FORCE
 	$(call pnr_stamp,$(PART_ENV))
@@ -155,6 +159,12 @@ $(PART_PNR)/6_timing_%.summary.rpt: $(PART_PNR)/6_timing_%.stamp
 
 route-part: $(PART_FINAL)/final.def $(PART_TIMING)
 
+# Global route alone, for a trial
+$(PART_PNR)/5_groute.odb: $(PART_PNR)/5_route.stamp
+	$(call stage,$(PART_PNR),part,5_route,$(PART_ENV) $(PART_CORNERS) GLOBAL_ROUTE_ONLY=1 IN_DB=$(abspath $(PART_PNR))/4_cts.odb,5_groute)
+
+groute-part: $(PART_PNR)/5_groute.odb
+
 # GDS: the routed DEF with the kit's cell and SRAM layouts, pins on their pin datatype
 GDS_LAYOUTS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM).gds
@@ -182,7 +192,7 @@ TOP_PART_VIEWS := $(if $(wildcard $(BUILD)/ric_part/views/ric_part_fast.lib),$(B
 endif
 TOP_CORNERS := $(if $(wildcard $(TOP_PART_VIEWS)/ric_part_fast.lib),slow fast,slow)
 
-TOP_ENV = NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) RIC_MODE=$(PNR_MODE) \
+TOP_ENV = NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) RIC_MODE=$(PNR_MODE) $(TRIAL_ENV) \
   BLOCK_LEFS=$(abspath $(TOP_PART_VIEWS))/ric_part.lef BLOCK_LIBS=$(abspath $(TOP_PART_VIEWS))/ric_part_slow.lib
 
 $(TOP_PNR)/1_floorplan.stamp: flow/top/1_floorplan.tcl $(TOP_SCRIPTS) $(TOP_NETLIST) $(TOP_SDC) $(TOP_PART_VIEWS)/ric_part.lef FORCE
@@ -301,6 +311,7 @@ doc/images/ric_top_route.png: $(TOP_PNR)/final.def flow/common/image.tcl
 	  BLOCK_LEFS=$(abspath $(TOP_PART_VIEWS))/ric_part.lef $(OPENROAD) -exit -no_init flow/common/image.tcl > $(TOP_PNR)/image_route.log 2>&1
 
 cts-top: $(TOP_PNR)/4_cts.def
+groute-top: $(TOP_PNR)/5_grt.def
 route-top: $(TOP_PNR)/final.def $(TOP_TIMING)
 gds-top: $(TOP_GDS)
 
@@ -312,11 +323,12 @@ signoff-top: $(TOP_PNR)/final.def $(TOP_GDS) $(TOP_SYNTH)/ric_top.v
 # Floorplan and scan targets, and the check's own failing case
 floorplan-check: $(PART_PNR)/3_place.def floorplan-check-bad
 	$(PYTHON) scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef --part-def $(PART_PNR)/3_place.def \
-	  --part-floorplan-def $(PART_PNR)/1_floorplan.def --part-settings flow/part/settings.tcl \
+	  --part-netlist-def $(PART_PNR)/3_place_ties.def --part-settings flow/part/settings.tcl \
 	  $(if $(wildcard $(TOP_PNR)/3_place.def),--top-def $(TOP_PNR)/3_place.def --top-settings flow/top/settings.tcl \
-	  --block-lef $(PART_PNR)/ric_part.lef)
+	  --block-lef $(TOP_PART_VIEWS)/ric_part.lef)
 
-# The bad case must end in failed checks, not in a crash
+# The bad cases must end in failed checks, not in a crash, and the ties and
+# spares case must fail each of the rules listed for it
 floorplan-check-bad:
 	@mkdir -p $(BUILD)
 	@$(PYTHON) scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef --part-def tests/cases/floorplan_bad/ric_part.def \
@@ -325,6 +337,19 @@ floorplan-check-bad:
 	if [ $$status -ne 0 ] && echo "$$result" | grep -q '^[0-9]* passed, [1-9][0-9]* failed$$'; then \
 	  echo "bad floorplan case: $$result, as it must"; \
 	else cat $(BUILD)/floorplan_bad.log; echo "check_floorplan.py did not fail the bad floorplan"; exit 1; fi
+	@$(PYTHON) scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef \
+	  --part-def tests/cases/ties_spares_bad/ric_part.def --part-netlist-def tests/cases/ties_spares_bad/ric_part.def \
+	  --part-settings tests/cases/ties_spares_bad/part_settings.tcl \
+	  --top-def tests/cases/ties_spares_bad/ric_top.def --top-settings tests/cases/ties_spares_bad/top_settings.tcl \
+	  > $(BUILD)/ties_spares_bad.log 2>&1; \
+	status=$$?; result=$$(tail -1 $(BUILD)/ties_spares_bad.log); missing=""; \
+	for rule in "part utilization" "part tie nets" "part spare coverage" "part spare groups" \
+	  "top tie nets" "top spare coverage" "top spare groups"; do \
+	  grep -q "^FAIL $$rule:" $(BUILD)/ties_spares_bad.log || missing="$$missing, $$rule"; \
+	done; \
+	if [ $$status -ne 0 ] && [ -z "$$missing" ] && echo "$$result" | grep -q '^[0-9]* passed, [1-9][0-9]* failed$$'; then \
+	  echo "bad ties and spares case: $$result, as it must"; \
+	else cat $(BUILD)/ties_spares_bad.log; echo "check_floorplan.py did not fail the ties and spares case$${missing:+ on$${missing#,}}"; exit 1; fi
 
 # CI: the partition through placement, its flow checks and the floorplan check
 ci-flow: $(PART_PNR)/3_place.def floorplan-check
@@ -357,3 +382,15 @@ layout-images: doc/images/ric_part_place.png doc/images/ric_top_place.png doc/im
 .PHONY: layout-picture
 layout-picture: $(TOP_GDS) scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --gds $(TOP_GDS) --width 1100 -o doc/images/ric_top_layout.png
+
+# Trial placement at release 1.0's outline, with shared ties and spares,
+# through global route at both levels, in a build folder of its own
+TRIAL_BUILD := $(BUILD)/trial
+TRIAL_MAKE = $(MAKE) --no-print-directory BUILD=$(TRIAL_BUILD) TRIAL_OUTLINE=1 \
+  PART_NETLIST=$(PART_NETLIST) TOP_NETLIST=$(TOP_NETLIST)
+
+.PHONY: trial groute-part groute-top
+trial: $(PART_NETLIST) $(TOP_NETLIST)
+	@$(TRIAL_MAKE) groute-part abstract-part
+	@$(TRIAL_MAKE) groute-top
+

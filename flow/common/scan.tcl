@@ -14,8 +14,10 @@ proc port_net {name} {
   return $net
 }
 
-# Standard-cell area of the scan netlist: every flop at its scan twin's size
-# and one tie cell for each constant pin. Returns the area and cell count.
+# Standard-cell area of the scan netlist as placement will take it: every
+# flop at its scan twin's size, without the tie cells, which the tie step
+# places anew, and without synthesis buffers, which placement removes.
+# Returns the area and cell count.
 proc scan_netlist_area {flop_map} {
   set db [ord::get_db]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -23,22 +25,28 @@ proc scan_netlist_area {flop_map} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [string match sg13g2_tie* [$master getName]]} continue
+    if {[string match sg13g2_buf_* [$master getName]] && ![string match spare_* [$inst getName]]} continue
     if {[dict exists $flop_map [$master getName]]} {
       set master [$db findMaster [dict get $flop_map [$master getName]]]
     }
-    set copies 1
-    if {[string match sg13g2_tie* [$master getName]]} {
-      set copies 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          set net [$iterm getNet]
-          set copies [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-        }
-      }
-    }
-    set area [expr {$area + $copies * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    incr count $copies
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    incr count
+  }
+  return [list $area $count]
+}
+
+# Standard-cell area and count of the placed netlist, every cell but the
+# hard blocks
+proc placed_cell_area {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set area 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    incr count
   }
   return [list $area $count]
 }

@@ -4,6 +4,7 @@ source $flow/part/settings.tcl
 source $flow/common/load.tcl
 source $flow/common/checks.tcl
 source $flow/common/scan.tcl
+source $flow/common/spares.tcl
 
 read_sdc_checked $::env(SDC_FILE)
 
@@ -44,8 +45,21 @@ set arm_raw [expr {$chain_span + 2 * $sram_halo_side}]
 set core_width [expr {ceil((2 * $sram_width + $arm_raw) / $site_width) * $site_width}]
 set arm_width [expr {$core_width - 2 * $sram_width}]
 
+# Ties and spares as the tie step and the spare grid leave them. The tie
+# count exists only after placement, so it comes from the trial placement.
+set tie_area [expr {[[$db findMaster sg13g2_tielo] getWidth] * $row_height / $dbu}]
+set spare_area 0.0
+foreach {master count} $spare_group {
+  set spare_area [expr {$spare_area + $count * [[$db findMaster $master] getWidth] * $row_height / $dbu}]
+}
+set logic_area $cell_area
+set cell_area [expr {$logic_area + $tie_cells_trial * $tie_area + $spare_groups_trial * $spare_area}]
+
 set height_raw [expr {(4 * $keepout + $cell_area / $target_utilization) / $core_width}]
 set core_height [expr {ceil($height_raw / $row_height) * $row_height}]
+if {[info exists ::env(TRIAL_OUTLINE)]} {
+  set core_height $trial_core_height
+}
 set channel [expr {$core_height - 2 * $sram_height}]
 set free_area [expr {$core_width * $core_height - 4 * $keepout}]
 set utilization [expr {$cell_area / $free_area}]
@@ -53,14 +67,20 @@ set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 
 puts "Outline derivation"
-puts [format "  scan netlist: %d cells, %.0f um2" $cell_count $cell_area]
+puts [format "  scan netlist without ties and synthesis buffers: %d cells, %.0f um2" $cell_count $logic_area]
+puts [format "  ties: %d of %.2f um2 (trial placement), spares: %d groups of %.2f um2 (trial placement)" \
+  $tie_cells_trial $tie_area $spare_groups_trial $spare_area]
+puts [format "  standard cells as placed: %.0f um2" $cell_area]
 puts [format "  SRAM %.2f x %.2f um, halo %.1f um on the pin edge and %.1f um on the arm edge, keep-out %.0f um2 each" \
   $sram_width $sram_height $sram_halo_pin $sram_halo_side $keepout]
 puts [format "  arm: %d chain pin pairs x 2 x %.2f um + 2 x %.1f um halo = %.2f um, %.2f um on the site grid" \
   [llength $chain_ports] $chain_pin_pitch $sram_halo_side $arm_raw $arm_width]
 puts [format "  core width = 2 x %.2f + %.2f = %.2f um" $sram_width $arm_width $core_width]
 puts [format "  core height = (4 x %.0f + %.0f / %.2f) / %.2f = %.2f um, %.2f um in whole rows" \
-  $keepout $cell_area $target_utilization $core_width $height_raw $core_height]
+  $keepout $cell_area $target_utilization $core_width $height_raw [expr {ceil($height_raw / $row_height) * $row_height}]]
+if {[info exists ::env(TRIAL_OUTLINE)]} {
+  puts [format "  trial: core height %.2f um, the outline of release 1.0" $core_height]
+}
 puts [format "  channel = %.2f - 2 x %.2f = %.2f um" $core_height $sram_height $channel]
 puts [format "  utilization = %.0f / (%.2f x %.2f - 4 x %.0f) = %.2f %%" \
   $cell_area $core_width $core_height $keepout [expr {100 * $utilization}]]
@@ -116,10 +136,6 @@ cut_rows -halo_width_x $sram_halo_side -halo_width_y $sram_halo_pin -row_min_wid
 foreach inst $srams {
   odb::dbBox_create $inst {*}[lmap margin $halo {expr {round($margin * $dbu)}}]
 }
-
-# One tie cell per constant pin, placed beside it
-repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
 
 # Chain pins at the arm's mouth on the north edge, each ch_in bit beside its ch_out bit
 proc port_order {name} {
@@ -262,12 +278,19 @@ foreach inst $srams corner $corners {
   puts "  [lindex $corner 0] capture registers: $fixed fixed below their pins$strip"
 }
 
-# Utilization after the swap, by the same definition
-lassign [scan_netlist_area $scan_flop_map] cell_area
-set utilization [expr {$cell_area / $free_area}]
-puts [format "  after scan swap and ties: %.0f um2, utilization %.2f %%" $cell_area [expr {100 * $utilization}]]
-flow_check utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.4f against %.2f" $utilization $target_utilization]
+# One tie cell per constant pin until the tie step shares them
+repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
+
+# Spare groups on a grid, fixed before placement
+lassign [place_spares $spare_group $spare_pitch $spare_offset $spare_max_distance clk scan_en] spare_groups spare_added spare_farthest
+flow_check spare_groups [expr {$spare_farthest <= $spare_max_distance}] \
+  [format "%d groups, %d added to the grid, farthest site %.1f um" $spare_groups $spare_added $spare_farthest]
+
+# The free area, which placement measures the utilization against
+set free_area_file [open $results/free_area.txt w]
+puts $free_area_file [format "%.3f" $free_area]
+close $free_area_file
 
 write_db $results/1_floorplan.odb
 write_def $results/1_floorplan.def

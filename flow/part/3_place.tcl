@@ -4,6 +4,7 @@ source $flow/part/settings.tcl
 source $flow/common/load.tcl
 source $flow/common/checks.tcl
 source $flow/common/scan.tcl
+source $flow/common/ties.tcl
 
 read_sdc_checked $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers
@@ -23,12 +24,35 @@ set lengths [scan_stitch $scan_inputs $scan_outputs $scan_lane_axis sg13g2_buf_2
 puts "scan chain lengths: $lengths"
 flow_check scan_chains [expr {[llength $lengths] == 2 * $scan_chains}] "$lengths"
 
+# Shared ties, once every constant pin has its place. The utilization is
+# measured on the netlist as it is now placed, ahead of any repair. The
+# clusters are formed again after legalization, and judged there.
+share_ties $tie_max_fanout $tie_max_distance $tie_plan_distance 0
+lassign [placed_cell_area] cell_area cell_count
+set free_area_file [open $results/free_area.txt]
+set free_area [string trim [read $free_area_file]]
+close $free_area_file
+set utilization [expr {$cell_area / $free_area}]
+puts [format "placed netlist after the tie step: %d cells, %.0f um2, utilization %.2f %%" \
+  $cell_count $cell_area [expr {100 * $utilization}]]
+if {![info exists ::env(TRIAL_OUTLINE)]} {
+  flow_check utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+    [format "%.4f against %.2f" $utilization $target_utilization]
+}
+write_def $results/3_place_ties.def
+
 # Timing-driven placement from there
 global_placement -timing_driven -skip_initial_place -density $place_density
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
 optimize_mirroring
+
+# The ties once more, from the legal places and orientations of their loads,
+# so that only the ties themselves move in the last legalization
+share_ties $tie_max_fanout $tie_max_distance $tie_plan_distance
+detailed_placement
 check_placement -verbose
 
 check_macros 1

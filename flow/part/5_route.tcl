@@ -20,6 +20,13 @@ global_route -congestion_report_file $results/5_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage $results/5_groute
 
+# A trial stops here, and is judged on its global routes
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)]} {
+  write_db $results/5_groute.odb
+  write_checks $results/5_groute.checks
+  exit
+}
+
 # Repair on global routes where a path misses
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   global_route -start_incremental

@@ -40,6 +40,35 @@ set scan_flop_map {
 }
 set scan_lane_axis x
 
+# Ties, shared after the scan stitch. A tie drives at most the kit's default
+# fanout, all within the distance of it. Clusters are planned well inside
+# that distance, because legalization and later repairs still move cells.
+set tie_max_fanout 8
+set tie_max_distance 40.0
+set tie_plan_distance 30.0
+
+# Spare groups, each within reach of every standard-cell site
+set spare_group {
+  sg13g2_inv_2 2
+  sg13g2_nand2_2 2
+  sg13g2_nor2_2 2
+  sg13g2_mux2_2 1
+  sg13g2_xor2_1 1
+  sg13g2_a21oi_2 1
+  sg13g2_o21ai_1 1
+  sg13g2_buf_4 1
+  sg13g2_sdfrbpq_1 1
+}
+set spare_max_distance 150.0
+set spare_pitch {150 150}
+set spare_offset {0 0}
+
+# Ties and spare groups of the trial placement at release 1.0's outline,
+# whose core height the trial keeps (runs/020-trial-ties-spares.rst)
+set tie_cells_trial 760
+set spare_groups_trial 41
+set trial_core_height 1614.06
+
 # Power grid
 set rail_width 0.44
 set core_tm1_width 2.2
@@ -49,7 +78,7 @@ set sram_m5_pitch 37.8
 set sram_m5_offset 18.9
 
 # Placement
-set place_density 0.66
+set place_density 0.62
 
 # Clock tree and repairs
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -4,11 +4,12 @@ source $flow/top/settings.tcl
 source $flow/common/load.tcl
 source $flow/common/checks.tcl
 source $flow/common/scan.tcl
+source $flow/common/spares.tcl
 
 read_sdc_checked $::env(SDC_FILE)
 
 # Scan netlist of the top's own cells
-lassign [scan_netlist_area $scan_flop_map] cell_area cell_count
+lassign [scan_netlist_area $scan_flop_map] logic_area cell_count
 set db [ord::get_db]
 foreach lib [$db getLibs] {
   if {[set site [$lib findSite CoreSite]] ne "NULL"} break
@@ -26,12 +27,23 @@ set part_height [expr {[$part getHeight] / double($dbu)}]
 set channel [expr {ceil($column_channel_min / $row_height) * $row_height}]
 set core_height [expr {2 * $part_height + $channel}]
 set halo_area [expr {4 * $part_halo_spine * $part_height}]
+# Ties and spares as the tie step and the spare grid leave them, counted
+# from the trial placement
+set tie_area [expr {[[$db findMaster sg13g2_tielo] getWidth] * $row_height / $dbu}]
+set spare_area 0.0
+foreach {master count} $spare_group {
+  set spare_area [expr {$spare_area + $count * [[$db findMaster $master] getWidth] * $row_height / $dbu}]
+}
+set cell_area [expr {$logic_area + $tie_cells_trial * $tie_area + $spare_groups_trial * $spare_area}]
 set spine_for_cells [expr {($cell_area / $target_utilization + $halo_area) / $core_height}]
 set port_pitch [expr {$port_spacing * [lindex [dict get $track_pitches Metal2] 0]}]
 set port_count [llength [$block getBTerms]]
 set spine_for_ports [expr {$port_count * $port_pitch / [llength $port_layers] + 2 * $port_margin + 2 * $part_halo_spine}]
 set spine [expr {max($spine_for_cells, $spine_for_ports)}]
 set spine [expr {ceil(($part_width + $spine) / $site_width) * $site_width - $part_width}]
+if {[info exists ::env(TRIAL_OUTLINE)]} {
+  set spine $trial_spine
+}
 set core_width [expr {2 * $part_width + $spine}]
 set free_area [expr {$spine * $core_height - $halo_area}]
 set utilization [expr {$cell_area / $free_area}]
@@ -39,7 +51,10 @@ set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 
 puts "Outline derivation"
-puts [format "  scan netlist of the top: %d cells, %.0f um2" $cell_count $cell_area]
+puts [format "  scan netlist of the top without ties and synthesis buffers: %d cells, %.0f um2" $cell_count $logic_area]
+puts [format "  ties: %d of %.2f um2 (trial placement), spares: %d groups of %.2f um2 (trial placement)" \
+  $tie_cells_trial $tie_area $spare_groups_trial $spare_area]
+puts [format "  standard cells as placed: %.0f um2" $cell_area]
 puts [format "  partition %.2f x %.2f um, column channel %.2f um (at least %.1f, on the row grid)" \
   $part_width $part_height $channel $column_channel_min]
 puts [format "  core height = 2 x %.2f + %.2f = %.2f um" $part_height $channel $core_height]
@@ -106,10 +121,6 @@ foreach column {west east} {
   odb::dbBlockage_create $block $x $channel_low [expr {$x + round($part_width * $dbu)}] $channel_high
 }
 
-# One tie cell per constant pin
-repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
-
 # Ports at the spine's south end, the clock in the middle
 set spine_west [expr {$core_margin_x + $part_width + $part_halo_spine + $port_margin}]
 set spine_east [expr {$die_width - $core_margin_x - $part_width - $part_halo_spine - $port_margin}]
@@ -128,10 +139,22 @@ place_pins -hor_layers Metal3 -ver_layers $port_layers -min_distance $port_spaci
 set scan_flops [scan_swap $scan_flop_map scan_en]
 flow_check scan_swap [expr {$scan_flops > 0}] "$scan_flops flops"
 
-lassign [scan_netlist_area $scan_flop_map] cell_area
-set utilization [expr {$cell_area / $free_area}]
-flow_check utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.4f against %.2f" $utilization $target_utilization]
+# One tie cell per constant pin until the tie step shares them
+repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
+
+# Spare groups on a grid, fixed before placement and clear of the sites
+# that the H-tree's buffers take at the clock stage
+set htree_sites [htree_keepouts $htree_buffer $htree_trunk_buffers $spare_htree_margin 1]
+lassign [place_spares $spare_group $spare_pitch $spare_offset $spare_max_distance clk scan_en $htree_sites] \
+  spare_groups spare_added spare_farthest
+flow_check spare_groups [expr {$spare_farthest <= $spare_max_distance}] \
+  [format "%d groups, %d added to the grid, farthest site %.1f um" $spare_groups $spare_added $spare_farthest]
+
+# The free area, which placement measures the utilization against
+set free_area_file [open $results/free_area.txt w]
+puts $free_area_file [format "%.3f" $free_area]
+close $free_area_file
 flow_check column_channel [expr {$channel <= $column_channel_max}] [format "%.2f um" $channel]
 
 write_db $results/1_floorplan.odb

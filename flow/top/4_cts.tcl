@@ -5,6 +5,8 @@ source $flow/common/load.tcl
 source $flow/common/checks.tcl
 source $flow/common/report.tcl
 source $flow/top/common.tcl
+source $flow/common/scan.tcl
+source $flow/common/ties.tcl
 
 read_sdc_checked $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers
@@ -142,6 +144,11 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_connect
+detailed_placement
+
+# The tree's buffers and the repairs move the spine's cells by up to 30 um,
+# so the ties are shared again from where their loads now stand
+share_ties $tie_max_fanout $tie_max_distance $tie_plan_distance
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -10,8 +10,6 @@
 # the blocks' clock pins are off the clock. It leaves the cells in
 # htree_cells and the nets in htree_nets, and space_htree_nets gives the nets
 # wide spacing.
-set htree_buffer sg13g2_buf_16
-set htree_trunk_buffers 3
 
 set block [ord::get_db_block]
 set rows [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]

@@ -47,6 +47,38 @@ set scan_flop_map {
 set scan_chains 2
 set scan_lane_axis y
 
+# Ties, shared after the scan stitch. A tie drives at most the kit's default
+# fanout, all within the distance of it. Clusters are planned well inside
+# that distance, because legalization and later repairs still move cells.
+set tie_max_fanout 8
+set tie_max_distance 40.0
+set tie_plan_distance 30.0
+
+# Spare groups, each within reach of every standard-cell site
+set spare_group {
+  sg13g2_inv_2 2
+  sg13g2_nand2_2 2
+  sg13g2_nor2_2 2
+  sg13g2_mux2_2 1
+  sg13g2_xor2_1 1
+  sg13g2_a21oi_2 1
+  sg13g2_o21ai_1 1
+  sg13g2_buf_4 1
+  sg13g2_sdfrbpq_1 1
+}
+set spare_max_distance 150.0
+
+# The grid's columns stand clear of the trunk at the spine's centre
+set spare_pitch {150 150}
+set spare_offset {75 75}
+set spare_htree_margin 20.0
+
+# Ties and spare groups of the trial placement, on the trial partition, whose
+# spine the trial keeps at release 1.0's width (runs/020-trial-ties-spares.rst)
+set tie_cells_trial 567
+set spare_groups_trial 44
+set trial_spine 181.44
+
 # Power grid
 set rail_width 0.44
 set spine_tm1_width 2.2
@@ -62,6 +94,8 @@ set place_density 0.60
 set port_buffer sg13g2_buf_2
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set htree_layers Metal5-TopMetal1
+set htree_buffer sg13g2_buf_16
+set htree_trunk_buffers 3
 set pin_stack_max 3.0
 set cts_cluster_size 8
 
