@@ -9,12 +9,12 @@ CHECKS_OUT := $(BUILD)/checks
 CHECK_PIN ?=
 CHECK_TIMEOUT ?= 3600
 
-.PHONY: checks checks-bad checks-placed check-scan check-scan-part check-scan-top check-scan-bad \
+.PHONY: checks checks-bad checks-placed check-floorplan-final check-scan check-scan-part check-scan-top check-scan-bad \
   check-reset-x check-reset-x-bad check-flat check-flat-placed check-flat-bad flat-reports flat-reports-placed \
   check-targets check-targets-placed check-targets-bad check-em check-em-bad check-antenna check-antenna-bad \
-  cell-count cell-count-bad timing-correlation timing-correlation-bad feed-points check-feed-points check-feed-points-bad
+  check-floorplan-final cell-count cell-count-bad timing-correlation timing-correlation-bad feed-points check-feed-points check-feed-points-bad
 
-checks: check-scan check-reset-x check-clock-gates check-flat check-targets check-em check-antenna cell-count \
+checks: check-floorplan-final check-scan check-reset-x check-clock-gates check-flat check-targets check-em check-antenna cell-count \
   boundary-timing check-feed-points
 checks-bad: check-scan-bad check-reset-x-bad check-flat-bad check-targets-bad check-em-bad check-antenna-bad cell-count-bad \
   boundary-timing-bad timing-correlation-bad check-feed-points-bad compare-views-bad \
@@ -264,6 +264,14 @@ CORRELATION_BAD := tests/cases/timing_correlation_bad
 timing-correlation-bad:
 	$(call expect_failure,timing_correlation_bad,$(PYTHON) scripts/timing_correlation.py \
 	  --pair bad:$(CORRELATION_BAD)/flow.tsv:$(CORRELATION_BAD)/sta.tsv)
+
+# The floorplan check's rules on the final layouts of both levels, so that
+# the ties, the spares and the pins still hold after the clock trees,
+# repairs and routing. Its bad cases run in CI (floorplan-check-bad).
+check-floorplan-final:
+	$(PYTHON) scripts/check_floorplan.py --lef-dir $(CHECK_LEF_DIR) --part-def $(CHECK_PART_FINAL) \
+	  --part-netlist-def $(CHECK_PART_PNR)/3_place_ties.def --part-settings flow/part/settings.tcl \
+	  --top-def $(CHECK_TOP_FINAL) --top-settings flow/top/settings.tcl --block-lef $(CHECK_PART_LEF)
 
 # Supply feed points of both sign-off configurations. The top is fed at both
 # ends of every TopMetal2 strap, where the chip's straps continue them, and

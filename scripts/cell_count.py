@@ -12,6 +12,7 @@ ESTIMATE = {"part": 18000, "top": 10000}
 
 # Standard cells by name
 TIE = re.compile(r"sg13g2_tie(hi|lo)$")
+SPARE = re.compile(r"spare_([^_]+)_")
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 FLOP = re.compile(r"sg13g2_(sdf|dfrbp|dlh|dll)")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_")
@@ -35,6 +36,7 @@ COUNTED = [
     ("hold", "hold buffers"),
     ("port", "port buffers"),
     ("tie", "ties"),
+    ("spare", "spare cells"),
 ]
 APART = [
     ("fill", "fill and decap"),
@@ -246,7 +248,9 @@ def classify(layout, macros, clock_network, srams, partition):
             unclassified.append((name, f"{master} has LEF class {' '.join(kind) or 'none'}"))
             continue
         subclass = kind[1] if len(kind) > 1 else None
-        if subclass == "SPACER":
+        if name.startswith("spare_"):
+            classes[name] = "spare"
+        elif subclass == "SPACER":
             classes[name] = "fill"
         elif subclass == "ANTENNACELL":
             classes[name] = "antenna"
@@ -319,8 +323,9 @@ def main():
         if layout.unplaced:
             print(f"     {len(layout.unplaced)} instances are not placed, for example {layout.unplaced[0]}")
 
-        # The trace must reach the clock pin of every flop, latch, SRAM and partition
-        clocked = [name for name, kind in classes.items() if kind in ("scan", "flop", "sram", "partition")]
+        # The trace must reach the clock pin of every flop, latch, SRAM and partition, spare flops included
+        clocked = [name for name, kind in classes.items() if kind in ("scan", "flop", "sram", "partition")
+                   or (kind == "spare" and FLOP.match(layout.components[name]))]
         wanted = set()
         for name in clocked:
             pins = [pin for pin, direction in macros[layout.components[name]]["pins"].items()
@@ -352,6 +357,14 @@ def main():
               f"named otherwise: {renamed['port']:,} port buffers, {renamed['other']:,} others")
         print(f"     port buffers: {counts[label]['port'] - unnamed:,} named inputN or outputN, "
               f"{unnamed:,} buffers under other names on port nets")
+
+        # Spares by group, and ties by value
+        spares = [name for name, kind in classes.items() if kind == "spare"]
+        groups = {match.group(1) for match in (SPARE.match(name) for name in spares) if match}
+        spare_flops = sum(1 for name in spares if FLOP.match(layout.components[name]))
+        ties = Counter(layout.components[name] for name, kind in classes.items() if kind == "tie")
+        print(f"     spare cells: {len(spares):,} named spare_ ({spare_flops} flops), groups: {len(groups)}")
+        print(f"     ties: {ties['sg13g2_tielo']:,} sg13g2_tielo, {ties['sg13g2_tiehi']:,} sg13g2_tiehi")
 
     # Table of both levels and the block
     partitions = counts["top"]["partition"]

@@ -5,9 +5,26 @@ import argparse
 import os
 import re
 import sys
+from collections import Counter
+
+import numpy
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+
+# Tie and spare limits, used where the level's settings do not give them
+DEFAULTS = {
+    "tie_max_fanout": "8",
+    "tie_max_distance": "40.0",
+    "spare_max_distance": "150.0",
+    "spare_group": "sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_mux2_2 1 sg13g2_xor2_1 1 "
+                   "sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 1",
+}
+TIE_OUTPUTS = {"sg13g2_tielo": ("L_LO", "low"), "sg13g2_tiehi": ("L_HI", "high")}
+SPARE_NAME = re.compile(r"spare_([^_]+)_")
+
+# Single-input cells that a scan path may pass through, hold repair's delay cells among them
+CHAIN_CELL = re.compile(r"sg13g2_(buf|inv|dlygate)")
 
 
 class CheckError(Exception):
@@ -75,23 +92,52 @@ def setting(settings, name):
     return settings[name]
 
 
-# LEF sizes
+def limit(settings, name):
+    """A tie or spare limit and its source."""
+    if name in settings:
+        return settings[name], ""
+    return DEFAULTS[name], " (default)"
 
-def read_lef_sizes(paths):
+
+# LEF sizes and pins
+
+def read_lefs(paths):
+    """Macro sizes, sites, and each macro pin's direction and the centre of its first shape."""
     sizes = {}
     sites = {}
+    pins = {}
     for path in paths:
         text = open(path).read()
-        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.S | re.M):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             block = re.search(r"CLASS\s+BLOCK", body) is not None
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)), block)
+            origin = re.search(r"^\s*ORIGIN\s+(-?[\d.]+)\s+(-?[\d.]+)", body, re.M)
+            shift = (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0)
+            pins[name] = {}
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+                direction = re.search(r"\bDIRECTION\s+(\w+)", pin_body)
+                pins[name][pin] = {"direction": direction.group(1) if direction else None,
+                                   "centre": first_shape_centre(pin_body, shift)}
         for name, body in re.findall(r"^SITE\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             if size:
                 sites[name] = (float(size.group(1)), float(size.group(2)))
-    return sizes, sites
+    return sizes, sites, pins
+
+
+def first_shape_centre(pin_body, shift):
+    """Centre of the first RECT or POLYGON of a pin's first PORT, in um from the macro's lower left."""
+    port = re.search(r"\bPORT\b(.*?)^\s*END\b", pin_body, re.S | re.M)
+    if port is None:
+        return None
+    shape = re.search(r"\b(RECT|POLYGON)\s+(?:MASK\s+\d+\s+)?([^;]*);", port.group(1))
+    if shape is None:
+        return None
+    numbers = [float(value) for value in shape.group(2).split()]
+    xs, ys = numbers[0::2], numbers[1::2]
+    return ((min(xs) + max(xs)) / 2 + shift[0], (min(ys) + max(ys)) / 2 + shift[1])
 
 
 # DEF
@@ -108,6 +154,7 @@ class Def:
         self.nets = {}
         self.routed_layers = set()
         self.sections = set()
+        self.by_pin = None
         self.parse(open(path).read())
 
     def parse(self, text):
@@ -153,7 +200,7 @@ class Def:
         elif keyword == "ROW":
             x, y = int(statement[3]), int(statement[4])
             count, step = int(statement[7]), int(statement[11])
-            self.rows.append((statement[2], x, y, x + count * step))
+            self.rows.append((statement[2], x, y, x + count * step, count, step, int(statement[9])))
 
     def body(self, section, statement):
         if statement[0] != "-":
@@ -223,6 +270,11 @@ class Def:
     def um(self, value):
         return value / self.units
 
+    def pin_nets(self):
+        if self.by_pin is None:
+            self.by_pin = {member: net for net, members in self.nets.items() for member in members}
+        return self.by_pin
+
     def pin_box(self, name):
         """Bounding box of a pin's shapes, in the design's frame."""
         item = self.pins[name]
@@ -290,7 +342,7 @@ def layer_index(name):
 
 def trace_chains(design, in_ports, out_ports, scan_masters):
     """Follow each chain from its scan_in port through SCD and Q pins, and through
-    buffers and inverters, to its scan_out port. Returns the lengths."""
+    buffers, inverters and delay cells, to its scan_out port. Returns the lengths."""
     by_pin = {}
     for net, members in design.nets.items():
         for member in members:
@@ -333,7 +385,7 @@ def follow(design, by_pin, net, flops, out_port, depth=12):
             reached = reached or pin == out_port
         elif pin == "SCD" and instance in flops:
             targets.append(instance)
-        elif pin == "A" and depth and re.match(r"sg13g2_(buf|inv)_", design.components[instance]["master"]):
+        elif pin == "A" and depth and CHAIN_CELL.match(design.components[instance]["master"]):
             output = by_pin.get((instance, "X")) or by_pin.get((instance, "Y"))
             if output:
                 more, found = follow(design, by_pin, output, flops, out_port, depth - 1)
@@ -343,15 +395,219 @@ def follow(design, by_pin, net, flops, out_port, depth=12):
 
 
 def feeds_block(design, by_pin, net, blocks, depth=12):
-    """Whether a net reaches a pin of one of the blocks, through buffers and inverters."""
+    """Whether a net reaches a pin of one of the blocks, through buffers, inverters and delay cells."""
     for instance, pin in design.nets.get(net, []):
         if instance in blocks:
             return True
-        if instance != "PIN" and pin == "A" and depth and re.match(r"sg13g2_(buf|inv)_", design.components[instance]["master"]):
+        if instance != "PIN" and pin == "A" and depth and CHAIN_CELL.match(design.components[instance]["master"]):
             output = by_pin.get((instance, "X")) or by_pin.get((instance, "Y"))
             if output and feeds_block(design, by_pin, output, blocks, depth - 1):
                 return True
     return False
+
+
+# Ties and spares
+
+def pin_point(design, sizes, pins, instance, pin):
+    """Centre of the first LEF shape of an instance pin, in the design's frame."""
+    item = design.components.get(instance)
+    if item is None:
+        raise CheckError(f"net member {instance}/{pin} is no component")
+    if item["location"] is None:
+        raise CheckError(f"{instance} is not placed")
+    if item["master"] not in pins:
+        raise CheckError(f"{instance}: {item['master']} is in no LEF")
+    shape = pins[item["master"]].get(pin.replace("\\", ""))
+    if shape is None or shape["centre"] is None:
+        raise CheckError(f"{item['master']} pin {pin} has no shape in the LEF")
+    width, height, _ = sizes[item["master"]]
+    x, y = shape["centre"]
+    turned = {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y)}
+    if item["orient"] not in turned:
+        raise CheckError(f"{instance} in orientation {item['orient']}")
+    x, y = turned[item["orient"]]
+    return item["location"][0] + x * design.units, item["location"][1] + y * design.units
+
+
+def tie_nets(design):
+    """Nets driven by tie cells, each with its ties and value, and the ties that drive no net."""
+    by_pin = design.pin_nets()
+    nets = {}
+    idle = []
+    for name, item in design.components.items():
+        output = TIE_OUTPUTS.get(item["master"])
+        if output is None:
+            continue
+        net = by_pin.get((name, output[0]))
+        if net is None:
+            idle.append(name)
+        else:
+            nets.setdefault(net, []).append((name, output[1]))
+    return nets, idle
+
+
+def spare_groups(design):
+    groups = {}
+    misnamed = []
+    for name in design.components:
+        if name.startswith("spare_"):
+            match = SPARE_NAME.match(name)
+            if match:
+                groups.setdefault(match.group(1), []).append(name)
+            else:
+                misnamed.append(name)
+    return groups, misnamed
+
+
+def check_ties_and_spares(report, level, design, settings, sizes, sites, pins):
+    """Shared ties and spare groups, on a placed or a routed DEF."""
+
+    def ties():
+        fanout, fanout_source = limit(settings, "tie_max_fanout")
+        reach, reach_source = limit(settings, "tie_max_distance")
+        fanout, reach = int(fanout), float(reach)
+        nets, idle = tie_nets(design)
+        if not nets:
+            return False, "no tie cell drives a net"
+        faults = []
+        port_nets = []
+        most = 0
+        farthest = 0.0
+        values = Counter()
+        for net, drivers in sorted(nets.items()):
+            tie, value = drivers[0]
+            values[value] += 1
+            if len(drivers) > 1:
+                faults.append(f"net {net} has {len(drivers)} tie drivers")
+            outputs = {(name, TIE_OUTPUTS[design.components[name]["master"]][0]) for name, _ in drivers}
+            members = design.nets[net]
+            ports = [pin for instance, pin in members if instance == "PIN"]
+            loads = [member for member in members if member[0] != "PIN" and member not in outputs]
+            if ports and loads:
+                faults.append(f"port {ports[0]} is on tie net {net} with {len(loads)} cell pins")
+            elif ports:
+                port_nets.append(f"{net} ({', '.join(ports)})")
+            elif not loads:
+                idle.append(tie)
+            most = max(most, len(loads))
+            if len(loads) > fanout:
+                faults.append(f"{tie} drives {len(loads)} pins")
+            source = pin_point(design, sizes, pins, tie, TIE_OUTPUTS[design.components[tie]["master"]][0])
+            for instance, pin in loads:
+                point = pin_point(design, sizes, pins, instance, pin)
+                distance = design.um(abs(point[0] - source[0]) + abs(point[1] - source[1]))
+                farthest = max(farthest, distance)
+                if distance > reach:
+                    faults.append(f"{instance}/{pin} is {distance:.1f} um from {tie}")
+        detail = (f"{len(nets)} tie nets ({values['low']} low, {values['high']} high), largest fanout {most} "
+                  f"against {fanout}{fanout_source}, farthest load {farthest:.1f} um from its tie against "
+                  f"{reach}{reach_source}, pin to pin (Manhattan, centre of each pin's first LEF shape)")
+        if port_nets:
+            detail += f", tie nets with a port and no cell: {'; '.join(port_nets[:5])}"
+        if idle:
+            detail += f", ties that drive no pin: {len(idle)}, such as {idle[0]}"
+        if faults:
+            detail += f"; faults: {len(faults)}, {'; '.join(faults[:8])}"
+        return not faults, detail
+
+    def coverage():
+        reach, source = limit(settings, "spare_max_distance")
+        reach = float(reach)
+        groups, _ = spare_groups(design)
+        if not groups:
+            return False, "no spare groups (components named spare_<group>_*)"
+        if not design.rows:
+            return False, "no rows"
+        boxes = []
+        for names in groups.values():
+            members = [component_box(design, name, sizes) for name in names]
+            boxes.append((min(box[0] for box in members), min(box[1] for box in members),
+                          max(box[2] for box in members), max(box[3] for box in members)))
+        boxes = numpy.array(boxes, dtype=float)
+        total = 0
+        far = 0
+        worst = (-1.0, None)
+        for site, x, y, _, count, step, rows in design.rows:
+            if site not in sites:
+                raise CheckError(f"site {site} is in no LEF")
+            if rows != 1:
+                raise CheckError(f"row at ({x}, {y}) is {rows} sites high")
+            width, height = (value * design.units for value in sites[site])
+            centres = x + step * numpy.arange(count) + width / 2
+            middle = y + height / 2
+            across = numpy.maximum(numpy.maximum(boxes[:, 1] - middle, middle - boxes[:, 3]), 0)
+            along = numpy.maximum(numpy.maximum(boxes[None, :, 0] - centres[:, None],
+                                                centres[:, None] - boxes[None, :, 2]), 0)
+            distance = (along + across[None, :]).min(axis=1)
+            total += count
+            far += int(numpy.count_nonzero(distance > reach * design.units))
+            index = int(numpy.argmax(distance))
+            if distance[index] > worst[0]:
+                worst = (float(distance[index]), (centres[index], middle))
+        where = f"({design.um(worst[1][0]):.2f}, {design.um(worst[1][1]):.2f})"
+        detail = (f"{total:,} sites in {len(design.rows)} rows, {len(groups)} groups, farthest site centre "
+                  f"{design.um(worst[0]):.1f} um from a group's bounding box at {where} um, against {reach}{source}")
+        if far:
+            detail += f"; sites beyond the limit: {far:,}"
+        return not far, detail
+
+    def composition():
+        listed, source = limit(settings, "spare_group")
+        listed = tcl_list(listed)
+        if len(listed) % 2:
+            raise CheckError("spare_group is not a list of master and count pairs")
+        wanted = Counter({master: int(count) for master, count in zip(listed[0::2], listed[1::2])})
+        groups, misnamed = spare_groups(design)
+        if not groups:
+            return False, "no spare groups (components named spare_<group>_*)"
+        by_pin = design.pin_nets()
+        values = {net: drivers[0][1] for net, drivers in tie_nets(design)[0].items()}
+        faults = [f"{name} is not named spare_<group>_*" for name in misnamed]
+
+        def net_of(name, pin):
+            net = by_pin.get((name, pin))
+            return net, net is not None and len(design.nets[net]) > 1
+
+        for group, names in sorted(groups.items()):
+            found = Counter(design.components[name]["master"] for name in names)
+            if found != wanted:
+                faults.append(f"group {group} holds " + ", ".join(
+                    f"{found[master]} {master}" for master in sorted(set(found) | set(wanted))
+                    if found[master] != wanted[master]))
+            for name in sorted(names):
+                item = design.components[name]
+                if item["status"] != "FIXED":
+                    faults.append(f"{name} is {item['status'] or 'unplaced'}, not FIXED")
+                lef = pins.get(item["master"])
+                if lef is None:
+                    faults.append(f"{name}: {item['master']} is in no LEF")
+                elif "CLK" in lef:
+                    rules = {"D": "low", "RESET_B": "high", "CLK": "connected", "SCE": "connected",
+                             "SCD": "connected", "Q": "connected"}
+                    for pin, rule in rules.items():
+                        net, connected = net_of(name, pin)
+                        if pin not in lef:
+                            faults.append(f"{name}: {item['master']} has no pin {pin}")
+                        elif rule in ("low", "high") and values.get(net) != rule:
+                            faults.append(f"{name}/{pin} is not on a tie-{rule} net")
+                        elif rule == "connected" and (not connected or net in values):
+                            faults.append(f"{name}/{pin} is {'tied' if net in values else 'not connected'}")
+                else:
+                    for pin, shape in lef.items():
+                        net, connected = net_of(name, pin)
+                        if shape["direction"] == "INPUT" and values.get(net) != "low":
+                            faults.append(f"{name}/{pin} is not on a tie-low net")
+                        elif shape["direction"] == "OUTPUT" and connected:
+                            faults.append(f"{name}/{pin} drives net {net}")
+        detail = (f"{len(groups)} groups against spare_group{source}, {sum(wanted.values())} cells each, FIXED, gate "
+                  f"inputs on tie-low nets, gate outputs open, flop D tied low, RESET_B tied high, CLK, SCE, SCD and Q connected")
+        if faults:
+            detail += f"; faults: {len(faults)}, {'; '.join(faults[:8])}"
+        return not faults, detail
+
+    report.check(f"{level} tie nets", ties)
+    report.check(f"{level} spare coverage", coverage)
+    report.check(f"{level} spare groups", composition)
 
 
 # Checks
@@ -372,7 +628,7 @@ class Report:
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
 
 
-def check_partition(report, design, floorplan, settings, sizes, sites):
+def check_partition(report, design, netlist, settings, sizes, sites, pins):
     sram_master = setting(settings, "sram_master")
     srams = sorted(name for name, item in design.components.items() if item["master"] == sram_master)
     core = core_box(design, sites)
@@ -380,22 +636,23 @@ def check_partition(report, design, floorplan, settings, sizes, sites):
     def utilization():
         target = float(setting(settings, "target_utilization"))
         tolerance = float(setting(settings, "utilization_tolerance"))
-        fp_core = core_box(floorplan, sites)
+        netlist_core = core_box(netlist, sites)
         cells = 0.0
         keepouts = 0.0
-        for name, item in floorplan.components.items():
+        for name, item in netlist.components.items():
             width, height, block = sizes[item["master"]]
             if item["master"] == sram_master:
-                box = component_box(floorplan, name, sizes)
+                box = component_box(netlist, name, sizes)
                 halo = absolute_halo(item["halo"] or (0, 0, 0, 0), item["orient"])
                 grown = (box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3])
-                keepouts += area(clip(grown, fp_core)) / floorplan.units ** 2
+                keepouts += area(clip(grown, netlist_core)) / netlist.units ** 2
             elif not block:
                 cells += width * height
-        free = area(fp_core) / floorplan.units ** 2 - keepouts
+        free = area(netlist_core) / netlist.units ** 2 - keepouts
         value = cells / free
         ok = abs(value - target) <= tolerance
-        return ok, f"{value:.4f} = {cells:.0f} / {free:.0f} um2 (core less SRAMs and halos), target {target} +- {tolerance}"
+        return ok, f"{value:.4f} = {cells:.0f} / {free:.0f} um2 (core less SRAMs and halos) " \
+            f"in {os.path.basename(netlist.path)}, target {target} +- {tolerance}"
 
     def corners():
         if len(srams) != 4:
@@ -524,9 +781,10 @@ def check_partition(report, design, floorplan, settings, sizes, sites):
     report.check("part routing layers", layers)
     report.check("part scan flops", scan_flops)
     report.check("part scan chains", chains)
+    check_ties_and_spares(report, "part", design, settings, sizes, sites, pins)
 
 
-def check_top(report, design, settings, sizes, sites):
+def check_top(report, design, settings, sizes, sites, pins):
     part_master = setting(settings, "part_master")
     placements = tcl_list(setting(settings, "partitions"))
     partitions = dict(zip(placements[0::2], (tcl_list(value) for value in placements[1::2])))
@@ -616,15 +874,16 @@ def check_top(report, design, settings, sizes, sites):
     report.check("top ports", ports)
     report.check("top routing layers", layers)
     report.check("top scan chains", chains)
+    check_ties_and_spares(report, "top", design, settings, sizes, sites, pins)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's technology, cell and SRAM LEF")
-    parser.add_argument("--part-def", required=True, help="placed partition DEF")
-    parser.add_argument("--part-floorplan-def", help="partition DEF with the scan netlist, for the utilization")
+    parser.add_argument("--part-def", required=True, help="placed or routed partition DEF")
+    parser.add_argument("--part-netlist-def", help="partition DEF written right after the tie step, for the utilization")
     parser.add_argument("--part-settings", required=True)
-    parser.add_argument("--top-def")
+    parser.add_argument("--top-def", help="placed or routed top DEF")
     parser.add_argument("--top-settings")
     parser.add_argument("--block-lef", action="append", default=[], help="LEF of a hardened block")
     arguments = parser.parse_args()
@@ -634,13 +893,13 @@ def main():
         part_settings = read_settings(arguments.part_settings)
         lefs = [os.path.join(arguments.lef_dir, "sg13g2_stdcell.lef"),
                 os.path.join(arguments.lef_dir, setting(part_settings, "sram_master") + ".lef")]
-        sizes, sites = read_lef_sizes(lefs + arguments.block_lef)
+        sizes, sites, pins = read_lefs(lefs + arguments.block_lef)
         part = Def(arguments.part_def)
-        floorplan = Def(arguments.part_floorplan_def) if arguments.part_floorplan_def else part
+        netlist = Def(arguments.part_netlist_def) if arguments.part_netlist_def else part
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL inputs: {error}")
         return 1
-    check_partition(report, part, floorplan, part_settings, sizes, sites)
+    check_partition(report, part, netlist, part_settings, sizes, sites, pins)
 
     if arguments.top_def:
         try:
@@ -649,7 +908,7 @@ def main():
         except (CheckError, OSError, ValueError, IndexError, TypeError) as error:
             print(f"FAIL top inputs: {error}")
             return 1
-        check_top(report, top, top_settings, sizes, sites)
+        check_top(report, top, top_settings, sizes, sites, pins)
     else:
         print("note: no top DEF given, the top's floorplan is not checked")
 
