@@ -65,7 +65,7 @@ set spare_offset {0 0}
 
 # Ties and spare groups of the trial placement at release 1.0's outline,
 # whose core height the trial keeps (runs/020-trial-ties-spares.rst)
-set tie_cells_trial 760
+set tie_cells_trial 761
 set spare_groups_trial 41
 set trial_core_height 1614.06
 

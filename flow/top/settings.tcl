@@ -75,7 +75,7 @@ set spare_htree_margin 20.0
 
 # Ties and spare groups of the trial placement, on the trial partition, whose
 # spine the trial keeps at release 1.0's width (runs/020-trial-ties-spares.rst)
-set tie_cells_trial 567
+set tie_cells_trial 572
 set spare_groups_trial 44
 set trial_spine 181.44
 
