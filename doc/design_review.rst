@@ -249,3 +249,40 @@ worked through against the specification before the RTL changed (ECO rows).
      - minor
      - The project's own check binds a checker to every clock gate and fails on a rise of a gated clock without a rise of ``clk``. The RTL is not changed.
      - ``check-clock-gates`` (CI and ``make checks``, tree and ECO copy); the single faulty gate gives 5 bad edges; runs/018-eco-form.rst
+
+Release 1.2 review
+------------------
+
+The plan for the next base layout, with shared ties, spare groups and the
+outline derived again at 56%, was worked through against the requirements
+and the released design before the flow changed (BL rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - BL-1
+     - The floorplan derives the outline before placement and counted a tie per constant pin. With the spare groups that gives 429 rows, taller than 1.0, and cut to 421 rows the same count reads 60.3% against 56%, so the flow stops, and no check measures the netlist that is placed.
+     - serious
+     - The derivation counts the scan netlist without ties and synthesis buffers, plus the ties and spare groups of a trial placement at release 1.0's outline (760 and 41 in the partition, 567 and 44 in the top). Placement measures the utilization on the netlist right after the tie step.
+     - ``make trial`` through global route, runs/020-trial-ties-spares.rst; flow check ``utilization`` and ``floorplan-check`` (55.67%); release run, runs/021-release-1.2.rst
+   * - BL-2
+     - A tie at the centre of an SRAM pin cluster lies inside the 12 um halo, and the nearest legal row is about 25 um away, so pins at the far ends of a cluster end up about 60 um from their legalized tie.
+     - serious
+     - Clusters are formed around free sites on the rows, not around their own centre, starting from the pins furthest from a free site, within 30 um planned and 40 um checked, at most 8 pins a tie (the kit's default fanout limit).
+     - floorplan check ``tie nets`` on the placed and final layouts, which fails on ``tests/cases/ties_spares_bad``; 232 ties at the SRAM rows in the trial
+   * - BL-3
+     - The scan stitch clears the driver of each unstitched ``scan_out`` port without looking at its other loads, so a port in a shared tie cluster would leave the cluster's other pins undriven.
+     - minor
+     - Ties are shared after the stitch, and a tie net that has a port keeps its own tie.
+     - sign-off ``structure`` and ``equiv`` of both levels; flow check ``tie_synchronizers``
+   * - BL-4
+     - The H-tree places its buffers as fixed cells at computed sites, so a fixed spare group on such a site would overlap them.
+     - minor
+     - The spare grid keeps 20 um and a row clear of each H-tree buffer site, worked out at the floorplan by the H-tree's own rules, and off the capture strips.
+     - top placement check (``check_placement`` in the clock stage), sign-off ``placement`` of ``ric_top``

@@ -204,6 +204,49 @@ resistive pin load, so the view is left as it is. Sign-off keeps at least
 there as long as it keeps the 0 ns minimum input delay. For hold at these
 pins the chip should take sign-off's figures, not the view's.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells for a later metal-only
+change. A spare group is 12 cells in two rows, about 27 um wide: two
+``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2`` and one
+each of ``sg13g2_mux2_2``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_2``,
+``sg13g2_o21ai_1``, ``sg13g2_buf_4`` and ``sg13g2_sdfrbpq_1``. The groups
+stand on a 150 um grid through the core's centre (the top's grid is moved
+by 75 um, so that its columns keep clear of the trunk), each on the free
+place nearest its grid point, and every standard-cell site lies within
+150 um (Manhattan) of a group. The partition holds 41 groups in its cross
+and the top 44 along the spine, 208 in the block with the four copies.
+The groups are placed and fixed at the floorplan, off the capture strips
+at the SRAM pin rows and off the sites of the H-tree's buffers.
+
+Every spare is named ``spare_NN_CELL_I``, with NN the group, so a script
+finds them by the prefix alone, as ``scripts/check_floorplan.py`` does. In
+the layout tool, for example::
+
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      puts "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+  }
+
+The gates' inputs are tied low through the shared tie cells and their
+outputs are open. The spare flop is already a sink of the clock tree and a
+member of the nearest scan chain, with D tied low and RESET_B tied high, so
+a change that uses it leaves the clock tree and the chains as they are.
+
+A metal-only change takes the spares nearest the logic that it changes.
+On the routed database it disconnects each used input from its tie net
+and connects it to the new driver, connects the spare's output to its
+loads, and then reroutes only the nets whose pins changed:
+``global_route -start_incremental``, ``odb::dbWire_destroy`` on each
+touched net, ``global_route -end_incremental`` and ``detailed_route``. No
+cell is added or moved, so the base layers stay as they are. A tie net
+that loses a pin still drives its other pins. The used flop keeps its
+clock and its SCD and SCE; its D and RESET_B move from the ties to the new
+logic. The ECO stages of ``flow/eco.mk`` then take the changed top through
+extraction, timing, GDS and sign-off.
+
 Routing, keep-outs and fill
 ---------------------------
 

@@ -130,17 +130,48 @@ pairs reaches the chain edge, where each ``ch_in`` bit sits beside its
 ``ch_out`` bit. The datapath sits at the crossing, where the four SRAMs'
 64-bit buses meet, and the capture registers sit along each pin row.
 
-The outline follows from the starting utilization of 56%: the scan netlist's
-standard-cell area is 56% of the area left for standard cells, the core less
-the SRAMs and their halos. The figures are derived in the floorplan log of
-the flow and recorded in runs/.
+The outline follows from the starting utilization of 56%: the standard-cell
+area of the netlist as placed is 56% of the area left for standard cells,
+the core less the SRAMs and their halos. The arm keeps the width that its
+49 chain pin pairs set, so the outline's height carries the change.
+
+From release 1.2 the netlist as placed has shared ties and spare groups. A
+tie drives up to 8 constant pins within 40 um, in place of one tie per pin,
+and spare groups of 12 cells stand on a 150 um grid. The tie count exists
+only after placement, so it is taken from a trial placement at release
+1.0's outline (``make trial``, runs/020-trial-ties-spares.rst), and the
+derivation of the 1.2 outline is:
+
+==========================================  =================================
+Item                                        Value
+==========================================  =================================
+scan netlist, no ties or synthesis buffers  15,356 cells, 342,205 um2
+ties (trial placement)                      761 x 7.26 um2 = 5,525 um2
+spare groups (trial placement)              41 x 194.14 um2 = 7,960 um2
+standard cells as placed                    355,690 um2
+SRAM keep-out                               504,241 um2 each
+core width                                  2 x 784.48 + 104.32 = 1673.28 um
+core height                                 (4 x 504,241 + 355,690 / 0.56) /
+                                            1673.28 = 1584.98 um, 420 rows
+                                            (1587.60 um)
+die                                         1675.20 x 1595.16 um
+==========================================  =================================
+
+Release 1.0 counted 4,443 ties and the synthesis buffers, which placement
+removes, for 427 rows and a die of 1675.20 x 1621.62 um. Placement measures
+the utilization again on the netlist right after the tie step (55.67% in
+release 1.2), and the floorplan check holds it within 1% of 56%.
 
 Top. The die is a rectangle with two columns of two partitions, mirrored
 about a vertical spine that holds the top's logic. The east column holds
 ``u_part0`` (south, R0) and ``u_part1`` (north, MX), the west column
 ``u_part2`` (south, MY) and ``u_part3`` (north, R180). The two partitions of a
 column are at most 30 um apart, and that channel holds only wires. Streams,
-clock, reset and scan ports enter at the spine's south end.
+clock, reset and scan ports enter at the spine's south end. The spine is
+as wide as the top's standard cells need at 50% utilization, with ties and
+spare groups counted from the trial (572 and 44), which gives 176.16 um
+and a die of 3528.48 x 3220.56 um in release 1.2, with column channels of
+22.68 um.
 
 Clock
 -----
