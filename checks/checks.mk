@@ -171,7 +171,7 @@ check-flat-bad:
 
 # Targets of the block
 TARGET_INPUTS = $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_LEF)) \
-  --part-floorplan-def $(CHECK_PART_PNR)/1_floorplan.def --part-floorplan-log $(CHECK_PART_PNR)/1_floorplan.log
+  --part-netlist-def $(CHECK_PART_PNR)/3_place_ties.def --part-placement-log $(CHECK_PART_PNR)/3_place.log
 
 check-targets: flat-reports
 	@$(PYTHON) scripts/block_targets.py --routed $(TARGET_INPUTS) \
@@ -188,7 +188,7 @@ TARGETS_BAD := tests/cases/block_targets_bad
 check-targets-bad:
 	$(call expect_failure,block_targets_bad,$(PYTHON) scripts/block_targets.py \
 	  $(addprefix --lef ,$(CHECK_LEFS) $(TARGETS_BAD)/ric_part.lef) \
-	  --part-floorplan-def $(TARGETS_BAD)/part_floorplan.def --part-floorplan-log $(TARGETS_BAD)/part_floorplan.log \
+	  --part-netlist-def $(TARGETS_BAD)/part_floorplan.def --part-placement-log $(TARGETS_BAD)/part_floorplan.log \
 	  --part-def $(TARGETS_BAD)/part.def --top-def $(TARGETS_BAD)/top.def \
 	  --flat-report $(TARGETS_BAD)/func_slow.rpt --flat-report $(TARGETS_BAD)/func_fast.rpt)
 

@@ -72,16 +72,40 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
-# The SDC's port loads count only once the parasitics are read again
-set unannotated "none read"
-if {[llength $spef_files]} {
-  read_parasitics $partitions
-  with_output_to_variable annotation { report_parasitic_annotation }
+# Drivers that the extraction left out, as {missing partial}. The open
+# outputs of spare cells drive no load and have no wire to extract, so they
+# are counted apart; any other driver without parasitics stays a miss.
+proc unannotated_drivers {} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "unexpected annotation report: $annotation"
   }
-  set unannotated "$missing $partial"
+  set section ""
+  set open_spares 0
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ (partially )?unannotated} $name -> partly]} {
+      set section [expr {$partly eq "" ? "missing" : "partial"}]
+      continue
+    }
+    if {$name eq "" || $section ne "missing"} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || ![string match spare_* [file tail [get_full_name [get_cells -of_objects $pin]]]]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+      incr open_spares
+    }
+  }
+  puts "unannotated drivers: $missing, of them $open_spares open spare outputs; partly: $partial"
+  return [list [expr {$missing - $open_spares}] $partial]
+}
+
+# The SDC's port loads count only once the parasitics are read again
+set unannotated "none read"
+if {[llength $spef_files]} {
+  read_parasitics $partitions
+  set unannotated [unannotated_drivers]
 }
 
 set out [open $report w]

@@ -89,7 +89,7 @@ def utilization(report, lef, floorplan, log_path):
     logged = None
     with open(log_path) as stream:
         for line in stream:
-            match = re.search(r"after scan swap and ties: ([\d.]+) um2, utilization ([\d.]+) %", line)
+            match = re.search(r"placed netlist after the tie step: \d+ cells, ([\d.]+) um2, utilization ([\d.]+) %", line)
             if match:
                 logged = float(match.group(2)) / 100
     if logged is None:
@@ -98,7 +98,7 @@ def utilization(report, lef, floorplan, log_path):
     ok = abs(value - UTILIZATION) < UTILIZATION_ROUNDING and abs(value - logged) < 0.001
     report.item(ok, "part starting utilization",
                 f"{100 * value:.2f} % = {cell_um2:.0f} um2 of cells / {free_um2:.0f} um2 (core less SRAMs and halos), "
-                f"floorplan log {100 * logged:.2f} %, target {100 * UTILIZATION:.0f} %")
+                f"placement log {100 * logged:.2f} %, target {100 * UTILIZATION:.0f} %")
 
 
 # Column channel
@@ -226,8 +226,8 @@ def clock_tree(report, paths, routed):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", action="append", required=True, help="technology, cell, SRAM and partition LEF")
-    parser.add_argument("--part-floorplan-def", help="partition DEF after the floorplan, with the scan netlist")
-    parser.add_argument("--part-floorplan-log", help="the floorplan's log, with its utilization line")
+    parser.add_argument("--part-netlist-def", help="partition DEF right after the tie step, with the netlist as placed")
+    parser.add_argument("--part-placement-log", help="the placement's log, with its utilization line")
     parser.add_argument("--part-def", help="partition DEF after hold repair")
     parser.add_argument("--top-def", help="top DEF after hold repair")
     parser.add_argument("--flat-report", action="append", default=[], help="flat timing report of mode func, a corner each")
@@ -239,7 +239,7 @@ def main():
     report = Report()
     try:
         lef = Lef(arguments.lef)
-        floorplan = Def(arguments.part_floorplan_def) if arguments.part_floorplan_def else None
+        floorplan = Def(arguments.part_netlist_def) if arguments.part_netlist_def else None
         part = Def(arguments.part_def) if arguments.part_def else None
         top = Def(arguments.top_def) if arguments.top_def else None
     except (LayoutError, OSError, ValueError, IndexError) as error:
@@ -248,8 +248,8 @@ def main():
         return 1
 
     steps = [
-        ("part starting utilization", floorplan and arguments.part_floorplan_log,
-         lambda: utilization(report, lef, floorplan, arguments.part_floorplan_log)),
+        ("part starting utilization", floorplan and arguments.part_placement_log,
+         lambda: utilization(report, lef, floorplan, arguments.part_placement_log)),
         ("column channels", top, lambda: channels(report, lef, top, arguments.partition)),
         ("hold buffers", part or top, lambda: hold_buffers(report, lef, part, top, arguments.hold_prefix, arguments.partition)),
         ("clock tree", True, lambda: clock_tree(report, arguments.flat_report, arguments.routed)),
