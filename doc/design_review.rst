@@ -275,7 +275,7 @@ and the released design before the flow changed (BL rows).
      - A tie at the centre of an SRAM pin cluster lies inside the 12 um halo, and the nearest legal row is about 25 um away, so pins at the far ends of a cluster end up about 60 um from their legalized tie.
      - serious
      - Clusters are formed around free sites on the rows, not around their own centre, starting from the pins furthest from a free site, within 30 um planned and 40 um checked, at most 8 pins a tie (the kit's default fanout limit).
-     - floorplan check ``tie nets`` on the placed and final layouts, which fails on ``tests/cases/ties_spares_bad``; 232 ties at the SRAM rows in the trial
+     - floorplan check ``tie nets`` on the placed and final layouts, which fails on ``tests/cases/ties_spares_bad``; 239 ties at the SRAM rows in the trial (runs/020)
    * - BL-3
      - The scan stitch clears the driver of each unstitched ``scan_out`` port without looking at its other loads, so a port in a shared tie cluster would leave the cluster's other pins undriven.
      - minor

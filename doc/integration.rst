@@ -2,11 +2,11 @@ Integration notes
 =================
 
 The block is delivered as one hard macro, ``ric_top``, for each of the three
-places on the line card chip. It is a rectangle of 3533.76 um by 3273.48 um
-(11,567,693 um2) with every signal port at the south end of its central
+places on the line card chip. It is a rectangle of 3528.48 um by 3220.56 um
+(11,363,682 um2) with every signal port at the south end of its central
 spine, and it takes its supply from TopMetal2 straps that run across its
 whole width. Inside are four copies of the partition ``ric_part``
-(1675.20 um by 1621.62 um), two on each side of the spine, and the spine's
+(1675.20 um by 1595.16 um), two on each side of the spine, and the spine's
 own logic. This page is for the colleague who places, powers, clocks, times
 and verifies the copies on the chip.
 
@@ -14,9 +14,9 @@ Outline and pins
 ----------------
 
 The abstract ``ric_top.lef`` has its origin at the lower left corner and is
-class BLOCK. All 137 signal pins lie on the south edge, between x = 1691.42
-and 1842.34 um, around the spine's centre at 1766.88 um: 84 on Metal2, 52 on
-Metal4 and ``clk`` on TopMetal1. The ports and their behaviour are given in
+class BLOCK. All 137 signal pins lie on the south edge, with their centres
+between x = 1691.52 and 1836.48 um, around the spine's centre at 1764.24 um:
+88 on Metal2, 48 on Metal4 and ``clk`` on TopMetal1. The ports and their behaviour are given in
 doc/interface.rst. The copies may be placed in any of the four orientations
 that keep the spine upright (N, FN, FS, S); a flip about the x axis puts the
 pins on the north edge.
@@ -26,18 +26,18 @@ Supply
 
 ``VDD`` and ``VSS`` are offered on TopMetal2, the kit's top metal. The straps
 are 5 um wide on a 60 um pitch for each net: ``VSS`` at y = 18.78 + 60 k um
-(k = 0 to 54) and ``VDD`` at y = 48.78 + 60 k um (k = 0 to 53). Each runs
-from x = 0.96 to 3532.80 um, so the chip's grid must continue them at the
+(k = 0 to 53) and ``VDD`` at y = 48.78 + 60 k um (k = 0 to 52). Each runs
+from x = 0.96 to 3527.52 um, so the chip's grid must continue them at the
 west and east edges, where the chip's own TopMetal2 straps join each strap
 end. Nothing can reach the block's grid from above.
 
 The block was signed off with exactly that feed: both ends of every strap
 held at the supply, and nothing else (``signoff/ric_top.feed.toml``). The
-static drop at the workload's power is then 0.116% at the top, and 0.082%
+static drop at the workload's power is then 0.135% at the top, and 0.150%
 in a partition fed where the top's straps cross its TopMetal1 pins. The 3%
 limit is shared as 1.0% at the top and 2.0% in a partition, since the drops
 add, and the chip's own drop up to the strap ends comes on top of both. The
-block draws 72.5 mW at the typical corner on the workload (run 014).
+block draws 74.3 mW at the typical corner on the workload (run 021).
 
 Clock
 -----
@@ -54,14 +54,15 @@ balance to the block's insertion at the ``clk`` pin:
 Corner  Taps (ns)    Spine registers     Latest register     Skew (ns)
                      mean (ns)           (ns)
 ======  ===========  ==================  ==================  ==========
-slow    1.050-1.055  2.334               2.524               0.333
-fast    0.453-0.455  0.981               1.097               0.157
+slow    1.025-1.042  2.506               2.699               0.381
+fast    0.444-0.451  1.061               1.171               0.173
 ======  ===========  ==================  ==================  ==========
 
-The figures are the flow's routed clock reports of run 014, at 5% OCV.
+The figures are the flow's routed clock reports of release 1.2 (run 021),
+at 5% OCV.
 Inside the block the port registers count their budgets from the mean
 arrival, so the chip's port paths see the block as a set of registers
-clocked about 2.3 ns (slow) and 1.0 ns (fast) after ``clk``.
+clocked about 2.5 ns (slow) and 1.06 ns (fast) after ``clk``.
 
 Reset and scan
 --------------
@@ -74,9 +75,9 @@ edge that first samples ``rst_n`` high (doc/interface.rst, Reset). In shift
 mode the tester holds ``rst_n`` high.
 
 There are 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``.
-Chains 4k to 4k+3 run through partition k (901 or 902 flops each), and
-chains 16 and 17 through the top (1,638 and 1,639 flops), 17,705 flops in
-all. ``scan_en`` high selects shift, and the clock gates are then
+Chains 4k to 4k+3 run through partition k (912 flops each, a partition's
+41 spare flops among them), and chains 16 and 17 through the top (1,660 and
+1,661 flops, with its 44 spare flops), 17,913 flops in all. ``scan_en`` high selects shift, and the clock gates are then
 transparent. ``make check-scan`` flushes every chain on the final netlists.
 
 Timing

@@ -498,26 +498,29 @@ Size
 ----
 
 The plan estimates 18,000 cells a partition and 10,000 at the top, about
-82,000 cells and 16 SRAMs in the block. As placed and routed, the block
-holds 108,384 cells, fill, antenna diodes and macros aside (``make
-cell-count``, run 017). The top's count includes the 60 cells of the
-release 1.1 ECO:
+82,000 cells and 16 SRAMs in the block. As placed and routed in release 1.2,
+the block holds 94,012 cells, fill, antenna diodes and macros aside (``make
+cell-count``, run 021):
 
 =======================  ========  =======  =======================
 Class                    ric_part  ric_top  Block (top + 4 copies)
 =======================  ========  =======  =======================
-logic                    13,945    6,046    61,826
+logic                    13,953    6,161    61,973
 scan flops               3,607     3,277    17,705
-clock buffers and gates  706       724      3,548
-hold cells               749       403      3,399
-port buffers             187       110      858
-ties                     4,443     3,276    21,048
-all placed cells         23,637    13,836   108,384
+clock buffers and gates  732       754      3,682
+hold cells               854       294      3,710
+port buffers             181       110      834
+ties                     760       572      3,612
+spare cells              492       528      2,496
+all placed cells         20,579    11,696   94,012
 =======================  ========  =======  =======================
 
 Every flop of the kit has a reset pin, and a flop without a reset ties it
-off, so ties make a fifth of the count. NREF is 8, the largest setting that
-the stream can fill, so the planned size is the one measured here.
+off, so a tie cell drives up to 8 such pins. The spare cells are 41 groups
+of 12 in a partition and 44 in the top (doc/integration.rst), and the
+spare flops are scan flops outside the 17,705 above. NREF is 8, the largest
+setting that the stream can fill, so the planned size is the one measured
+here.
 
 RTL freeze
 ----------

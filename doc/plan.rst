@@ -239,7 +239,7 @@ select and does not change throughput. It was to be set from the first synthesis
 come nearest those counts. The stream carries at most 8 references a symbol,
 so settings above 8 only add slots that can never be filled, and NREF = 8 is
 both the largest useful setting and the nearest to the estimate (runs/).
-doc/interface.rst (Size) gives the cells as placed, 108,324 in the block.
+doc/interface.rst (Size) gives the cells as placed, 94,012 in the block in release 1.2.
 
 Verification
 ------------

@@ -8,9 +8,9 @@ outline with the new tie step and spare grid, and took the counts from
 there. The trial is ``make trial``, which runs the flow in
 ``build/trial/`` with the partition's core height held at 1614.06 um and the
 top's spine at 181.44 um, through global route at both levels. The figures
-below come from the trial run of commit aea5dbd's flow with the tie counts
-of this record in its settings; the counts in the settings only change the
-printed derivation, not the trial's layout.
+below come from a trial run of the flow of commit aea5dbd. The tie counts
+in the settings only change the printed derivation, not the trial's
+layout.
 
 Tie count
 ---------

@@ -41,16 +41,26 @@ Record  Commit   Level     Stage reached     WNS (ns)  TNS     Hold      Overflo
 017     81ba651  ric_top   release, PASS     +1.756    0       +0.101    n/a        0      310,157
 017     81ba651  both      own checks        +1.716    0       +0.052    n/a        n/a    n/a
                            (flat timing)
+020     aea5dbd  ric_part  trial, global     +0.440    0       -0.004    155        n/a    356,188 after
+                           route                                                           the tie step
+020     aea5dbd  ric_top   trial, global     +0.463    0       +0.198    1,820      n/a    267,067 after
+                           route                                                           the tie step
+021     9a1dbb3  ric_part  release, PASS     +1.713    0       +0.065    452        0      397,934
+021     9a1dbb3  ric_top   release, PASS     +2.105    0       +0.100    891        0      299,405
+021     9a1dbb3  both      own checks        +1.713    0       +0.079    n/a        n/a    n/a
+                           (flat timing)
 ======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
 
 Synthesis "met" is the synthesis tool's own layout estimate. Run 010 timed
 its layouts with ``signoff run --only slack`` and nothing else. Placement hold
 is with ideal clocks, before hold repair. Runs 007 and 008 judged the layouts of
 commit ecf219a with the RTL of 61b84ae, whose netlists are the same; run
-008 also has the directed cases of 355e20b and the top's extra rules. From
-run 016 on the top is routed by the ECO alone, so it has no global-route
+008 also has the directed cases of 355e20b and the top's extra rules. In runs
+016 to 019 the top is routed by the ECO alone, so it has no global-route
 overflow of its own; run 016's figures come from sign-off runs with
-``--only``.
+``--only``. Run 020's timing is the global route's estimate before repair.
+From run 020 on, the area is taken with the spare cells, and the top's
+overflow is that of its last full global route.
 
 =====================================  ==============================================
 Record                                 What it decided
@@ -77,4 +87,7 @@ Record                                 What it decided
 018-eco-form.rst                       the ECO as patches on the frozen tree, clock
                                        gate check, builds against 1.0 and 1.1
 019-release-1.1.1.rst                  the release run of 1.1.1
+020-trial-ties-spares.rst              tie count for the 1.2 outline, placement
+                                       density 0.62, ties after the clock tree
+021-release-1.2.rst                    the release run of 1.2
 =====================================  ==============================================
