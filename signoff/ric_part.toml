@@ -83,9 +83,3 @@ name = "ch_out_*"
 output_pct = [0.0, 55.0]
 load_ff = 10
 
-# Outline of release 1.2, derived again at 56% with the shared ties and the
-# spare groups (doc/plan.rst, runs/020-trial-ties-spares.rst): 1675.20 x
-# 1595.16 um. The locked goal still carries release 1.0's outline.
-[[goal]]
-figure = "die_area_um2"
-max = 2672213

@@ -55,9 +55,3 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is an outside pin that only clears the two-stage reset synchronizer at the spine's south end"
 
-# Outline of release 1.2, the spine derived again from the top's own cells and
-# the partition of release 1.2 (doc/plan.rst, runs/020-trial-ties-spares.rst):
-# 3528.48 x 3220.56 um. The locked goal still carries release 1.0's outline.
-[[goal]]
-figure = "die_area_um2"
-max = 11363682
