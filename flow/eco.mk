@@ -2,7 +2,8 @@
 #
 # The tree holds the frozen design. eco/NAME holds a change: an RTL and a
 # test patch, applied to a copy of the tree under the build folder, and the
-# netlist patch that the ECO places and routes on the start's database. The
+# netlist patch that the ECO places and routes on the start's database, or
+# the script that derives it there. The
 # start is the top's own final layout, so this file names it by its path and
 # not by TOP_PNR, which the ECO's finish points at its own folder. Every rule
 # here needs ECO_NAME, for example make ECO_NAME=NAME eco-source, and the
@@ -23,6 +24,14 @@ ECO_VIEWS := $(ECO)/views
 ECO_GDS := $(ECO)/final.gds
 ECO_CONFIG := signoff/ric_top_$(ECO_NAME).toml
 ECO_START := $(BUILD)/ric_top/pnr/final
+
+# eco/NAME/settings.mk may set ECO_METAL_ONLY = 1, for a change that only
+# rewires placed cells (spares among them) and keeps every layer below the
+# first metal, and ECO_DERIVE, the script that derives its patch by query on
+# the start's database.
+ECO_METAL_ONLY :=
+ECO_DERIVE :=
+-include $(ECO_DIR)/settings.mk
 
 # Patched copy of the tree
 # The copy sits at build/eco/NAME/src, where a test patch that moves the
@@ -71,12 +80,58 @@ $(ECO_SYNTH)/inputs.sha256: $(ECO_SRC)/design.json FORCE
 $(ECO_SYNTH)/ric_top.v: $(ECO_SYNTH)/inputs.sha256
 	$(call synth_top,$(ECO_SYNTH),$(ECO_RTL))
 
-# Netlist patch
-# It is committed and must equal a fresh derivation from the start's netlist.
-ECO_PATCH := $(ECO_DIR)/netlist.patch
 ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_SCRIPTS := $(TOP_SCRIPTS) flow/top/eco/eco.tcl
 ECO_PART_LEF := $(TOP_PART_VIEWS)/ric_part.lef
+ECO_HOLD_ENV = $(TOP_LATE_ENV) $(foreach corner,$(TOP_CORNERS),SPEF_$(corner)=$(abspath $(ECO_PNR))/1_patch_$(corner).spef) \
+  IN_DB=$(abspath $(ECO_PNR))/1_patch.odb
+
+ifeq ($(ECO_METAL_ONLY),1)
+
+# Metal-only: the patch is derived afresh on the start's database, applied
+# with every cell kept, and routed net by net. Hold is a report, since a
+# delay cell would change the base layers, and a miss is mended by routing.
+ECO_PATCH := $(ECO_PNR)/netlist.patch
+ECO_USED_SPARES := $(ECO_PNR)/used_spares.txt
+ECO_FINAL := $(ECO_PNR)/1_patch
+
+$(ECO_PNR)/0_derive.stamp: $(ECO_DERIVE) $(ECO_SCRIPTS) $(ECO_START).def FORCE
+	$(call pnr_stamp)
+
+$(ECO_PATCH) $(ECO_USED_SPARES) &: $(ECO_PNR)/0_derive.stamp
+	@echo "eco derive $(ECO_DERIVE)"
+	@env RESULTS_DIR=$(abspath $(ECO_PNR)) PLATFORM_DIR=$(PLATFORM_DIR) IN_DB=$(abspath $(ECO_START)).odb \
+	  $(PNR) -exit -no_init $(ECO_DERIVE) > $(ECO_PNR)/0_derive.log 2>&1 \
+	  || { tail -20 $(ECO_PNR)/0_derive.log; echo "$(ECO_DERIVE) failed, see $(ECO_PNR)/0_derive.log"; exit 1; }
+	@grep '^derive:' $(ECO_PNR)/0_derive.log
+
+eco-patch: $(ECO_PATCH)
+
+# Stage 1: the patch, routed net by net
+$(ECO_PNR)/1_patch.stamp: flow/top/eco/apply_patch.tcl $(ECO_SCRIPTS) $(ECO_PATCH) $(ECO_START).def FORCE
+	$(call pnr_stamp,METAL_ONLY=1)
+
+$(ECO_PNR)/1_patch.odb $(ECO_PNR)/1_patch.def &: $(ECO_PNR)/1_patch.stamp
+	$(call stage,$(ECO_PNR),top/eco,apply_patch,STAGE=1_patch METAL_ONLY=1 PATCH=$(abspath $(ECO_PATCH)) \
+	  IN_DB=$(abspath $(ECO_START)).odb,1_patch)
+
+# Stage 2: a hold report on the patched layout
+$(ECO_PNR)/2_hold.stamp: flow/top/eco/2_hold.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(ECO_PNR)/1_patch.def \
+  $(foreach corner,$(TOP_CORNERS),$(ECO_PNR)/1_patch_$(corner).spef) FORCE
+	$(call pnr_stamp,$(TOP_LATE_ENV) HOLD_REPORT_ONLY=1)
+
+$(ECO_PNR)/2_hold.rpt: $(ECO_PNR)/2_hold.stamp
+	$(call stage,$(ECO_PNR),top/eco,2_hold,$(ECO_HOLD_ENV) HOLD_REPORT_ONLY=1)
+
+eco: $(ECO_PNR)/2_hold.rpt
+
+else
+
+# Netlist patch
+# It is committed and must equal a fresh derivation from the start's netlist.
+ECO_PATCH := $(ECO_DIR)/netlist.patch
+ECO_USED_SPARES :=
+ECO_FINAL := $(ECO_PNR)/3_hold
 
 eco-patch: $(ECO_START).v
 	$(PYTHON) flow/top/eco/derive_patch.py --netlist $(ECO_START).v --liberty $(ECO_LIBERTY) -o $(ECO_PATCH)
@@ -105,20 +160,13 @@ $(ECO_PNR)/1_patch.odb $(ECO_PNR)/1_patch.def &: $(ECO_PNR)/1_patch.stamp
 	$(call stage,$(ECO_PNR),top/eco,apply_patch,STAGE=1_patch PATCH=$(abspath $(ECO_PATCH)) \
 	  SITES=$(abspath $(ECO_PNR))/1_patch.sites IN_DB=$(abspath $(ECO_START)).odb,1_patch)
 
-$(ECO_PNR)/1_patch.spef: $(ECO_PNR)/1_patch.def $(ECO_PART_LEF) flow/common/extract.tcl
-	$(call extract,$<,$@,$(ECO_PART_LEF))
-
-$(ECO_PNR)/1_patch_%.spef: $(ECO_PNR)/1_patch.spef flow/common/scale_spef.py
-	$(PYTHON) flow/common/scale_spef.py $< $@ --capacitance $(SPEF_SCALE_$*) --corner $*
-
 # Stage 2: hold on the patched layout, and a patch of delay cells if it misses the margin
 $(ECO_PNR)/2_hold.stamp: flow/top/eco/2_hold.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(ECO_PNR)/1_patch.def \
   $(foreach corner,$(TOP_CORNERS),$(ECO_PNR)/1_patch_$(corner).spef) FORCE
 	$(call pnr_stamp,$(TOP_LATE_ENV))
 
 $(ECO_PNR)/2_hold.patch: $(ECO_PNR)/2_hold.stamp
-	$(call stage,$(ECO_PNR),top/eco,2_hold,$(TOP_LATE_ENV) $(foreach corner,$(TOP_CORNERS),SPEF_$(corner)=$(abspath $(ECO_PNR))/1_patch_$(corner).spef) \
-	  IN_DB=$(abspath $(ECO_PNR))/1_patch.odb)
+	$(call stage,$(ECO_PNR),top/eco,2_hold,$(ECO_HOLD_ENV))
 
 # Stage 3: the delay cells, placed and routed as the first patch was
 $(ECO_PNR)/2_hold.sites: $(ECO_PNR)/2_hold.patch $(ECO_PNR)/1_patch.def flow/top/eco/place_patch.py
@@ -133,11 +181,20 @@ $(ECO_PNR)/3_hold.odb $(ECO_PNR)/3_hold.def &: $(ECO_PNR)/3_hold.stamp
 
 eco: $(ECO_PNR)/3_hold.def
 
+endif
+
+# Extraction of the patched layout, for the hold stage
+$(ECO_PNR)/1_patch.spef: $(ECO_PNR)/1_patch.def $(ECO_PART_LEF) flow/common/extract.tcl
+	$(call extract,$<,$@,$(ECO_PART_LEF))
+
+$(ECO_PNR)/1_patch_%.spef: $(ECO_PNR)/1_patch.spef flow/common/scale_spef.py
+	$(PYTHON) flow/common/scale_spef.py $< $@ --capacitance $(SPEF_SCALE_$*) --corner $*
+
 # Finish, timing, GDS and views of the ECO'd top, by the top's own rules in a
 # make call that points them at the ECO's folder
-ECO_MAKE = $(MAKE) --no-print-directory TOP_PNR=$(ECO_PNR) TOP_FINISH_FROM=$(ECO_PNR)/3_hold TOP_GDS=$(ECO_GDS) TOP_VIEWS=$(ECO_VIEWS)
+ECO_MAKE = $(MAKE) --no-print-directory TOP_PNR=$(ECO_PNR) TOP_FINISH_FROM=$(ECO_FINAL) TOP_GDS=$(ECO_GDS) TOP_VIEWS=$(ECO_VIEWS)
 
-eco-top: $(ECO_PNR)/3_hold.def
+eco-top: eco
 	@$(ECO_MAKE) route-top gds-top
 
 eco-views: eco-top
@@ -148,7 +205,7 @@ signoff-eco: eco-top $(ECO_SYNTH)/ric_top.v
 
 # The ECO's report: its changes, and timing against the start's, whose
 # reports the start's own rules make
-$(ECO_PNR)/eco.rpt: $(TOP_TIMING) $(ECO_PNR)/final.def $(ECO_PNR)/1_patch.def $(ECO_PNR)/3_hold.def flow/top/eco/eco_report.py
+$(ECO_PNR)/eco.rpt: $(TOP_TIMING) $(ECO_PNR)/final.def $(ECO_PNR)/1_patch.def $(ECO_FINAL).def flow/top/eco/eco_report.py
 	$(PYTHON) flow/top/eco/eco_report.py --start $(dir $(ECO_START)) --final $(ECO_PNR) --eco $(ECO_PNR) \
 	  --patch $(ECO_PATCH) -o $@
 	@cat $@

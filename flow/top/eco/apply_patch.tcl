@@ -7,6 +7,7 @@ source $flow/common/checks.tcl
 source $flow/top/eco/eco.tcl
 
 set stage $::env(STAGE)
+set metal_only [expr {[info exists ::env(METAL_ONLY)] && $::env(METAL_ONLY)}]
 proc logic_cells {} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -16,13 +17,23 @@ proc logic_cells {} {
   return $places
 }
 set start_cells [logic_cells]
+set start_count [llength [$block getInsts]]
 set start_prints [eco_wire_prints]
 set_routing_layers -signal $signal_layers
 
-# Patch, and its cells on filler sites beside their pins
+# Patch, and its cells on filler sites beside their pins. A metal-only patch
+# rewires cells that are already placed, spares among them, and leaves every
+# cell and filler where it is.
 global_route -start_incremental
 lassign [eco_apply $::env(PATCH)] cells nets
-set fillers_removed [eco_place $cells $::env(SITES)]
+if {$metal_only} {
+  if {[llength $cells]} {
+    error "a metal-only patch adds cells: [lmap inst $cells {$inst getName}]"
+  }
+  set fillers_removed 0
+} else {
+  set fillers_removed [eco_place $cells $::env(SITES)]
+}
 global_connect
 foreach net $nets {
   if {[$net getWire] ne "NULL"} {
@@ -33,7 +44,8 @@ global_route -end_incremental
 
 # The router moves wires of neighbouring nets, clock nets too, to make room.
 # Every other routed net is marked special while it runs, so that their
-# wires stay as they are and only the patch's nets are routed.
+# wires stay as they are and only the patch's nets are routed. A metal-only
+# patch cures antennas with metal bridges alone, since no diode can be added.
 set changed_names [lmap net $nets {$net getName}]
 set held {}
 foreach net [$block getNets] {
@@ -41,13 +53,16 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held $net
 }
-if {[llength $cells]} {
+set route_options [expr {$metal_only ? [list -bridge_antennas -first_nets $changed_names] : {}}]
+if {[llength $nets]} {
   detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -output_drc $results/$stage.drc.rpt
-  filler_placement $filler_cells
-  global_connect
+    -output_drc $results/$stage.drc.rpt {*}$route_options
 } else {
   close [open $results/$stage.drc.rpt w]
+}
+if {[llength $cells]} {
+  filler_placement $filler_cells
+  global_connect
 }
 foreach net $held {
   $net clearSpecial
@@ -87,7 +102,8 @@ foreach name $router_cells {
     {*}[lmap value [$inst getLocation] {expr {$value / double($dbu)}}]]
 }
 foreach name $patched {
-  puts $out "net $name"
+  set lengths [eco_layer_lengths [$block findNet $name]]
+  puts $out [string trimright "net $name [join [lmap {layer length} $lengths {format "%s %.1f" $layer $length}] {, }]"]
 }
 foreach name $others {
   puts $out "rerouted $name"
@@ -104,6 +120,13 @@ flow_check antennas [expr {$antennas == 0}] "$antennas violations"
 flow_check cells_kept [expr {[llength $moved] == 0}] "[llength $moved] cells of the start moved or removed [lrange $moved 0 9]"
 flow_check cells_added [expr {[dict size $end_cells] - [dict size $start_cells] == [llength $cells] + [llength $router_cells]}] \
   "[llength $cells] from the patch and [llength $router_cells] from the router"
+if {$metal_only} {
+  set end_count [llength [$block getInsts]]
+  if {$end_count != $start_count || [llength $router_cells]} {
+    error "the metal-only patch changed the cell count from $start_count to $end_count"
+  }
+  flow_check cells_kept_all 1 "$end_count cells and fillers, as at the start"
+}
 check_placement -verbose
 check_supplies {VDD VSS}
 

@@ -73,9 +73,21 @@ proc eco_apply {path} {
         if {$old ne "NULL"} {
           lappend nets $old
         }
-        $iterm disconnect
         set net [eco_net $net_name]
+
+        # Spares and tie nets are dont_touch, so that no repair uses them.
+        # The mark is lifted for the move and then set again.
+        set locked [lmap object [list $inst $old $net] {
+          expr {$object ne "NULL" && [$object isDoNotTouch] ? $object : [continue]}
+        }]
+        foreach object $locked {
+          $object setDoNotTouch 0
+        }
+        $iterm disconnect
         $iterm connect $net
+        foreach object $locked {
+          $object setDoNotTouch 1
+        }
         lappend nets $net
       }
       default {
@@ -158,4 +170,25 @@ proc eco_wire_prints {} {
     dict set prints [$net getName] [lsort $items]
   }
   return $prints
+}
+
+# Wire length of a net on each layer, in microns
+proc eco_layer_lengths {net} {
+  set lengths {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $lengths
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} continue
+    set layer [[$shape getTechLayer] getName]
+    set length [expr {(max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY])) / double($dbu)}]
+    set before [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0}]
+    dict set lengths $layer [expr {$before + $length}]
+  }
+  return $lengths
 }
