@@ -1,8 +1,10 @@
 # Metal fill trial on a copy of the assembled top, with the kit's fill and density rules
 
+# The assembled top that is handed off: the ECO's where there is one (flow/eco.mk)
 FILL_FROM ?= $(BUILD)
-FILL_GDS := $(FILL_FROM)/ric_top/final.gds
-FILL_DEF := $(FILL_FROM)/ric_top/pnr/final.def
+FILL_TOP := $(if $(ECO_NAME),$(FILL_FROM)/eco/$(ECO_NAME),$(FILL_FROM)/ric_top)
+FILL_GDS := $(FILL_TOP)/final.gds
+FILL_DEF := $(FILL_TOP)/pnr/final.def
 FILL_OUT := $(BUILD)/fill_trial
 FILL_THREADS ?= 4
 FILL_TIMEOUT ?= 60m

@@ -123,9 +123,15 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_PART := $(filter-out %.checks $(PART_VIEWS)/ric_part.sdc,$(PART_VIEW_FILES))
 HANDOFF_TOP := $(filter-out %.checks,$(TOP_VIEW_FILES))
 
+# The top that is handed off is the ECO's where there is one (flow/eco.mk)
 handoff:
 	@$(MAKE) --no-print-directory views-part gds-part
+ifneq ($(ECO_NAME),)
+	@$(MAKE) --no-print-directory eco-top
+	@$(ECO_MAKE) views-top gds-top handoff-folder
+else
 	@$(MAKE) --no-print-directory views-top gds-top handoff-folder
+endif
 
 handoff-folder: $(HANDOFF_PART) $(PART_FINAL)/final.gds $(HANDOFF_TOP) $(TOP_GDS)
 	@for file in $^; do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
