@@ -12,13 +12,14 @@ CHECK_TIMEOUT ?= 3600
 .PHONY: checks checks-bad checks-placed check-floorplan-final check-scan check-scan-part check-scan-top check-scan-bad \
   check-reset-x check-reset-x-bad check-flat check-flat-placed check-flat-bad flat-reports flat-reports-placed \
   check-targets check-targets-placed check-targets-bad check-em check-em-bad check-antenna check-antenna-bad \
-  check-floorplan-final cell-count cell-count-bad timing-correlation timing-correlation-bad feed-points check-feed-points check-feed-points-bad
+  check-floorplan-final cell-count cell-count-bad timing-correlation timing-correlation-bad feed-points check-feed-points check-feed-points-bad \
+  check-floorplan-used-spares-bad
 
 checks: check-floorplan-final check-scan check-reset-x check-clock-gates check-flat check-targets check-em check-antenna cell-count \
   boundary-timing check-feed-points
 checks-bad: check-scan-bad check-reset-x-bad check-flat-bad check-targets-bad check-em-bad check-antenna-bad cell-count-bad \
   boundary-timing-bad timing-correlation-bad check-feed-points-bad compare-views-bad \
-  check-clock-gates-bad
+  check-clock-gates-bad check-floorplan-used-spares-bad
 checks-placed: check-scan check-reset-x check-flat-placed check-targets-placed
 
 # Kit views
@@ -30,14 +31,20 @@ CHECK_PART_LEF = $(or $(wildcard $(BUILD)/ric_part/views/ric_part.lef),$(BUILD)/
 # Layouts and the sign-off's outputs. The final layout of a level is the DEF that its sign-off
 # configuration names, with the netlist and parasitics that the flow writes beside it.
 signoff_def = $(shell $(PYTHON) -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["def"])' $(1))
-CHECK_TOP_CONFIG ?= signoff/ric_top.toml
+# The top is the ECO's where there is one (flow/eco.mk), whose placement is the start's
+CHECK_TOP_CONFIG ?= $(or $(ECO_CONFIG),signoff/ric_top.toml)
 CHECK_PART_PNR := $(BUILD)/ric_part/pnr
-CHECK_TOP_PNR ?= $(BUILD)/ric_top/pnr
+CHECK_TOP_PNR ?= $(or $(ECO_PNR),$(BUILD)/ric_top/pnr)
 CHECK_TOP_PLACED ?= $(BUILD)/ric_top/pnr
 CHECK_PART_FINAL := $(call signoff_def,signoff/ric_part.toml)
 CHECK_TOP_FINAL := $(call signoff_def,$(CHECK_TOP_CONFIG))
 CHECK_PART_SIGNOFF := $(BUILD)/signoff/ric_part
 CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/$(basename $(notdir $(CHECK_TOP_CONFIG)))
+
+# The top's spare cells that a metal-only ECO put to use (its used_spares.txt). The floorplan
+# check and the cell count then hold them to their function instead of the unused spares' rules.
+CHECK_USED_SPARES ?= $(ECO_USED_SPARES)
+CHECK_USED_SPARES_OPTION = $(if $(CHECK_USED_SPARES),--used-spares $(CHECK_USED_SPARES))
 
 # Netlists: the sign-off's own where it has run, else the flow's final one, else the placed one
 CHECK_PART_NETLIST = $(firstword $(wildcard $(CHECK_PART_SIGNOFF)/layout/final.v $(CHECK_PART_FINAL:.def=.v)) $(CHECK_PART_PNR)/3_place.v)
@@ -196,7 +203,7 @@ check-targets-bad:
 cell-count:
 	@mkdir -p $(CHECKS_OUT)
 	@$(PYTHON) scripts/cell_count.py $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_LEF)) --sram $(CHECK_SRAM) \
-	  --part-def $(CHECK_PART_FINAL) --top-def $(CHECK_TOP_FINAL) --csv $(CHECKS_OUT)/cell_count.csv
+	  --part-def $(CHECK_PART_FINAL) --top-def $(CHECK_TOP_FINAL) --csv $(CHECKS_OUT)/cell_count.csv $(CHECK_USED_SPARES_OPTION)
 
 CELL_COUNT_BAD := tests/cases/cell_count_bad
 
@@ -204,6 +211,11 @@ cell-count-bad:
 	$(call expect_failure,cell_count_bad,$(PYTHON) scripts/cell_count.py \
 	  $(addprefix --lef ,$(CHECK_LEFS) $(CELL_COUNT_BAD)/ric_part.lef) --sram $(CHECK_SRAM) \
 	  --part-def $(CELL_COUNT_BAD)/part.def --top-def $(CELL_COUNT_BAD)/top.def --csv $(CHECKS_OUT)/bad/cell_count.csv)
+	$(call expect_failure,cell_count_used_spares_bad,$(PYTHON) scripts/cell_count.py \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --sram $(CHECK_SRAM) --part-def $(USED_SPARES_BAD)/spares.def \
+	  --top-def $(USED_SPARES_BAD)/spares.def --used-spares $(USED_SPARES_BAD)/used_spares.txt)
+	@grep -q "^FAIL spares used spares: .*faults: 3," $(CHECKS_OUT)/bad/cell_count_used_spares_bad.log \
+	  || { echo "cell_count_used_spares_bad: the list's three faults are not reported"; exit 1; }
 
 # Supply grid currents of the sign-off's static IR run against the technology LEF's limits,
 # on the sign-off's own copy of the layout where it has one
@@ -271,7 +283,33 @@ timing-correlation-bad:
 check-floorplan-final:
 	$(PYTHON) scripts/check_floorplan.py --lef-dir $(CHECK_LEF_DIR) --part-def $(CHECK_PART_FINAL) \
 	  --part-netlist-def $(CHECK_PART_PNR)/3_place_ties.def --part-settings flow/part/settings.tcl \
-	  --top-def $(CHECK_TOP_FINAL) --top-settings flow/top/settings.tcl --block-lef $(CHECK_PART_LEF)
+	  --top-def $(CHECK_TOP_FINAL) --top-settings flow/top/settings.tcl --block-lef $(CHECK_PART_LEF) $(CHECK_USED_SPARES_OPTION)
+
+# Used spares. The case's one small layout stands for both levels. Its control list, which
+# names exactly the cells in use, must pass the spare rules, so that the faulty list fails
+# them on its own faults, each of which must be reported.
+USED_SPARES_BAD := tests/cases/used_spares_bad
+USED_SPARES_FAULTS := "listed spare_01_nand2_0 is sg13g2_nand2_2, not sg13g2_nand2_1" \
+  "listed spare_02_nand2_0 is not in the layout" "listed u_load is not a spare cell" \
+  "spare_01_nand2_1/A is not on a tie-low net, and the cell is not listed as used" "listed spare_01_nor2_0 is not used"
+
+# $(call used_spares_floorplan,LIST)
+used_spares_floorplan = $(PYTHON) scripts/check_floorplan.py --lef-dir $(CHECK_LEF_DIR) \
+  --part-def $(USED_SPARES_BAD)/spares.def --part-settings flow/part/settings.tcl --part-used-spares $(USED_SPARES_BAD)/$(1) \
+  --top-def $(USED_SPARES_BAD)/spares.def --top-settings flow/top/settings.tcl --used-spares $(USED_SPARES_BAD)/$(1)
+
+check-floorplan-used-spares-bad:
+	@mkdir -p $(CHECKS_OUT)/bad
+	@$(call used_spares_floorplan,used_spares_control.txt) > $(CHECKS_OUT)/bad/used_spares_control.log 2>&1; \
+	for rule in "part spare groups" "top spare groups" "top tie nets"; do \
+	  grep -q "^PASS $$rule:" $(CHECKS_OUT)/bad/used_spares_control.log || { cat $(CHECKS_OUT)/bad/used_spares_control.log; \
+	    echo "used_spares_bad: the control list fails $$rule"; exit 1; }; \
+	done
+	$(call expect_failure,used_spares_bad,$(call used_spares_floorplan,used_spares.txt))
+	@for level in part top; do for fault in $(USED_SPARES_FAULTS); do \
+	  grep "^FAIL $$level spare groups:" $(CHECKS_OUT)/bad/used_spares_bad.log | grep -qF "$$fault" \
+	    || { echo "used_spares_bad: $$level spare groups does not report: $$fault"; exit 1; }; \
+	done; done
 
 # Supply feed points of both sign-off configurations. The top is fed at both
 # ends of every TopMetal2 strap, where the chip's straps continue them, and

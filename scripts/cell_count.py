@@ -179,6 +179,22 @@ class Layout:
         return net
 
 
+def read_used_spares(path):
+    """Spare cells that an ECO put to use: a line per cell, its instance and master first."""
+    used = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) < 2:
+                raise InputError(f"{path} line {number}: {words[0]} has no master")
+            if words[0] in used:
+                raise InputError(f"{path} line {number}: {words[0]} is listed twice")
+            used[words[0]] = words[1]
+    return used
+
+
 def clock_cells(layout, macros, clock):
     """Cells on the clock network, and the pins of flops, latches, SRAMs and partitions that it reaches.
 
@@ -222,8 +238,9 @@ def port_cells(layout):
     return found
 
 
-def classify(layout, macros, clock_network, srams, partition):
-    """Class of every instance, and the instances that fit none."""
+def classify(layout, macros, clock_network, srams, partition, used=()):
+    """Class of every instance, and the instances that fit none. A spare cell that
+    an ECO used is counted by its function, like any other cell."""
     classes = {}
     unclassified = []
     at_ports = port_cells(layout)
@@ -248,7 +265,7 @@ def classify(layout, macros, clock_network, srams, partition):
             unclassified.append((name, f"{master} has LEF class {' '.join(kind) or 'none'}"))
             continue
         subclass = kind[1] if len(kind) > 1 else None
-        if name.startswith("spare_"):
+        if name.startswith("spare_") and name not in used:
             classes[name] = "spare"
         elif subclass == "SPACER":
             classes[name] = "fill"
@@ -287,12 +304,14 @@ def main():
     parser.add_argument("--partition", default="ric_part", help="master of the partitions in the top")
     parser.add_argument("--clock", default="clk", help="clock port of both levels")
     parser.add_argument("--csv", help="table as CSV")
+    parser.add_argument("--used-spares", help="the top's spare cells that an ECO put to use, one instance and master a line")
     arguments = parser.parse_args()
 
     try:
         macros = read_lefs(arguments.lef)
         levels = {"part": Layout(arguments.part_def), "top": Layout(arguments.top_def)}
         networks = {label: clock_cells(layout, macros, arguments.clock) for label, layout in levels.items()}
+        used = {"part": None, "top": read_used_spares(arguments.used_spares) if arguments.used_spares else None}
     except (InputError, OSError, ValueError, IndexError) as error:
         print(f"FAIL inputs: {error}")
         print("0 passed, 1 failed")
@@ -304,7 +323,8 @@ def main():
     for label, layout in levels.items():
         level = layout.design
         cells, sinks = networks[label]
-        classes, unclassified = classify(layout, macros, cells, set(arguments.sram), arguments.partition)
+        classes, unclassified = classify(layout, macros, cells, set(arguments.sram), arguments.partition,
+                                         used[label] or ())
         counts[label] = Counter(classes.values())
         counts[label]["unclassified"] = len(unclassified)
         stage = "routed" if layout.routed else "not routed"
@@ -358,12 +378,38 @@ def main():
         print(f"     port buffers: {counts[label]['port'] - unnamed:,} named inputN or outputN, "
               f"{unnamed:,} buffers under other names on port nets")
 
+        # Listed spares must be placed spare cells of the listed master
+        if used[label] is not None:
+            faults = []
+            for name, master in sorted(used[label].items()):
+                if name not in layout.components:
+                    faults.append(f"{name} is not in the layout")
+                elif not SPARE.match(name):
+                    faults.append(f"{name} is not a spare cell")
+                elif name in layout.unplaced:
+                    faults.append(f"{name} is not placed")
+                elif layout.components[name] != master:
+                    faults.append(f"{name} is {layout.components[name]}, not {master}")
+            kinds = Counter(classes.get(name, "none") for name in used[label]
+                            if name in layout.components and SPARE.match(name))
+            detail = (f"{len(used[label])} cells listed as used by the ECO, counted by function: "
+                      + (", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())) or "none"))
+            if faults:
+                print(f"FAIL {level} used spares: {detail}; faults: {len(faults)}, {'; '.join(faults[:8])}")
+                failed += 1
+            else:
+                print(f"PASS {level} used spares: {detail}")
+                passed += 1
+
         # Spares by group, and ties by value
         spares = [name for name, kind in classes.items() if kind == "spare"]
         groups = {match.group(1) for match in (SPARE.match(name) for name in spares) if match}
         spare_flops = sum(1 for name in spares if FLOP.match(layout.components[name]))
         ties = Counter(layout.components[name] for name, kind in classes.items() if kind == "tie")
-        print(f"     spare cells: {len(spares):,} named spare_ ({spare_flops} flops), groups: {len(groups)}")
+        in_use = sorted(name for name in used[label] or () if name in layout.components and SPARE.match(name))
+        print(f"     spare cells: {len(spares):,} named spare_ ({spare_flops} flops), groups: {len(groups)}"
+              + (f", and {len(in_use)} more in use by the ECO from groups "
+                 f"{', '.join(sorted({SPARE.match(name).group(1) for name in in_use}))}" if in_use else ""))
         print(f"     ties: {ties['sg13g2_tielo']:,} sg13g2_tielo, {ties['sg13g2_tiehi']:,} sg13g2_tiehi")
 
     # Table of both levels and the block

@@ -446,6 +446,21 @@ def tie_nets(design):
     return nets, idle
 
 
+def read_used_spares(path):
+    """Spare cells that an ECO put to use: a line per cell, its instance and master first."""
+    used = {}
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) < 2:
+            raise CheckError(f"{path} line {number}: {words[0]} has no master")
+        if words[0] in used:
+            raise CheckError(f"{path} line {number}: {words[0]} is listed twice")
+        used[words[0]] = words[1]
+    return used
+
+
 def spare_groups(design):
     groups = {}
     misnamed = []
@@ -459,8 +474,9 @@ def spare_groups(design):
     return groups, misnamed
 
 
-def check_ties_and_spares(report, level, design, settings, sizes, sites, pins):
-    """Shared ties and spare groups, on a placed or a routed DEF."""
+def check_ties_and_spares(report, level, design, settings, sizes, sites, pins, used=None):
+    """Shared ties and spare groups, on a placed or a routed DEF. The spares that an ECO
+    used, when listed, keep their place in their group and leave the unused cells' rules."""
 
     def ties():
         fanout, fanout_source = limit(settings, "tie_max_fanout")
@@ -547,6 +563,11 @@ def check_ties_and_spares(report, level, design, settings, sizes, sites, pins):
         where = f"({design.um(worst[1][0]):.2f}, {design.um(worst[1][1]):.2f})"
         detail = (f"{total:,} sites in {len(design.rows)} rows, {len(groups)} groups, farthest site centre "
                   f"{design.um(worst[0]):.1f} um from a group's bounding box at {where} um, against {reach}{source}")
+        if used is not None:
+            spares = {name: group for group, names in groups.items() for name in names}
+            in_use = [name for name in used if name in spares]
+            detail += f", {len(in_use)} of {len(spares)} spare cells listed as used" + \
+                (f" (groups {', '.join(sorted({spares[name] for name in in_use}))})" if in_use else "")
         if far:
             detail += f"; sites beyond the limit: {far:,}"
         return not far, detail
@@ -563,10 +584,21 @@ def check_ties_and_spares(report, level, design, settings, sizes, sites, pins):
         by_pin = design.pin_nets()
         values = {net: drivers[0][1] for net, drivers in tie_nets(design)[0].items()}
         faults = [f"{name} is not named spare_<group>_*" for name in misnamed]
+        listed = used or {}
 
         def net_of(name, pin):
             net = by_pin.get((name, pin))
             return net, net is not None and len(design.nets[net]) > 1
+
+        # Listed cells must be spares of the listed master
+        for name, master in sorted(listed.items()):
+            item = design.components.get(name)
+            if item is None:
+                faults.append(f"listed {name} is not in the layout")
+            elif not SPARE_NAME.match(name):
+                faults.append(f"listed {name} is not a spare cell")
+            elif item["master"] != master:
+                faults.append(f"listed {name} is {item['master']}, not {master}")
 
         for group, names in sorted(groups.items()):
             found = Counter(design.components[name]["master"] for name in names)
@@ -581,7 +613,12 @@ def check_ties_and_spares(report, level, design, settings, sizes, sites, pins):
                 lef = pins.get(item["master"])
                 if lef is None:
                     faults.append(f"{name}: {item['master']} is in no LEF")
-                elif "CLK" in lef:
+                    continue
+
+                # Ties and open outputs mark an unused cell, and the flop's clock and scan pins hold for every cell
+                unused_faults = []
+                open_inputs = []
+                if "CLK" in lef:
                     rules = {"D": "low", "RESET_B": "high", "CLK": "connected", "SCE": "connected",
                              "SCD": "connected", "Q": "connected"}
                     for pin, rule in rules.items():
@@ -589,18 +626,32 @@ def check_ties_and_spares(report, level, design, settings, sizes, sites, pins):
                         if pin not in lef:
                             faults.append(f"{name}: {item['master']} has no pin {pin}")
                         elif rule in ("low", "high") and values.get(net) != rule:
-                            faults.append(f"{name}/{pin} is not on a tie-{rule} net")
+                            unused_faults.append(f"{name}/{pin} is not on a tie-{rule} net")
                         elif rule == "connected" and (not connected or net in values):
                             faults.append(f"{name}/{pin} is {'tied' if net in values else 'not connected'}")
                 else:
                     for pin, shape in lef.items():
                         net, connected = net_of(name, pin)
                         if shape["direction"] == "INPUT" and values.get(net) != "low":
-                            faults.append(f"{name}/{pin} is not on a tie-low net")
+                            unused_faults.append(f"{name}/{pin} is not on a tie-low net")
+                            if not connected:
+                                open_inputs.append(f"{name}/{pin} is open")
                         elif shape["direction"] == "OUTPUT" and connected:
-                            faults.append(f"{name}/{pin} drives net {net}")
+                            unused_faults.append(f"{name}/{pin} drives net {net}")
+                if name not in listed:
+                    faults += [fault + (", and the cell is not listed as used" if used is not None else "")
+                               for fault in unused_faults]
+                elif not unused_faults:
+                    faults.append(f"listed {name} is not used: its inputs are tied and its output open")
+                else:
+                    faults += open_inputs
         detail = (f"{len(groups)} groups against spare_group{source}, {sum(wanted.values())} cells each, FIXED, gate "
                   f"inputs on tie-low nets, gate outputs open, flop D tied low, RESET_B tied high, CLK, SCE, SCD and Q connected")
+        if used is not None:
+            detail += f", and {len(listed)} cells listed as used"
+            if listed:
+                detail += (", which are held instead to their listed master, an input off its tie or a loaded output, "
+                           "and no open gate input")
         if faults:
             detail += f"; faults: {len(faults)}, {'; '.join(faults[:8])}"
         return not faults, detail
@@ -628,7 +679,7 @@ class Report:
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
 
 
-def check_partition(report, design, netlist, settings, sizes, sites, pins):
+def check_partition(report, design, netlist, settings, sizes, sites, pins, used=None):
     sram_master = setting(settings, "sram_master")
     srams = sorted(name for name, item in design.components.items() if item["master"] == sram_master)
     core = core_box(design, sites)
@@ -781,10 +832,10 @@ def check_partition(report, design, netlist, settings, sizes, sites, pins):
     report.check("part routing layers", layers)
     report.check("part scan flops", scan_flops)
     report.check("part scan chains", chains)
-    check_ties_and_spares(report, "part", design, settings, sizes, sites, pins)
+    check_ties_and_spares(report, "part", design, settings, sizes, sites, pins, used)
 
 
-def check_top(report, design, settings, sizes, sites, pins):
+def check_top(report, design, settings, sizes, sites, pins, used=None):
     part_master = setting(settings, "part_master")
     placements = tcl_list(setting(settings, "partitions"))
     partitions = dict(zip(placements[0::2], (tcl_list(value) for value in placements[1::2])))
@@ -874,7 +925,7 @@ def check_top(report, design, settings, sizes, sites, pins):
     report.check("top ports", ports)
     report.check("top routing layers", layers)
     report.check("top scan chains", chains)
-    check_ties_and_spares(report, "top", design, settings, sizes, sites, pins)
+    check_ties_and_spares(report, "top", design, settings, sizes, sites, pins, used)
 
 
 def main():
@@ -886,6 +937,8 @@ def main():
     parser.add_argument("--top-def", help="placed or routed top DEF")
     parser.add_argument("--top-settings")
     parser.add_argument("--block-lef", action="append", default=[], help="LEF of a hardened block")
+    parser.add_argument("--used-spares", help="the top's spare cells that an ECO put to use, one instance and master a line")
+    parser.add_argument("--part-used-spares", help="the same for the partition")
     arguments = parser.parse_args()
 
     report = Report()
@@ -896,19 +949,23 @@ def main():
         sizes, sites, pins = read_lefs(lefs + arguments.block_lef)
         part = Def(arguments.part_def)
         netlist = Def(arguments.part_netlist_def) if arguments.part_netlist_def else part
+        part_used = read_used_spares(arguments.part_used_spares) if arguments.part_used_spares else None
+        if arguments.used_spares and not arguments.top_def:
+            raise CheckError("a list of the top's used spares without a top DEF")
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL inputs: {error}")
         return 1
-    check_partition(report, part, netlist, part_settings, sizes, sites, pins)
+    check_partition(report, part, netlist, part_settings, sizes, sites, pins, part_used)
 
     if arguments.top_def:
         try:
             top = Def(arguments.top_def)
             top_settings = read_settings(arguments.top_settings)
+            top_used = read_used_spares(arguments.used_spares) if arguments.used_spares else None
         except (CheckError, OSError, ValueError, IndexError, TypeError) as error:
             print(f"FAIL top inputs: {error}")
             return 1
-        check_top(report, top, top_settings, sizes, sites, pins)
+        check_top(report, top, top_settings, sizes, sites, pins, top_used)
     else:
         print("note: no top DEF given, the top's floorplan is not checked")
 
