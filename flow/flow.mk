@@ -16,6 +16,10 @@ PART_SDC ?= constraints/ric_part.sdc
 TOP_SDC ?= constraints/ric_top.sdc
 
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
+# Used by the routed timing reports alone. It stays out of flow/common, whose
+# every file is an input of every layout stage, so that a change to it reruns
+# only those reports.
+ROUTED_REPORT_SCRIPTS := flow/output_budgets.tcl
 PART_SCRIPTS := flow/part/settings.tcl $(FLOW_COMMON)
 TOP_SCRIPTS := flow/top/settings.tcl $(FLOW_COMMON)
 
@@ -148,7 +152,7 @@ $(PART_FINAL)/final_%.spef: $(PART_FINAL)/final.spef flow/common/scale_spef.py
 	$(PYTHON) flow/common/scale_spef.py $< $@ --capacitance $(SPEF_SCALE_$*) --corner $*
 
 .SECONDEXPANSION:
-$(PART_PNR)/6_timing_%.stamp: flow/part/6_timing.tcl flow/part/sram_clock.tcl $(PART_SCRIPTS) $(PART_SDC) $(PART_FINAL)/final.def \
+$(PART_PNR)/6_timing_%.stamp: flow/part/6_timing.tcl flow/part/sram_clock.tcl $(ROUTED_REPORT_SCRIPTS) $(PART_SCRIPTS) $(PART_SDC) $(PART_FINAL)/final.def \
   $(PART_FINAL)/final_$$(word 2,$$(subst _, ,$$*)).spef FORCE
 	$(call pnr_stamp)
 
@@ -279,7 +283,7 @@ TOP_TIMING = $(foreach mode,func shift,$(foreach corner,$(TOP_CORNERS),$(TOP_PNR
 $(TOP_PNR)/final_%.spef: $(TOP_PNR)/final.spef flow/common/scale_spef.py
 	$(PYTHON) flow/common/scale_spef.py $< $@ --capacitance $(SPEF_SCALE_$*) --corner $*
 
-$(TOP_PNR)/final_%.stamp: flow/top/report_routed.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(TOP_PNR)/final.def \
+$(TOP_PNR)/final_%.stamp: flow/top/report_routed.tcl $(ROUTED_REPORT_SCRIPTS) $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(TOP_PNR)/final.def \
   $(TOP_PNR)/final_$$(word 2,$$(subst _, ,$$*)).spef FORCE
 	$(call pnr_stamp,$(TOP_PART_VIEWS))
 

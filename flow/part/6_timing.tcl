@@ -6,6 +6,7 @@ source $flow/common/load.tcl
 source $flow/common/checks.tcl
 source $flow/common/report.tcl
 source $flow/part/sram_clock.tcl
+source $flow/output_budgets.tcl
 
 # Parasitics before the constraints, because the port budgets take their
 # reference register from the clock arrivals at the time they are read
@@ -15,6 +16,7 @@ read_sdc_checked $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set prefix $results/6_timing_$::env(RIC_MODE)_$corner
+fold_output_references $prefix.sdc
 report_stage $prefix
 report_clock_latency > $prefix.latency.rpt
 report_clock_skew >> $prefix.latency.rpt
