@@ -13,6 +13,7 @@ ECO_NAME ?= read_clear
 -include flow/fill.mk
 -include flow/views.mk
 -include checks/checks.mk
+-include checks/eco_bench.mk
 
 .PHONY: help vectors model-check vectors-check signoff-bench ci signoff
 

@@ -383,8 +383,9 @@ Addr   Name       Access  Reset    Contents
 0x1    RESTART    RW      0x0000   any write sets the restart request; bit 0 reads
                                    it; it clears when the line's next accepted
                                    tone word takes it to the partition
-0x2    ERRORS     RW      0x0000   error count, saturating at 0xFFFF; any write
-                                   clears it
+0x2    ERRORS     RW      0x0000   error count, saturating at 0xFFFF. In release
+                                   1.2.1 any access clears it, a read as well as
+                                   a write. In release 1.2 only a write clears it.
 0x3    REFCOUNT   RO      0x0000   reference count of the current symbol
 0x4    RECIPM     RO      0x0000   reciprocal mantissa R
 0x5    RECIPE     RO      0x0000   reciprocal exponent X in bits 4:0
@@ -428,7 +429,21 @@ Where requests meet
      - the request waits for an accepted tone word
    * - read of ERRORS in the cycle after a dropped word
      - includes that word's error
-   * - write to ERRORS and an error in the same cycle
+   * - read of ERRORS, then an error of the line in the next cycle
+     - in release 1.2.1 the read returns the count and clears it, and the error counts from zero, so the next read returns 1. In release 1.2 the error adds to the count
+   * - two reads of the line's ERRORS with no error between
+     - the count, then 0 in release 1.2.1, and the count twice in release 1.2
+   * - write to ERRORS
+     - the response carries the count, and the count clears, in both releases
+   * - reads and writes of the line's other registers, and accesses to another line's ERRORS
+     - the count stays as it is
+   * - read of ERRORS at 0xFFFF
+     - returns 0xFFFF. Release 1.2.1 then counts from zero, and release 1.2 stays at 0xFFFF
+   * - read of ERRORS in mid-symbol
+     - CTRL, a pending restart request and the reference power keep their values, so the rest of the symbol is treated as if there were no read
+   * - read of ERRORS from the first cycle in which a word can be accepted after reset
+     - 0
+   * - access to ERRORS and an error in the same cycle
      - cannot happen, since one word enters a cycle
    * - read of RECIPM or RECIPE within 16 cycles after a stored reference of the line
      - returns the value before or after that reference (before a reference that starts a symbol, the previous symbol's value or zero); the order is free. A symbol start of the line, by any word including a dropped one, ends that window, and later reads return the new symbol's value
@@ -450,6 +465,39 @@ Where requests meet
      - the read takes the buffered data
    * - two partitions' outputs and a response at the output merge
      - at most one is valid in a cycle, by the fixed latency, so there is no arbitration
+
+Release 1.2.1 is release 1.2 with the metal-only ECO ``eco/read_clear`` on
+the top, and in it every access to a line's ERRORS clears the count, a read
+as well as a write. The response still carries the count as of the packet's
+entry, so a read returns the errors counted since the line's last ERRORS
+access or reset and starts a new count from zero. Software no longer loses
+the errors that a line counts between a read and the write that clears it.
+Reads and writes of the line's other registers, and accesses to other lines'
+ERRORS, leave the count as it is. The tree's RTL, model and vectors are
+release 1.2, where ERRORS is cleared only by a write and a read leaves it as
+it is. The ECO's test patch gives its copy of the model, the testbench and the
+vectors the 1.2.1 rule.
+
+For example, line 3 has an ERRORS count of 0, takes a tone word on edge n
+and then sees the words below. Rule 2 drops its tone words up to edge n + 15, and each response leaves
+20 edges after its packet.
+
+=======  =======================================  ===============  =============
+Edge     Word                                     Response, 1.2.1  Response, 1.2
+=======  =======================================  ===============  =============
+n + 1    tone word of line 3, dropped             none             none
+n + 2    tone word of line 3, dropped             none             none
+n + 3    read ERRORS of line 3                    2                2
+n + 4    tone word of line 3, dropped             none             none
+n + 5    read ERRORS of line 3                    1                3
+n + 6    read ERRORS of line 3                    0                3
+n + 7    tone word of line 3, dropped             none             none
+n + 8    read CTRL of line 3                      CTRL             CTRL
+n + 9    write DATACOUNT of line 3                DATACOUNT        DATACOUNT
+n + 10   read ERRORS of line 4                    line 4's count   line 4's count
+n + 11   write ERRORS of line 3                   1                4
+n + 12   read ERRORS of line 3                    0                0
+=======  =======================================  ===============  =============
 
 Reset
 -----
@@ -547,3 +595,9 @@ list unchanged, apart from the bench's vector folder, which is
 ``tests/cases/`` again. This is the only RTL change since the freeze.
 ``ric_part`` is unchanged. Ports, latency, the tone path and every other
 register are as in release 1.0.
+
+Release 1.2.1 makes ERRORS clear on read (see Where requests meet). It is
+made as a metal-only ECO on the routed 1.2 top, ``eco/read_clear``, whose RTL
+and test patches ``make`` applies to a copy, so the tree's ``rtl/`` stays at
+release 1.2. Ports, latency, the tone path, every other register and the
+throughput are unchanged.
