@@ -2,6 +2,7 @@
 """The ECO's report: cells and nets it changed, and timing before and after."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -54,6 +55,17 @@ def touched_endpoints(patch):
     return pins
 
 
+def groups(pin):
+    """Endpoint groups that a change of the line registers can move."""
+    if re.search(r"u_line_regs\.g_line\\?\[\d+\\?\]\.u_gate\.u_cell/GATE$", pin):
+        return "line clock gate enables"
+    if re.search(r"u_line_regs\.g_line\\?\[\d+\\?\]\.errors.*/D$", pin):
+        return "ERRORS register inputs"
+    if pin.endswith("/SCD"):
+        return "scan inputs (SCD)"
+    return "other endpoints"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="the start's flow folder")
@@ -64,8 +76,12 @@ def main():
     args = parser.parse_args()
 
     try:
-        stages = {stage: eco_summary(f"{args.eco}/{stage}.eco.rpt") for stage in ("1_patch", "3_hold")}
-        pins = touched_endpoints(args.patch) + touched_endpoints(f"{args.eco}/2_hold.patch")
+        # A metal-only ECO has no hold stage of delay cells
+        names = ("1_patch", "3_hold") if os.path.exists(f"{args.eco}/3_hold.eco.rpt") else ("1_patch",)
+        stages = {stage: eco_summary(f"{args.eco}/{stage}.eco.rpt") for stage in names}
+        pins = touched_endpoints(args.patch)
+        if "3_hold" in stages:
+            pins += touched_endpoints(f"{args.eco}/2_hold.patch")
         timing = {}
         for mode in MODES:
             for corner in CORNERS:
@@ -75,7 +91,7 @@ def main():
         print(f"eco_report: {error}", file=sys.stderr)
         return 1
 
-    out = ["ECO report: release 1.0 top against the patched top", ""]
+    out = ["ECO report: the start's top against the patched top", ""]
     out.append(f"{'stage':10} {'added':>6} {'router':>7} {'fillers out':>12} {'resized':>8} {'nets changed':>13} {'rerouted':>9} {'others':>7}")
     for stage, figures in stages.items():
         out.append(f"{stage:10} {figures['cells added']:6} {figures['by the router']:7} {figures['filler cells removed']:12} {figures['cells resized']:8} "
@@ -95,7 +111,12 @@ def main():
     out.append("")
 
     out.append("Endpoints that the patches rewire, slack in ns (start -> ECO)")
+    pins = [pin for pin in pins if any(pin in side[check] for pair in timing.values() for side in pair for check in side)]
+    if not pins:
+        out.append("  none: every pin that the patches rewire is a gate input")
     for (mode, corner), (before, after) in timing.items():
+        if not pins:
+            break
         out.append(f"{mode} {corner}")
         for pin in pins:
             row = []
@@ -104,6 +125,34 @@ def main():
                 new = after[check].get(pin)
                 row.append(f"{check} {'-' if old is None else f'{old:+.3f}'} -> {'-' if new is None else f'{new:+.3f}'}")
             out.append(f"  {pin:55} {row[0]:28} {row[1]}")
+    out.append("")
+
+    out.append("Endpoints by group: worst slack in ns (start -> ECO), and how many moved by 1 ps or more")
+    for (mode, corner), (before, after) in timing.items():
+        for check in ("setup", "hold"):
+            found = {}
+            for pin, slack in after[check].items():
+                old = before[check].get(pin)
+                group = found.setdefault(groups(pin), {"before": [], "after": [], "moved": 0, "new": 0})
+                group["after"].append(slack)
+                if old is None:
+                    group["new"] += 1
+                    continue
+                group["before"].append(old)
+                if abs(slack - old) >= 0.001:
+                    group["moved"] += 1
+            for name, group in sorted(found.items()):
+                out.append(f"  {mode:5} {corner:4} {check:5} {name:26} {min(group['before'], default=float('nan')):+.3f} -> "
+                           f"{min(group['after']):+.3f}   moved {group['moved']} of {len(group['after'])}, new {group['new']}")
+    out.append("")
+
+    out.append("Scan inputs whose hold slack moved by 1 ps or more, ns (start -> ECO)")
+    for (mode, corner), (before, after) in timing.items():
+        moved = sorted((slack - before["hold"][pin], pin, before["hold"][pin], slack) for pin, slack in after["hold"].items()
+                       if pin.endswith("/SCD") and pin in before["hold"] and abs(slack - before["hold"][pin]) >= 0.001)
+        out.append(f"{mode} {corner}: {len(moved)}")
+        for change, pin, old, new in moved[:10]:
+            out.append(f"  {old:+.3f} -> {new:+.3f} ({change * 1000:+.1f} ps) {pin}")
     out.append("")
 
     out.append("Five worst endpoints of the ECO'd top, slack in ns (start's slack in brackets)")
