@@ -267,7 +267,8 @@ CORRELATION_PAIRS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNE
   --pair part/$(mode)/$(corner):$(CHECK_PART_PNR)/6_timing_$(mode)_$(corner).endpoints.tsv:$(CHECK_PART_SIGNOFF)/timing/$(mode)/$(CHECK_CORNER_NAME_$(corner))/sta.tsv \
   --pair top/$(mode)/$(corner):$(CHECK_TOP_PNR)/final_$(mode)_$(corner).endpoints.tsv:$(CHECK_TOP_SIGNOFF)/timing/$(mode)/$(CHECK_CORNER_NAME_$(corner))/sta.tsv))
 
-timing-correlation:
+# The partition's routed reports are made here, since no other target needs them
+timing-correlation: $(PART_TIMING)
 	@mkdir -p $(CHECKS_OUT)
 	@$(PYTHON) scripts/timing_correlation.py $(CORRELATION_PAIRS) --csv $(CHECKS_OUT)/timing_correlation.csv
 
