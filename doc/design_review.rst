@@ -286,3 +286,61 @@ and the released design before the flow changed (BL rows).
      - minor
      - The spare grid keeps 20 um and a row clear of each H-tree buffer site, worked out at the floorplan by the H-tree's own rules, and off the capture strips.
      - top placement check (``check_placement`` in the clock stage), sign-off ``placement`` of ``ric_top``
+
+Release 1.2.1 review
+--------------------
+
+The first plan for 1.2.1 held the update of a tone whose cleaned sample
+clipped, as a metal-only ECO of ``ric_part``. It was worked through and
+withdrawn (MC-1). The plan that replaced it, ERRORS clear-on-read as a
+metal-only ECO of ``ric_top``, was worked through in turn (MC-2 on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - MC-1
+     - Clip hold locks a tone onto wrong decisions. One reference at 1500 + 0j (R = 61084, X = 21), step k = 1, bit load 4, a coefficient converged for an ingress of +1500 that moves to -500: over 200 symbols release 1.2 reconverges (W0 -2729 against -2731, no wrong decisions in the last 100), while clip hold settles at W0 8453 with 78 wrong decisions in the last 100.
+     - serious
+     - The change is dropped.
+     - none in the project; the model case is the one above
+   * - MC-2
+     - The ECO stages routed only when a patch placed cells, so a patch of reconnections would destroy the changed nets' wires and never route them, and the DRC and antenna steps after it would see nothing.
+     - serious
+     - A metal-only mode (``eco/NAME/settings.mk``): the patch is derived afresh on the start's database by a script that finds the spares and nets by query, every cell and filler is kept, the changed nets are routed whenever there are any, antennas are cured with metal bridges only, and the stage stops if the cell count changes.
+     - flow checks ``cells_kept_all``, ``router_violations`` and ``antennas`` of stage ``1_patch``; sign-off ``routing``, ``lvs``, ``frozen`` and goals (cells added, removed, moved and resized 0, 7 nets rerouted) of ``ric_top_read_clear``, runs/026-read-clear-eco.rst
+   * - MC-3
+     - The 1.2 top signs off at +0.100 ns hold, the flow's routed margin. New wires next to the line registers can take a few ps from their scan paths, and a delay cell would change the base layers.
+     - serious
+     - The ECO's hold stage only reports. New wires run on Metal4 and above where they can, and the ECO's hold goal is 0.05 ns at the fast corner.
+     - ECO hold report (``2_hold.rpt``) and ``eco.rpt`` (scan inputs that moved); sign-off ``slack`` and goal ``hold_slack_ns`` of ``ric_top_read_clear`` (+0.100 ns), runs/026-read-clear-eco.rst
+   * - MC-4
+     - Eight of the twelve bench runs read ERRORS twice with no write between (line 0 of ``long`` reads 13 at edge 16727 and expects 16 at edge 17190, where clear-on-read gives 3), and the locked bench keeps its own account that clears ERRORS only on a write.
+     - serious
+     - The test patch changes the bench's account and the model, and all twelve runs are generated again. The new directed cases join the ``packets`` run.
+     - ``make eco-sim-base`` (the eight fail on the tree's RTL, only at address 2, and the other four pass), ``make eco-sim-all`` and sign-off ``bench`` of ``ric_top_read_clear`` on the ECO's RTL and layout netlist
+   * - MC-5
+     - The floorplan check holds every spare input to a tie-low net and every spare output open, so it fails on any used spare, and the cell count would class used spares as spares.
+     - minor
+     - Both read the ECO's list of used spares (``used_spares.txt``), hold the listed cells to being used with their listed master, and hold every other spare to its ties.
+     - ``check-floorplan-final`` and ``cell-count`` on the 1.2.1 top; bad case ``tests/cases/used_spares_bad``
+   * - MC-6
+     - The bench is at its limit of twelve runs.
+     - minor
+     - The new cases join ``packets``, which grows from 3,512 to 76,710 cycles to reach the counter at 0xFFFF.
+     - ``tests/cases/README.rst`` of the ECO's copy
+   * - MC-7
+     - No antenna diode can be added (the 1.2 top has 498).
+     - minor
+     - The metal-only route cures antennas with bridges alone.
+     - flow check ``antennas`` of stage ``1_patch`` (0 violations); sign-off ``antenna``
+   * - MC-8
+     - No net of the partition's layout netlist fans out to all eleven lower bits of a saturation, because repair split the selects, so a query for a select net must step back one stage from the bit gates. Kept for any partition ECO.
+     - minor
+     - The derivation script steps back through buffers and inverter pairs (``copies``, ``root``) before it compares nets.
+     - ``eco/read_clear/derive.tcl`` on the 1.2 top, which found the shared term, the write and the 0x2 decode through the repair's buffers

@@ -28,3 +28,18 @@ ric_top,setup_slack_ns,2.10501
 ric_top,synth_cells,8188
 ric_top,timed_endpoints,14626
 ric_top,wire_length_um,1.02208e+06
+ric_top_read_clear,bench_symbol_cycles,16531
+ric_top_read_clear,bench_symbol_tones,16512
+ric_top_read_clear,cell_area_um2,299405
+ric_top_read_clear,core_area_um2,532073
+ric_top_read_clear,die_area_um2,1.13637e+07
+ric_top_read_clear,excepted_endpoints,8
+ric_top_read_clear,exceptions,4
+ric_top_read_clear,hold_slack_ns,0.100349
+ric_top_read_clear,max_delays_ns,5
+ric_top_read_clear,period_ns,11.764
+ric_top_read_clear,power_mw,74.286
+ric_top_read_clear,setup_slack_ns,2.10501
+ric_top_read_clear,synth_cells,8198
+ric_top_read_clear,timed_endpoints,14626
+ric_top_read_clear,wire_length_um,1.02263e+06
