@@ -248,6 +248,14 @@ clock and its SCD and SCE; its D and RESET_B move from the ties to the new
 logic. The ECO stages of ``flow/eco.mk`` then take the changed top through
 extraction, timing, GDS and sign-off.
 
+Release 1.2.1 uses two spares of the top, ``spare_24_nand2_0`` and
+``spare_24_nand2_1`` at (1698.24, 1833.30) um on the spine's west side, for
+the ERRORS clear-on-read (``eco/read_clear``, runs/026-read-clear-eco.rst).
+The ECO writes them to ``build/eco/read_clear/pnr/used_spares.txt``, which
+the floorplan check and the cell count read. Every other spare of both
+levels is unused, with its inputs tied low. Group 24 still has its other ten
+cells for a later change.
+
 Routing, keep-outs and fill
 ---------------------------
 
@@ -312,4 +320,7 @@ the input driver, so that one corner's delays never stand in another's.
 
 From release 1.2 on, both levels are built from the tree, whose RTL holds
 DATACOUNT. Release 1.1.1 (commit 22d4c86) builds its ECO'd top from its own
-commit.
+commit. In release 1.2.1 every ``ric_top`` view and the assembled GDS are
+the ECO's (``build/eco/read_clear/``), and every ``ric_part`` view is
+release 1.2's, unchanged. The top's ports, pins, outline, placement, clock
+tree and the layers below Metal1 are those of release 1.2.
