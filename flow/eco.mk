@@ -212,6 +212,21 @@ $(ECO_PNR)/eco.rpt: $(TOP_TIMING) $(ECO_PNR)/final.def $(ECO_PNR)/1_patch.def $(
 
 eco-report: eco-top $(ECO_PNR)/eco.rpt
 
+# Picture of the nets that the patch changed, in the window that the ECO's
+# settings give. Highlighting needs the viewer's own mode, which runs offscreen.
+ECO_PICTURE := doc/images/ric_top_$(ECO_NAME)_nets.png
+ECO_PICTURE_AREA ?=
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PNR)/final.def $(ECO_PNR)/1_patch.eco.rpt flow/top/eco/nets_image.tcl
+	@test -n "$(ECO_PICTURE_AREA)" || { echo "$(ECO_DIR)/settings.mk gives no ECO_PICTURE_AREA"; exit 1; }
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(abspath $<) BLOCK_LEFS=$(abspath $(ECO_PART_LEF)) \
+	  NETS="$$(sed -n 's/^net \([^ ]*\).*/\1/p' $(ECO_PNR)/1_patch.eco.rpt)" AREA="$(ECO_PICTURE_AREA)" IMAGE_WIDTH=360 \
+	  IMAGE=$(abspath $(ECO_PICTURE)) $(OPENROAD) -gui -exit -no_init flow/top/eco/nets_image.tcl > $(ECO_PNR)/nets_image.log 2>&1 \
+	  || { tail -5 $(ECO_PNR)/nets_image.log; exit 1; }
+	@grep -q 'no net' $(ECO_PNR)/nets_image.log && { grep 'no net' $(ECO_PNR)/nets_image.log; exit 1; } || true
+	@echo "$(ECO_PICTURE)"
+
 # Clock gate edges on the copy's RTL (checks/clock_gates.mk)
 .PHONY: eco-clock-gates
 eco-clock-gates: $(ECO_SRC)/design.json

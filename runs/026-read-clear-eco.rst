@@ -66,7 +66,11 @@ Net                         Before (um)  After (um)   After, by layer (um)
 ``tie_lo_40_net``            22.2         15.2         M2 6.2, M3 9.0
 ==========================  ===========  ===========  ==========================
 
-The long runs are on Metal4 and Metal5. ``class_packet`` gained the longest
+.. image:: ../doc/images/ric_top_read_clear_nets.png
+   :width: 240
+
+The seven nets, in green, on the spine between y = 1250 and 2100 um
+(``make eco-picture``). The long runs are on Metal4 and Metal5. ``class_packet`` gained the longest
 branch, about 350 um from the spine's NAND at y = 1482 um up to the group,
 because the flop sits about 500 um south of the group.
 
