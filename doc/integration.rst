@@ -271,20 +271,20 @@ lie inside the outline.
 The block is delivered without metal fill, and the chip's fill must cover
 its whole outline, the SRAMs included, once for the three copies. The chip
 then runs the kit's density rules on the whole chip. A trial with the kit's
-fill and density rules on a copy of the assembled GDS (runs/013-fill-trial.rst)
-found the block under the global minimum of 35% on Activ (32.95%), Metal1
-(33.94%), Metal2 (29.41%), Metal3 (32.02%) and Metal5 (9.98%), and under 25%
-on TopMetal1 (6.44%) and TopMetal2 (16.64%). The kit's metal fill lifted the
-top metals over their minimum. It left Metal1, Metal2, Metal3 and Metal5
-under 35% (34.83%, 31.15%, 33.63% and 30.89%), with twelve 800 um windows
-under 25% on Metal2 and four each on Metal3 and Metal5. Those windows lie
-over the partitions' logic bands (y = 634 to 995 um and 2279 to 2639 um) and
-the spine, where Metal2 and Metal3 cover only 12 to 15% after the kit's
-fill, while the SRAMs carry 38 to 49% on Metal1 to Metal4 and take no more.
-The chip's fill therefore needs a denser pattern than the kit's default in
-the logic and the spine, and an Activ fill that finishes at this size, which
-the kit's did not within 15 minutes and 17.5 GB. No density maximum is
-approached. The block was signed off without fill, so the fill's
+fill and density rules on a copy of the 1.2.1 assembled GDS
+(runs/025-fill-1.2.1.rst, after runs/013 on release 1.0) found the block
+under the global minimum of 35% on Activ (32.93%), Metal1 (34.27%), Metal2
+(30.07%), Metal3 (32.63%) and Metal5 (10.19%), and under 25% on TopMetal1
+(6.47%) and TopMetal2 (16.60%). The kit's metal fill lifted Metal1 and the
+top metals over their minimum. It left Metal2, Metal3 and Metal5 under 35%
+(31.33%, 33.84% and 31.07%), with four 800 um windows under 25% on Metal2
+and four on Metal5, all over the spine (x = 1200 to 2400 um) in the rows
+y = 400 to 1200 um and 2000 to 2800 um, where the partitions' logic bands
+meet it. The SRAMs carry 38 to 49% on Metal1 to Metal4 and take no more
+(run 013). The chip's fill therefore needs a denser pattern than the kit's
+default in the logic and the spine, and an Activ fill that finishes at this
+size, which the kit's did not within 15 minutes and 17.5 GB (run 013). No
+density maximum is approached. The block was signed off without fill, so the fill's
 capacitance on the partitions' nets and on the H-tree (Metal5, TopMetal1)
 is not in its timing.
 

@@ -546,20 +546,22 @@ Size
 ----
 
 The plan estimates 18,000 cells a partition and 10,000 at the top, about
-82,000 cells and 16 SRAMs in the block. As placed and routed in release 1.2,
-the block holds 94,012 cells, fill, antenna diodes and macros aside (``make
-cell-count``, run 021):
+82,000 cells and 16 SRAMs in the block. As placed and routed in release
+1.2.1, the block holds 94,012 cells, fill, antenna diodes and macros aside
+(``make cell-count``, run 027). The two spares that the 1.2.1 ECO uses count
+as logic of the top, so release 1.2 had 6,161 logic cells and 528 spares
+there:
 
 =======================  ========  =======  =======================
 Class                    ric_part  ric_top  Block (top + 4 copies)
 =======================  ========  =======  =======================
-logic                    13,953    6,161    61,973
+logic                    13,953    6,163    61,975
 scan flops               3,607     3,277    17,705
 clock buffers and gates  732       754      3,682
 hold cells               854       294      3,710
 port buffers             181       110      834
 ties                     760       572      3,612
-spare cells              492       528      2,496
+spare cells              492       526      2,494
 all placed cells         20,579    11,696   94,012
 =======================  ========  =======  =======================
 

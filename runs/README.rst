@@ -49,6 +49,14 @@ Record  Commit   Level     Stage reached     WNS (ns)  TNS     Hold      Overflo
 021     9a1dbb3  ric_top   release, PASS     +2.105    0       +0.100    891        0      299,405
 021     9a1dbb3  both      own checks        +1.713    0       +0.079    n/a        n/a    n/a
                            (flat timing)
+026     74a130f  ric_top   ECO, sign-off     +2.105    0       +0.100    n/a        0      299,405
+                           but bench
+027     71aecdc  ric_part  release, PASS     +1.713    0       +0.065    452        0      397,934
+027     71aecdc  ric_top   release, PASS     +2.105    0       +0.100    891        0      299,405
+027     71aecdc  ric_top   release, PASS     +2.105    0       +0.100    n/a        0      299,405
+                 1.2.1
+027     71aecdc  both      own checks        +1.713    0       +0.079    n/a        n/a    n/a
+                           (flat timing)
 ======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
 
 Synthesis "met" is the synthesis tool's own layout estimate. Run 010 timed
@@ -60,7 +68,9 @@ commit ecf219a with the RTL of 61b84ae, whose netlists are the same; run
 overflow of its own; run 016's figures come from sign-off runs with
 ``--only``. Run 020's timing is the global route's estimate before repair.
 From run 020 on, the area is taken with the spare cells, and the top's
-overflow is that of its last full global route.
+overflow is that of its last full global route. The 1.2.1 top of runs 026
+and 027 is routed by the ECO alone, which routes seven nets, so it has no
+overflow of its own.
 
 =====================================  ==============================================
 Record                                 What it decided
@@ -90,4 +100,10 @@ Record                                 What it decided
 020-trial-ties-spares.rst              tie count for the 1.2 outline, placement
                                        density 0.62, ties after the clock tree
 021-release-1.2.rst                    the release run of 1.2
+022-extra-rules.rst                    the kit's extra DRC rules on both levels
+023-power-rise.rst                     the power rise of 1.2 over 1.1.1, by group
+024-timing-correlation.rst             output budgets in the flow's routed reports
+025-fill-1.2.1.rst                     the kit's fill and density rules on 1.2.1
+026-read-clear-eco.rst                 ERRORS clear-on-read as a metal-only ECO
+027-release-1.2.1.rst                  the release run of 1.2.1
 =====================================  ==============================================
