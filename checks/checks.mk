@@ -10,14 +10,14 @@ CHECK_PIN ?=
 CHECK_TIMEOUT ?= 3600
 
 .PHONY: checks checks-bad checks-placed check-floorplan-final check-scan check-scan-part check-scan-top check-scan-bad \
-  check-reset-x check-reset-x-bad check-flat check-flat-placed check-flat-bad flat-reports flat-reports-placed \
+  check-reset-x check-reset-x-layout check-reset-x-bad check-reset-x-layout-bad check-flat check-flat-placed check-flat-bad flat-reports flat-reports-placed \
   check-targets check-targets-placed check-targets-bad check-em check-em-bad check-antenna check-antenna-bad \
   check-floorplan-final cell-count cell-count-bad timing-correlation timing-correlation-bad feed-points check-feed-points check-feed-points-bad \
   check-floorplan-used-spares-bad
 
-checks: check-floorplan-final check-scan check-reset-x check-clock-gates check-flat check-targets check-em check-antenna cell-count \
+checks: check-floorplan-final check-scan check-reset-x check-reset-x-layout check-clock-gates check-flat check-targets check-em check-antenna cell-count \
   boundary-timing check-feed-points
-checks-bad: check-scan-bad check-reset-x-bad check-flat-bad check-targets-bad check-em-bad check-antenna-bad cell-count-bad \
+checks-bad: check-scan-bad check-reset-x-bad check-reset-x-layout-bad check-flat-bad check-targets-bad check-em-bad check-antenna-bad cell-count-bad \
   boundary-timing-bad timing-correlation-bad check-feed-points-bad compare-views-bad \
   check-clock-gates-bad check-floorplan-used-spares-bad
 checks-placed: check-scan check-reset-x check-flat-placed check-targets-placed
@@ -104,14 +104,35 @@ RESET_X_TB := checks/reset_x_tb.sv
 RESET_X_STIM := tests/cases/reset/stim.hex
 RESET_X_COMMAND = timeout $(CHECK_TIMEOUT) $(CHECK_PIN) $(call check_sim,$(1),reset_x_tb,,+stim=$(RESET_X_STIM))
 
+# $(call reset_x_run,FOLDER): the run on FOLDER/files.f and its verdict
+define reset_x_run
+	@$(call RESET_X_COMMAND,$(1)/files.f) > $(1)/run.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) |^[0-9]+ stimulus lines' $(1)/run.log; \
+	result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1)/run.log | tail -1); \
+	echo "$${result:-no result}"; test $$status -eq 0 && echo "$$result" | grep -qE '^[0-9]+ passed, 0 failed$$' \
+	  || { grep -m5 -E 'ERROR|error' $(1)/run.log; echo "$@ failed (exit $$status)"; exit 1; }
+endef
+
 check-reset-x:
 	@mkdir -p $(CHECKS_OUT)/reset_x
 	@$(call check_sim_files,$(CHECKS_OUT)/reset_x/files.f,$(TOP_RTL) $(RESET_X_TB))
-	@$(call RESET_X_COMMAND,$(CHECKS_OUT)/reset_x/files.f) > $(CHECKS_OUT)/reset_x/run.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL) |^[0-9]+ stimulus lines' $(CHECKS_OUT)/reset_x/run.log; \
-	result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CHECKS_OUT)/reset_x/run.log | tail -1); \
-	echo "$${result:-no result}"; test $$status -eq 0 && echo "$$result" | grep -qE '^[0-9]+ passed, 0 failed$$' \
-	  || { grep -m5 -E 'ERROR|error' $(CHECKS_OUT)/reset_x/run.log; echo "check-reset-x failed (exit $$status)"; exit 1; }
+	$(call reset_x_run,$(CHECKS_OUT)/reset_x)
+
+# The same run on the final netlists of both levels, the ECO's top where there is one
+check-reset-x-layout:
+	@mkdir -p $(CHECKS_OUT)/reset_x_layout
+	@echo "reset without unknowns: $(CHECK_TOP_NETLIST) with $(CHECK_PART_NETLIST)"
+	@$(call check_sim_files,$(CHECKS_OUT)/reset_x_layout/files.f,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(RESET_X_TB))
+	$(call reset_x_run,$(CHECKS_OUT)/reset_x_layout)
+
+RESET_X_LAYOUT_BAD := tests/cases/reset_x_layout_bad/break.sed
+
+check-reset-x-layout-bad:
+	@mkdir -p $(CHECKS_OUT)/bad/reset_x_layout
+	@sed -f $(RESET_X_LAYOUT_BAD) $(CHECK_TOP_NETLIST) > $(CHECKS_OUT)/bad/reset_x_layout/top.v
+	@cmp -s $(CHECK_TOP_NETLIST) $(CHECKS_OUT)/bad/reset_x_layout/top.v && { echo "$(RESET_X_LAYOUT_BAD) changed nothing"; exit 1; } || true
+	@$(call check_sim_files,$(CHECKS_OUT)/bad/reset_x_layout/files.f,$(CHECKS_OUT)/bad/reset_x_layout/top.v $(CHECK_PART_NETLIST) $(RESET_X_TB))
+	$(call expect_failure,reset_x_layout_bad,$(call RESET_X_COMMAND,$(CHECKS_OUT)/bad/reset_x_layout/files.f))
 
 RESET_X_BAD := tests/cases/reset_x_bad/ric_reset_sync.sv
 

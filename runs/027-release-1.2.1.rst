@@ -64,6 +64,10 @@ Not run
 
 * The kit's extra DRC rules, which a release run of this size leaves out
   (run 022 ran them on the same layouts).
+* The reset check on the layout netlists (``check-reset-x-layout``), which
+  was added after this run. On the same netlists, byte for byte those of
+  this run, it passed 19 of 19 items, and it fails its bad case
+  (``tests/cases/reset_x_layout_bad``, 0 of 19).
 * ``make compare-views`` and ``make timing-correlation``, which are
   reports and not part of ``make checks``. The latter passed 320 of 320 on
   the same layouts before the run (run 024).
