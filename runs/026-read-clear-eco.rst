@@ -129,6 +129,17 @@ Coverage is 485 of 485 lines and 166 of 166 branches; the mutant draw caught
 29 of 30 (one proved equivalent) and the control draw 19 of 20. The two
 survivors are the partition's two known equivalent mutants.
 
+Failures seen
+-------------
+
+Run on the ECO's own patched database (``1_patch.odb``), where the shared
+OR's input is now a spare NAND2, ``derive.tcl`` stops with "derive: the
+write is made by sg13g2_nand2_2; the start is not the netlist that this
+change was written for". Given a patch with a ``cell`` line, the metal-only
+stage stops with "a metal-only patch adds cells: eco_extra". The stage's
+own count of cells and fillers after routing was not seen to fail, since no
+run changed it.
+
 Not checked
 -----------
 
