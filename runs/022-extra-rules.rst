@@ -45,8 +45,12 @@ partition's alone (the top's own GDS has none in that box), and they are the
 same shapes that the partition's run above passed. The rectangle is one of
 three overlapping Metal2 shapes of a via stack, whose union is 0.1449 um2.
 The deck checks a die of this size in tiles, so we take the marker as a cut
-of that union at a tile line. This reading was not proved by rerunning the
-rule on the region alone.
+of that union at a tile line. To test that, a 40 x 40 um window of the
+assembled GDS around the marker was clipped out with KLayout and run
+through the kit's deck untiled (``run_drc.py --no_density --mp=4``, 42 s).
+Its M2.d markers all lie on the window's cut edges, and none at the via
+stack, so the shapes meet the rule when they are checked whole. Where the
+top's tiles run was not read from the deck.
 
 An earlier attempt at the 1.2 top's extra rules ran over 70 minutes and held
 29 GB when it was stopped. This time the top's check read the four
@@ -58,5 +62,6 @@ Not checked
 -----------
 
 * Density and fill, which these runs leave out (run 025 has them).
-* The M2.d marker of the top's run, beyond the shapes and their area.
+* The M2.d marker of the top's run, beyond its shapes, their area and the
+  untiled run of the window around it.
 * The 1.2 top without the ECO, which is no longer handed off.
