@@ -92,9 +92,16 @@ all                                +2.104 -> +2.104    +0.100 -> +0.100
 Shift mode gives the same hold figures. Hold of 309 scan inputs moved by
 1 ps or more at the fast corner, by at most -10.2 ps
 (``u_response_delay.g_stage[0].data[22]``, +0.285 to +0.274 ns), and none
-came near the margin. The largest moves are on the response delay, whose
-stage 0 clock gate is a load of ``class_packet``, a net that was routed
-anew. The hold stage only reported (0 endpoints under 0.1 ns),
+came near the margin. The largest move was traced in both databases with
+the flow's timer at the fast corner. Its launch register,
+``u_response_delay.valid[6]``, drives the SCD pin through a net that in 1.2
+ran 155.8 um beside the old Metal4 wire of ``class_packet``, one track
+(0.48 um) away. Routed anew, ``class_packet`` left that track, so the
+``valid[6]`` net lost 7.6 fF (81.9 to 74.3 fF), its Q switched 9.7 ps
+sooner, and the path lost 7 ps of data delay. The launch clock also
+arrived 3 ps later, because a new wire runs beside the tree net
+``clkbuf_2_2__f_clk`` (61.3 to 68.7 fF). Removed neighbours thus cost hold
+as added ones cost setup. The hold stage only reported (0 endpoints under 0.1 ns),
 and nothing had to be rerouted.
 
 Sign-off of ``ric_top_read_clear`` outside a release, all checks but the
@@ -143,6 +150,7 @@ run changed it.
 Not checked
 -----------
 
-* Why those scan inputs lost up to 10 ps of hold was not traced further.
+* Only the largest of the 309 moves was traced. The others are taken to
+  have the same cause, neighbours gained or lost beside the seven nets.
 * Metal4 was preferred by the router's layer choice, not forced on these
   nets, so a short stretch of each still runs on Metal2 and Metal3.
