@@ -97,11 +97,12 @@ the flow's timer at the fast corner. Its launch register,
 ``u_response_delay.valid[6]``, drives the SCD pin through a net that in 1.2
 ran 155.8 um beside the old Metal4 wire of ``class_packet``, one track
 (0.48 um) away. Routed anew, ``class_packet`` left that track, so the
-``valid[6]`` net lost 7.6 fF (81.9 to 74.3 fF), its Q switched 9.7 ps
-sooner, and the path lost 7 ps of data delay. The launch clock also
-arrived 3 ps later, because a new wire runs beside the tree net
-``clkbuf_2_2__f_clk`` (61.3 to 68.7 fF). Removed neighbours thus cost hold
-as added ones cost setup. The hold stage only reported (0 endpoints under 0.1 ns),
+``valid[6]`` net lost 7.6 fF (81.9 to 74.3 fF) and its Q switched 9.7 ps
+sooner. The launch clock came 2.9 ps later (its tree net
+``clkbuf_2_2__f_clk`` gained 7.4 fF, not traced), so data arrived 7.2 ps
+sooner, and the sharper slew at SCD (178.5 to 162.5 ps) raised the flop's
+hold time by 3.0 ps: 10.2 ps in all. A removed neighbour thus costs hold as
+an added one costs setup. The hold stage only reported (0 endpoints under 0.1 ns),
 and nothing had to be rerouted.
 
 Sign-off of ``ric_top_read_clear`` outside a release, all checks but the
