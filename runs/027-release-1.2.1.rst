@@ -1,7 +1,7 @@
 027 Release 1.2.1
 =================
 
-The release run was made on a clean shallow clone of commit 71aecdc
+The release run was made on a clean shallow clone of commit dfc2624
 (``git clone --depth 1``), with an empty build folder and an empty
 ``HOME``::
 
@@ -11,8 +11,8 @@ The release run was made on a clean shallow clone of commit 71aecdc
 It built release 1.2 of both levels to GDS from the tree, made the ECO
 ``eco/read_clear`` on the routed top, ran the three sign-off runs with the
 release bars and every own check on the ECO's layout, and wrote the
-hand-off folder. ``make signoff`` took 46 min 22 s and ``make handoff``
-10 s, and both exited 0::
+hand-off folder. ``make signoff`` took 54 min 23 s and ``make handoff``
+11 s, and both exited 0::
 
     SIGNOFF PASS ric_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ric_top: 31 passed; not applicable: frozen, rebuilt, faults
@@ -55,7 +55,8 @@ Utilization 55.67%, channels 22.68 um. Grid currents at worst 95.1% of the
 DC limit (the partition's via stack, as in 1.2) and 41.4% in the top. No
 antenna marker in the assembled layout's 31 rules. Cells as placed 20,579,
 11,696 and 94,012, the two used spares counted as logic. Scan shift passed
-through all 18 chains and reset ended without unknowns. The floorplan check
+through all 18 chains, and reset ended without unknowns on the RTL and on
+the layout netlists (19 of 19 items each). The floorplan check
 held the two used spares to the ECO's list and every other spare to its
 ties.
 
@@ -64,10 +65,10 @@ Not run
 
 * The kit's extra DRC rules, which a release run of this size leaves out
   (run 022 ran them on the same layouts).
-* The reset check on the layout netlists (``check-reset-x-layout``), which
-  was added after this run. On the same netlists, byte for byte those of
-  this run, it passed 19 of 19 items, and it fails its bad case
-  (``tests/cases/reset_x_layout_bad``, 0 of 19).
 * ``make compare-views`` and ``make timing-correlation``, which are
   reports and not part of ``make checks``. The latter passed 320 of 320 on
   the same layouts before the run (run 024).
+
+An earlier release run of commit 71aecdc, before the reset check on the
+layout netlists joined ``make checks``, ended the same way in 46 min 22 s.
+Both runs gave the same final DEFs of both levels, byte for byte.

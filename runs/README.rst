@@ -51,11 +51,11 @@ Record  Commit   Level     Stage reached     WNS (ns)  TNS     Hold      Overflo
                            (flat timing)
 026     74a130f  ric_top   ECO, sign-off     +2.105    0       +0.100    n/a        0      299,405
                            but bench
-027     71aecdc  ric_part  release, PASS     +1.713    0       +0.065    452        0      397,934
-027     71aecdc  ric_top   release, PASS     +2.105    0       +0.100    891        0      299,405
-027     71aecdc  ric_top   release, PASS     +2.105    0       +0.100    n/a        0      299,405
+027     dfc2624  ric_part  release, PASS     +1.713    0       +0.065    452        0      397,934
+027     dfc2624  ric_top   release, PASS     +2.105    0       +0.100    891        0      299,405
+027     dfc2624  ric_top   release, PASS     +2.105    0       +0.100    n/a        0      299,405
                  1.2.1
-027     71aecdc  both      own checks        +1.713    0       +0.079    n/a        n/a    n/a
+027     dfc2624  both      own checks        +1.713    0       +0.079    n/a        n/a    n/a
                            (flat timing)
 ======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
 
