@@ -3,9 +3,9 @@
 PYTHON ?= python3
 BUILD ?= build
 
-# Release 1.2.1 is the tree's release 1.2 with this ECO on the top; make
-# ECO_NAME= leaves it out, and checks and hand-off then take the 1.2 top
-ECO_NAME ?= read_clear
+# An ECO in eco/NAME on the routed top (flow/eco.mk) is built with
+# make ECO_NAME=NAME; checks and hand-off then take its top
+ECO_NAME ?=
 
 -include tools/tools.mk
 -include flow/flow.mk
@@ -43,19 +43,19 @@ signoff-bench:
 	exit $$status
 
 # Continuous integration, in the order that fails soonest
-CI_STEPS := model-check vectors-check sim-all check-clock-gates check-clock-gates-bad eco-source eco-model-check eco-sim-all \
-  eco-sim-base eco-clock-gates signoff-bench eco-bench synth ci-flow equivalence early
+CI_STEPS := model-check vectors-check sim-all check-clock-gates check-clock-gates-bad signoff-bench synth ci-flow \
+  equivalence early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
-# Both levels from a clean checkout to GDS, the ECO on the top, the whole
-# sign-off of each and the own checks on the ECO's layout. The top's flow
+# Both levels from a clean checkout to GDS, an ECO on the top where
+# ECO_NAME names one, the whole sign-off of each and the own checks. The top's flow
 # takes the partition's routed views only if they exist when make starts, so
 # each level gets a make of its own. SIGNOFF_FLAGS passes --record or
 # --release to every sign-off run.
 signoff:
 	$(MAKE) --no-print-directory views-part signoff-part
 	$(MAKE) --no-print-directory views-top signoff-top
-	$(MAKE) --no-print-directory eco-views eco-report signoff-eco
+	$(if $(ECO_NAME),$(MAKE) --no-print-directory eco-views eco-report signoff-eco)
 	$(MAKE) --no-print-directory -k checks

@@ -263,7 +263,8 @@ def workload(rng):
 
 
 def packets(rng):
-    """Packets in every free cycle, back to back and next to tones of their own line."""
+    """Packets in every free cycle, back to back and next to tones of their own line, then ERRORS
+    accesses around errors, at saturation and after resets (release 1.2.1)."""
     trace = Trace("packets")
     scene = Scene(rng, gain=8000.0)
     k = trace.hold_reset(0, 4)
@@ -308,8 +309,175 @@ def packets(rng):
     for edge in range(first, end + 48):
         if trace.free(edge):
             trace.put(edge, random_packet(rng, trace, edge))
+
+    # ERRORS clears on read (release 1.2.1). The cases come after the stream above, so its words
+    # are those of release 1.2.
+    reads = read_clear(rng, trace, end + 48 + ROW)
     trace.finish()
+    check_read_clear(trace, reads)
     return trace
+
+
+def errors_around(rng, trace, edge, line):
+    """ERRORS accesses of one line around its errors, from an accepted tone word on edge. Words of
+    the line within 15 edges of it break rule 2, and one of the partner line (same partition)
+    right after it breaks rule 1. Returns the edge after the case."""
+    partner = line ^ 4
+    tone = 3000 + 20 * line
+
+    def drop(offset, drop_line=line):
+        trace.put(edge + offset, tone_word(rng.randrange(-900, 900), rng.randrange(-900, 900), tone + offset,
+                                           drop_line, rng.randrange(16)))
+
+    def access(offset, addr, write=0, access_line=line, wdata=0):
+        trace.put(edge + offset, packet_word(access_line, addr, write, wdata))
+
+    # Reads after a dropped word, an error right after a read, two reads in a row
+    trace.put(edge, tone_word(300, -300, tone, line, 4))
+    drop(1, partner)
+    drop(2)
+    access(3, ERRORS)
+    drop(4)
+    access(5, ERRORS)
+    access(6, ERRORS)
+    drop(7)
+
+    # The line's other registers, read and written, and ERRORS of other lines
+    access(8, CTRL)
+    access(9, CTRL, 1, wdata=ctrl_value(1, 1, rng.randrange(4)))
+    access(10, RESTART)
+    access(11, REFCOUNT)
+    access(12, REFCOUNT, 1, wdata=0xFFFF)
+    access(13, DATACOUNT)
+    access(14, DATACOUNT, 1, wdata=0xFFFF)
+    access(15, rng.randrange(7, 16), rng.randrange(2), wdata=0xFFFF)
+    access(16, ERRORS, access_line=(line + 1) % 16)
+    access(17, ERRORS, access_line=partner)
+    access(18, ERRORS)
+
+    # A write returns the count and clears it like a read
+    trace.put(edge + 19, tone_word(300, -300, tone + 19, line, 4))
+    drop(20)
+    access(21, ERRORS, 1, wdata=rng.randrange(1 << 16))
+    access(22, ERRORS)
+    drop(23)
+    if trace.recip_read_allowed(edge + 24, line):
+        access(24, RECIPM)
+        access(25, RECIPE)
+    return edge + 32
+
+
+def read_clear(rng, trace, edge):
+    """ERRORS accesses on every line, across a symbol, at saturation and after resets. Returns the
+    edges of the reads that check_read_clear holds to their values."""
+    lines = range(16)
+    reads = {}
+
+    # Accesses around errors on every line
+    for line in lines:
+        edge = errors_around(rng, trace, edge, line)
+
+    # CTRL, RESTART and the reference power across ERRORS reads in mid-symbol. Lines 0 to 7 learn
+    # over nine references, the ninth a surplus error that leaves the symbol computed, with
+    # ERRORS read among the references and the data tones. Lines 0, 2, 4 and 6 take a restart
+    # written just before such a read. The second symbol reads what the first wrote.
+    scene = Scene(rng, gain=8000.0)
+    sequence = symbol_sequence(REF_TONES + (3300,), data_tones(24, first=40, spacing=7))
+    half = {line: sequence for line in range(8)}
+    for line in range(8):
+        trace.put(edge + line, packet_word(line, CTRL, 1, ctrl_value(1, 1, line % 3)))
+    edge += ROW
+    for symbol in range(2):
+        scene.next_symbol()
+        start = edge
+        edge = place_rows(trace, start, half, scene_words(scene, rng, lambda line, tone: rng.randrange(2, 9)))
+        for row in (4, 9, 14, 20):
+            for line in range(8):
+                trace.put(start + ROW * row + 8 + line, packet_word(line, ERRORS, 0))
+        if symbol == 0:
+            for line in range(0, 8, 2):
+                trace.put(start + ROW * 13 + 8 + line, packet_word(line, RESTART, 1, 1))
+                trace.put(start + ROW * 13 + 9 + line, packet_word(line, ERRORS, 0))
+            for line in range(8):
+                trace.put(start + ROW * 15 + 8 + line, packet_word(line, CTRL, 0))
+                trace.put(start + ROW * 16 + 8 + line, packet_word(line, RESTART, 0))
+        edge = read_registers(trace, edge + ROW, range(8), [ERRORS, RECIPM, RECIPE, CTRL]) + ROW
+
+    # Saturation. Line 9 sends a tone word on every edge, and rule 2 drops 15 of every 16. Every
+    # 128th edge carries a packet instead: ERRORS of another line, or another register of line 9.
+    # The count holds at 0xFFFF for its last few hundred errors, then a read returns 0xFFFF and
+    # clears it, and the next word's error counts from zero.
+    packets = [(line, ERRORS, 0) for line in lines if line != 9]
+    packets += [(9, CTRL, 0), (9, CTRL, 1), (9, RESTART, 0), (9, REFCOUNT, 0), (9, REFCOUNT, 1),
+                (9, DATACOUNT, 0), (9, DATACOUNT, 1), (9, RECIPM, 0), (9, 12, 0), (9, 12, 1)]
+    saturation = 71000
+    for offset in range(saturation):
+        if offset % 128 == 127:
+            line, addr, write = packets[offset // 128 % len(packets)]
+            wdata = ctrl_value(1, 1, 1) if addr == CTRL else rng.randrange(1 << 16)
+            trace.put(edge + offset, packet_word(line, addr, write, wdata))
+        else:
+            trace.put(edge + offset, tone_word(rng.randrange(-900, 900), rng.randrange(-900, 900),
+                                               40 + offset % 16000, 9, rng.randrange(16)))
+    edge += saturation
+    reads["saturated"] = edge
+    trace.put(edge, packet_word(9, ERRORS, 0))
+    trace.put(edge + 1, tone_word(100, 100, 16100, 9, 2))
+    reads["after saturation"] = edge + 2
+    trace.put(edge + 2, packet_word(9, ERRORS, 0))
+    edge += 3
+
+    # A minimum reset in mid-traffic. Line 9 goes on sending, and in each row another line sends
+    # two words back to back, so every line counts errors. Reads of line 9 on edges k + 1 and
+    # k + 2 are ignored, and the one on edge k + 3, the first that can accept a word, returns 0.
+    # Every other line is read after it.
+    fall = edge + ROW * 24 + 6
+    for offset in range(fall + 4 - edge):
+        row, slot = divmod(offset, ROW)
+        line = row % 16
+        if slot in (6, 7) and line != 9:
+            trace.put(edge + offset, tone_word(200, 200, 2000 + offset, line, 3))
+        else:
+            trace.put(edge + offset, tone_word(50, 50, 100 + offset, 9, 2))
+    k = trace.hold_reset(fall, 4)
+    for offset in (1, 2, 3):
+        trace.put(k + offset, packet_word(9, ERRORS, 0))
+    reads["first after reset"] = k + 3
+    edge = read_registers(trace, k + 4, [line for line in lines if line != 9], [ERRORS])
+
+    # Errors on every line and a second minimum reset, then line 5 read on edge k + 3
+    for line in lines:
+        trace.put(edge + 2 * line, tone_word(10, 10, 200, line, 0, 1))
+        trace.put(edge + 2 * line + 1, tone_word(10, 10, 300, line, 0, 1))
+    k = trace.hold_reset(edge + 2 * ROW, 4)
+    reads["second reset"] = k + 3
+    trace.put(k + 3, packet_word(5, ERRORS, 0))
+    read_registers(trace, k + 4, lines, [ERRORS])
+    return reads
+
+
+def check_read_clear(trace, reads):
+    """The read-clear cases hold what they are meant to: line 9 at 0xFFFF for at least 200 dropped
+    words before the read that clears it, and zero on the first edge after each reset."""
+    model = RicTop()
+    outputs = []
+    held = 0
+    for edge, (rst_n, valid, data) in enumerate(zip(trace.rst_n, trace.valid, trace.data)):
+        saturated = model.lines[9].errors == 0xFFFF
+        outputs.append(model.step(rst_n, valid, data))
+        dropped = valid and not data & 1 and edge not in model.pending
+        if edge < reads["saturated"] and saturated and dropped and data >> 6 & 15 == 9:
+            held += 1
+
+    def value(edge):
+        valid, data, known = outputs[edge + LATENCY]
+        assert valid and known and data >> 24 & 15 == ERRORS and data & 1, edge
+        return data >> 32
+
+    assert value(reads["saturated"]) == 0xFFFF
+    assert value(reads["after saturation"]) == 1
+    assert value(reads["first after reset"]) == 0 and value(reads["second reset"]) == 0
+    assert held >= 200, held
 
 
 def reset_run(rng):
@@ -1276,6 +1444,10 @@ class Coverage:
                     self.items["data count 0" if count == 0 else
                                "data count 1 to 1023" if count < 1024 else
                                "data count 1024 to 2046" if count < 2047 else "data count 2047"] += 1
+                if addr == ERRORS and response[0]:
+                    count = response[1] >> 32
+                    self.items["errors 0" if count == 0 else "errors 0xFFFF" if count == 0xFFFF else
+                               "errors 1 to 0xFFFE"] += 1
         self.items["open outputs"] += sum(1 for _, _, known in expect[1:] if not known)
 
     def required(self):
@@ -1283,6 +1455,7 @@ class Coverage:
                 + [f"held {m}" for m in range(9)] + ["cancel 0", "cancel 1", "adapt 0", "adapt 1"]
                 + [f"{access} {addr}" for access in ("read", "write") for addr in range(8)]
                 + ["data count 0", "data count 1 to 1023", "data count 1024 to 2046", "data count 2047"]
+                + ["errors 0", "errors 1 to 0xFFFE", "errors 0xFFFF"]
                 + ["tie in distance", "gain clamp", "cleaned sample saturated", "coefficient at its limit",
                    "read above the mark", "ordinal 1023", "dropped ref", "dropped data",
                    "surplus ref", "surplus data", "restart taken", "passed in pass state"])

@@ -308,8 +308,6 @@ class Line:
             self.ctrl = value & CTRL_MASK
         elif addr == RESTART:
             self.restart = 1
-        elif addr == ERRORS:
-            self.errors = 0
 
 
 class RicTop:
@@ -377,6 +375,9 @@ class RicTop:
             known = self.edge - line.last_stored_edge > RECIP_OPEN_CYCLES
         if bit_field(word, 23, 23):
             line.write(addr, bit_field(word, 47, 32))
+        # A read of ERRORS clears it as a write does
+        if addr == ERRORS:
+            line.errors = 0
         return (word & ~(0xFFFF << 32)) | (value << 32), known
 
     def breaks_rules(self, number):

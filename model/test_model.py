@@ -330,6 +330,92 @@ check("DATACOUNT of line 2 after reset", bench.read(2, DATACOUNT), 0)
 bench.put(tone_word(9, 9, 300, 5, 3))
 check("first tone word after reset counts", bench.read(5, DATACOUNT), 1)
 
+# ERRORS clears on any access of its line, a read as well as a write. The response holds the
+# count as of the packet's entry, and the word after it counts from zero. Line 5 shares line 1's
+# partition, so its word right after an accepted one of line 1 is dropped by rule 1, and line 1's
+# words within 15 edges of its accepted one are dropped by rule 2.
+
+
+def read_value(edge):
+    return bench.output_of(edge)[1] >> 32
+
+
+bench = Bench()
+bench.put(tone_word(5, 5, 100, 1, 2))
+bench.put(tone_word(5, 5, 100, 5, 2))
+for tone in (101, 102):
+    bench.put(tone_word(5, 5, tone, 1, 2))
+reads = [bench.put(packet_word(1, ERRORS, 0))]
+bench.put(tone_word(5, 5, 103, 1, 2))
+reads += [bench.put(packet_word(1, ERRORS, 0)) for _ in range(2)]
+bench.put(tone_word(5, 5, 104, 1, 2))
+written = bench.put(packet_word(1, ERRORS, 1, 0x5555))
+after_write = bench.put(packet_word(1, ERRORS, 0))
+bench.put(tone_word(5, 5, 105, 1, 2))
+for addr in (CTRL, RESTART, REFCOUNT, RECIPM, RECIPE, DATACOUNT, 9):
+    bench.put(packet_word(1, addr, 0))
+for addr in (CTRL, REFCOUNT, DATACOUNT, 9):
+    bench.put(packet_word(1, addr, 1, 0x0013))
+bench.put(packet_word(0, ERRORS, 0))
+after_others = bench.put(packet_word(1, ERRORS, 0))
+other_line = [bench.put(packet_word(5, ERRORS, 0)) for _ in range(2)]
+check("read, error in the next word, two reads", [read_value(edge) for edge in reads], [2, 1, 0])
+check("write response and clear", (read_value(written), read_value(after_write)), (1, 0))
+check("other registers and lines leave ERRORS", read_value(after_others), 1)
+check("line 5 keeps its count", [read_value(edge) for edge in other_line], [1, 0])
+
+# CTRL, RESTART and the reference power across ERRORS reads in mid-symbol. The first reference
+# takes a restart, and the second comes with a new request pending. Line 2's reciprocal must
+# cover both references.
+
+bench.idle(15)
+bench.put(tone_word(9, 9, 4000, 2, 0, ref=1))
+bench.idle(15)
+bench.put(packet_word(2, CTRL, 1, 0x0051))
+bench.put(packet_word(2, RESTART, 1, 1))
+bench.put(tone_word(300, -200, 420, 2, 0, ref=1))
+bench.put(tone_word(300, -200, 420, 6, 0, ref=1))
+first_read = bench.put(packet_word(2, ERRORS, 0))
+bench.put(packet_word(2, RESTART, 1, 1))
+second_read = bench.put(packet_word(2, ERRORS, 0))
+held = [bench.put(packet_word(2, addr, 0)) for addr in (CTRL, RESTART)]
+bench.idle(10)
+bench.put(tone_word(100, 400, 445, 2, 0, ref=1))
+taken = bench.put(packet_word(2, RESTART, 0))
+bench.idle(20)
+power = 300 * 300 + 200 * 200 + 100 * 100 + 400 * 400
+check("ERRORS reads in mid-symbol", [read_value(edge) for edge in (first_read, second_read)], [0, 0])
+check("CTRL and RESTART across the reads", [read_value(edge) for edge in held + [taken]], [0x0051, 1, 0])
+check("power over both references", (bench.read(2, RECIPM), bench.read(2, RECIPE)), reciprocal(power))
+check("line 6's dropped reference", bench.read(6, ERRORS), 1)
+
+# Saturation at 0xFFFF, then a read that clears it. Line 3 sends a tone word on every edge, and
+# 15 of every 16 are dropped by rule 2. The run stops right after an accepted word, so the word
+# after the read is dropped.
+
+bench = Bench()
+tone = 0
+while True:
+    edge = bench.put(tone_word(1, 1, tone % 4000 + 40, 3, 2))
+    tone += 1
+    if bench.model.lines[3].errors == 0xFFFF and tone > 70000 and bench.model.last_accepted_line[3] == edge:
+        break
+saturated = bench.put(packet_word(3, ERRORS, 0))
+bench.put(tone_word(1, 1, 39, 3, 2))
+after = bench.put(packet_word(3, ERRORS, 0))
+check("ERRORS holds at 0xFFFF, a read clears it", [read_value(edge) for edge in (saturated, after)], [0xFFFF, 1])
+
+# A reset clears the count, and a read on the first edge that can accept a word returns 0
+
+bench.put(tone_word(1, 1, 38, 3, 2))
+for _ in range(4):
+    k = bench.clock(0)
+bench.put(packet_word(3, ERRORS, 0))
+ignored = bench.put(packet_word(3, ERRORS, 0))
+first = bench.put(packet_word(3, ERRORS, 0))
+check("ERRORS read on edge k + 2 is ignored", (ignored - k, bench.output_of(ignored)), (2, (0, 0, True)))
+check("ERRORS read on edge k + 3", (first - k, bench.output_of(first)), (3, (1, packet_word(3, ERRORS, 0), True)))
+
 passed = results.count(True)
 failed = len(results) - passed
 print(f"{passed} passed, {failed} failed")
