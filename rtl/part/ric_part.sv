@@ -44,6 +44,8 @@ module ric_part
   logic              in_valid_q;
   logic [WORD_W-1:0] in_data_q;
   logic [SIDE_W-1:0] in_side_q;
+  logic              in_data_clk;
+  logic              in_side_clk;
 
   logic [1:0]        in_line;
   logic              in_ref;
@@ -94,13 +96,15 @@ module ric_part
   logic [WORD_W-1:0] delay_data_q;
   logic              chain_valid_q;
   logic [WORD_W-1:0] chain_data_q;
+  logic              chain_data_clk;
+  logic              result_clk;
+  logic              delay_clk;
+  logic              sp_out_clear_q;
+  logic              sp_out_clk;
 
   // Input registers
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
-    in_data_q <= sp_in_data;
-    in_side_q <= sp_in_side;
-    chain_data_q <= ch_in_data;
     if (!rst_n_q) begin
       in_valid_q <= 1'b0;
       chain_valid_q <= 1'b0;
@@ -108,6 +112,42 @@ module ric_part
       in_valid_q <= sp_in_valid;
       chain_valid_q <= ch_in_valid;
     end
+  end
+
+  // Input words load only with their valid and hold in between, since every reader qualifies
+  // them by in_valid_q or chain_valid_q. These three gates take their enables straight from
+  // the input ports, the only gates that have no register to take them from.
+  ric_clock_gate u_in_data_gate (
+    .clk         (clk),
+    .enable      (sp_in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (in_data_clk)
+  );
+
+  ric_clock_gate u_in_side_gate (
+    .clk         (clk),
+    .enable      (sp_in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (in_side_clk)
+  );
+
+  ric_clock_gate u_chain_data_gate (
+    .clk         (clk),
+    .enable      (ch_in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (chain_data_clk)
+  );
+
+  always_ff @(posedge in_data_clk) begin
+    in_data_q <= sp_in_data;
+  end
+
+  always_ff @(posedge in_side_clk) begin
+    in_side_q <= sp_in_side;
+  end
+
+  always_ff @(posedge chain_data_clk) begin
+    chain_data_q <= ch_in_data;
   end
 
   // Decode
@@ -281,6 +321,7 @@ module ric_part
   // Update
   ric_part_update u_update (
     .clk        (clk),
+    .rst_n      (rst_n_q),
     .scan_en    (scan_en),
     .gain_en    (compute_pipe[10]),
     .error_i    (error_i),
@@ -301,33 +342,97 @@ module ric_part
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       result_valid_q <= 1'b0;
-      result_data_q <= '0;
       delay_valid_q <= 1'b0;
-      delay_data_q <= '0;
       sp_out_valid <= 1'b0;
-      sp_out_data <= '0;
     end else begin
       result_valid_q <= valid_pipe[10];
-      if (!valid_pipe[10]) begin
-        result_data_q <= '0;
-      end else if (hold9_q.clean) begin
-        result_data_q <= {clean_i, clean_q, hold9_q.word[W_TONE_HI:0]};
-      end else begin
-        result_data_q <= hold9_q.word;
-      end
       delay_valid_q <= result_valid_q;
-      delay_data_q <= result_data_q;
       sp_out_valid <= delay_valid_q | chain_valid_q;
-      if (chain_valid_q) begin
-        sp_out_data <= delay_data_q | chain_data_q;
-      end else begin
-        sp_out_data <= delay_data_q;
-      end
+    end
+  end
+
+  // The output words must read zero between words, because the merges OR them. Each gate
+  // opens for the edge that loads a word and for the edge after it, which loads zero, and
+  // in reset, since these registers clear only when their clock runs. sp_out_clear_q stands
+  // for sp_out_valid and the reset together, to keep the merge gate's enable to three registers.
+  always_ff @(posedge clk) begin
+    sp_out_clear_q <= ~rst_n_q | delay_valid_q | chain_valid_q;
+  end
+
+  ric_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (valid_pipe[10] | result_valid_q | ~rst_n_q),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  ric_clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (result_valid_q | delay_valid_q | ~rst_n_q),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  ric_clock_gate u_sp_out_gate (
+    .clk         (clk),
+    .enable      (delay_valid_q | chain_valid_q | sp_out_clear_q),
+    .test_enable (scan_en),
+    .gated_clk   (sp_out_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!rst_n_q || !valid_pipe[10]) begin
+      result_data_q <= '0;
+    end else if (hold9_q.clean) begin
+      result_data_q <= {clean_i, clean_q, hold9_q.word[W_TONE_HI:0]};
+    end else begin
+      result_data_q <= hold9_q.word;
+    end
+  end
+
+  always_ff @(posedge delay_clk) begin
+    if (!rst_n_q) begin
+      delay_data_q <= '0;
+    end else begin
+      delay_data_q <= result_data_q;
+    end
+  end
+
+  always_ff @(posedge sp_out_clk) begin
+    if (!rst_n_q) begin
+      sp_out_data <= '0;
+    end else if (chain_valid_q) begin
+      sp_out_data <= delay_data_q | chain_data_q;
+    end else begin
+      sp_out_data <= delay_data_q;
     end
   end
 
   assign ch_out_valid = result_valid_q;
   assign ch_out_data = result_data_q;
   assign scan_out = '0;
+
+`ifndef SYNTHESIS
+  // Zero between words
+  // Checked from the second edge after a reset has been seen, because a register that starts
+  // unknown at power-up clears on the first gated edge in reset.
+  logic [1:0] reset_seen_q = '0;
+
+  always_ff @(posedge clk) begin
+    reset_seen_q <= {reset_seen_q[0], reset_seen_q[0] | (rst_n_q === 1'b0)};
+  end
+
+  result_zero_check: assert property (@(posedge clk)
+      reset_seen_q[1] && !result_valid_q |-> result_data_q == '0)
+    else $error("result_data_q is not zero while result_valid_q is low");
+
+  delay_zero_check: assert property (@(posedge clk)
+      reset_seen_q[1] && !delay_valid_q |-> delay_data_q == '0)
+    else $error("delay_data_q is not zero while delay_valid_q is low");
+
+  sp_out_zero_check: assert property (@(posedge clk)
+      reset_seen_q[1] && !sp_out_valid |-> sp_out_data == '0)
+    else $error("sp_out_data is not zero while sp_out_valid is low");
+`endif
 
 endmodule

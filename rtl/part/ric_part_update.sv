@@ -4,10 +4,13 @@
 // multiplier runs over the four references again, eight cycles behind the prediction. The
 // rounding constant of the step shift enters the product, so the next stage only shifts, adds
 // the coefficient and saturates. The coefficients and references reach this point through
-// plain delay lines, so the reference store is free for the next symbol as soon as the
-// prediction has read it.
+// delay rings, so the reference store is free for the next symbol as soon as the prediction
+// has read it. Each ring slot is written once every N cycles through its own clock gate and
+// read in the cycle before it is written again, which gives the output of an N-stage shift
+// register with each slot's clock running one cycle in N.
 module ric_part_update (
   input  logic               clk,
+  input  logic               rst_n,
   input  logic               scan_en,
 
   input  logic               gain_en,
@@ -27,11 +30,15 @@ module ric_part_update (
   output logic [63:0]        write_word
 );
 
-  localparam int COEF_DELAY = 8;
-  localparam int REF_DELAY = 7;
+  localparam int COEF_SLOTS = 8;
+  localparam int REF_SLOTS = 7;
 
-  logic [31:0]        coef_delay_q [COEF_DELAY];
-  logic [23:0]        ref_delay_q [REF_DELAY];
+  logic [COEF_SLOTS-1:0] coef_pointer_q;
+  logic [REF_SLOTS-1:0]  ref_pointer_q;
+  logic [31:0]        coef_slot [COEF_SLOTS];
+  logic [23:0]        ref_slot [REF_SLOTS];
+  logic [31:0]        coef_delayed;
+  logic [23:0]        ref_delayed;
   logic signed [15:0] old_re;
   logic signed [15:0] old_im;
   logic signed [11:0] delayed_i;
@@ -77,20 +84,71 @@ module ric_part_update (
     return sum[15:0];
   endfunction
 
-  // Operand delay lines
+  // Ring write pointers, one-hot from reset
   always_ff @(posedge clk) begin
-    coef_delay_q[0] <= {coef_re, coef_im};
-    ref_delay_q[0] <= {ref_i, ref_q};
-    for (int stage = 1; stage < COEF_DELAY; stage++) begin
-      coef_delay_q[stage] <= coef_delay_q[stage - 1];
-    end
-    for (int stage = 1; stage < REF_DELAY; stage++) begin
-      ref_delay_q[stage] <= ref_delay_q[stage - 1];
+    if (!rst_n) begin
+      coef_pointer_q <= COEF_SLOTS'(1);
+      ref_pointer_q <= REF_SLOTS'(1);
+    end else begin
+      coef_pointer_q <= {coef_pointer_q[COEF_SLOTS-2:0], coef_pointer_q[COEF_SLOTS-1]};
+      ref_pointer_q <= {ref_pointer_q[REF_SLOTS-2:0], ref_pointer_q[REF_SLOTS-1]};
     end
   end
 
-  assign {old_re, old_im} = coef_delay_q[COEF_DELAY - 1];
-  assign {delayed_i, delayed_q} = ref_delay_q[REF_DELAY - 1];
+  // Ring slots
+  for (genvar slot = 0; slot < COEF_SLOTS; slot++) begin : g_coef
+    logic        slot_clk;
+    logic [31:0] coef_slot_q;
+
+    ric_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (coef_pointer_q[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      coef_slot_q <= {coef_re, coef_im};
+    end
+
+    assign coef_slot[slot] = coef_slot_q;
+  end
+
+  for (genvar slot = 0; slot < REF_SLOTS; slot++) begin : g_ref
+    logic        slot_clk;
+    logic [23:0] ref_slot_q;
+
+    ric_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ref_pointer_q[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      ref_slot_q <= {ref_i, ref_q};
+    end
+
+    assign ref_slot[slot] = ref_slot_q;
+  end
+
+  // Read at the slot due to be written next
+  always_comb begin
+    coef_delayed = '0;
+    for (int slot = 0; slot < COEF_SLOTS; slot++) begin
+      coef_delayed = coef_delayed | (coef_slot[slot] & {32{coef_pointer_q[slot]}});
+    end
+  end
+
+  always_comb begin
+    ref_delayed = '0;
+    for (int slot = 0; slot < REF_SLOTS; slot++) begin
+      ref_delayed = ref_delayed | (ref_slot[slot] & {24{ref_pointer_q[slot]}});
+    end
+  end
+
+  assign {old_re, old_im} = coef_delayed;
+  assign {delayed_i, delayed_q} = ref_delayed;
 
   // Gain, rounding constant and shift, each held for the four products. Any shift from 25 up
   // clears every product, so the shift is clamped at 25.
@@ -153,5 +211,38 @@ module ric_part_update (
   end
 
   assign write_word = {new_prev_q, new_q};
+
+`ifndef SYNTHESIS
+  // Ring checks
+  // Each ring must give what a shift register of its depth gives, from the cycle in which
+  // every slot has been written since reset. Case equality lets unknown operands match.
+  logic [31:0] coef_model_q [COEF_SLOTS];
+  logic [23:0] ref_model_q [REF_SLOTS];
+  logic [3:0]  model_fill_q = '0;
+
+  always_ff @(posedge clk) begin
+    coef_model_q[0] <= {coef_re, coef_im};
+    ref_model_q[0] <= {ref_i, ref_q};
+    for (int stage = 1; stage < COEF_SLOTS; stage++) begin
+      coef_model_q[stage] <= coef_model_q[stage - 1];
+    end
+    for (int stage = 1; stage < REF_SLOTS; stage++) begin
+      ref_model_q[stage] <= ref_model_q[stage - 1];
+    end
+    if (rst_n !== 1'b1) begin
+      model_fill_q <= '0;
+    end else if (model_fill_q != 4'(COEF_SLOTS)) begin
+      model_fill_q <= model_fill_q + 1'b1;
+    end
+  end
+
+  coef_ring_check: assert property (@(posedge clk)
+      model_fill_q >= 4'(COEF_SLOTS) |-> coef_delayed === coef_model_q[COEF_SLOTS-1])
+    else $error("coefficient ring output differs from its shift register model");
+
+  ref_ring_check: assert property (@(posedge clk)
+      model_fill_q >= 4'(REF_SLOTS) |-> ref_delayed === ref_model_q[REF_SLOTS-1])
+    else $error("reference ring output differs from its shift register model");
+`endif
 
 endmodule
