@@ -1,0 +1,59 @@
+# Power of both levels by clock source, from the sign-off's per-instance table
+
+PYTHON ?= python3
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+POWER_OUT ?= $(BUILD)/checks/power
+
+.PHONY: power-breakdown power-breakdown-bad
+
+# Sign-off folders, and the layout that each one's power check read
+POWER_PART_SIGNOFF ?= $(BUILD)/signoff/ric_part
+POWER_TOP_SIGNOFF ?= $(BUILD)/signoff/ric_top
+POWER_PART_DEF ?= $(POWER_PART_SIGNOFF)/layout/final.def
+POWER_TOP_DEF ?= $(POWER_TOP_SIGNOFF)/layout/final.def
+
+# Cell, SRAM and partition views
+POWER_SRAM ?= RM_IHPSG13_1P_2048x64_c2_bm_bist
+POWER_LEFS ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(POWER_SRAM).lef
+POWER_PART_LEF ?= $(BUILD)/ric_part/views/ric_part.lef
+
+power-breakdown:
+	@mkdir -p $(POWER_OUT)
+	$(PYTHON) scripts/power_by_clock.py $(addprefix --lef ,$(POWER_LEFS) $(POWER_PART_LEF)) --sram $(POWER_SRAM) \
+	  --part-signoff $(POWER_PART_SIGNOFF) --part-def $(POWER_PART_DEF) \
+	  --top-signoff $(POWER_TOP_SIGNOFF) --top-def $(POWER_TOP_DEF) \
+	  --tsv $(POWER_OUT)/power_by_clock.tsv > $(POWER_OUT)/power_by_clock.txt; \
+	  status=$$?; cat $(POWER_OUT)/power_by_clock.txt; exit $$status
+
+# A table row missing from the layout, a register clocked from a gate's output, a top whose
+# sign-off figure left the partitions out, an unparsed table line and a missing layout.
+# Each run must exit non-zero with the fault named.
+POWER_BAD := tests/cases/power_breakdown_bad
+POWER_BAD_OUT := $(POWER_OUT)/bad
+power_bad_run = $(PYTHON) scripts/power_by_clock.py $(addprefix --lef ,$(POWER_LEFS) $(POWER_BAD)/ric_part.lef) \
+  --sram $(POWER_SRAM) --part-signoff $(POWER_BAD)/$(1) --part-def $(POWER_BAD)/part.def \
+  --top-signoff $(POWER_BAD)/top --top-def $(2)
+
+# $(call power_expect,NAME,COMMAND,PATTERN...): COMMAND fails and its log holds every PATTERN
+define power_expect
+	@mkdir -p $(POWER_BAD_OUT)
+	@$(2) > $(POWER_BAD_OUT)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then cat $(POWER_BAD_OUT)/$(1).log; echo "$(1): exit 0 on a bad case"; exit 1; fi; \
+	for pattern in $(3); do \
+	  grep -q -- "$$pattern" $(POWER_BAD_OUT)/$(1).log \
+	    || { cat $(POWER_BAD_OUT)/$(1).log; echo "$(1): no line matches '$$pattern'"; exit 1; }; \
+	done; \
+	echo "$(1): exit $$status, $$(grep -cE '^FAIL ' $(POWER_BAD_OUT)/$(1).log) items failed, as they must"
+endef
+
+power-breakdown-bad:
+	$(call power_expect,power_breakdown_bad,$(call power_bad_run,part,$(POWER_BAD)/top.def),\
+	  '^FAIL ric_part instances: .*u_ghost.ghost_q\$$_DFF_P_ is in the power table and not in the layout' \
+	  '^FAIL ric_part clock trace: .*stray_q\$$_DFF_P_/CLK is clocked by _101_/Y (sg13g2_nand2_1)' \
+	  '^FAIL ric_top total: .*sign-off power_mw 0.018501$$' \
+	  '^PASS ric_top instances' '^PASS ric_top clock trace')
+	$(call power_expect,power_breakdown_unparsed_bad,$(call power_bad_run,unparsed,$(POWER_BAD)/top.def),\
+	  '^FAIL inputs: .*unparsed/power/instances.tsv line 8: unparsed power')
+	$(call power_expect,power_breakdown_missing_bad,$(call power_bad_run,part,$(POWER_BAD)/missing.def),\
+	  '^FAIL inputs: .*missing.def')
