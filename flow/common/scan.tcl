@@ -155,14 +155,34 @@ proc fed_by_tie {inst} {
   return 0
 }
 
+# Flops of one lane in columns along the lane, each column walked across
+# the lane and back in turn, so that a lane that is tall across (a narrow
+# arm) is not crossed at every step
+proc lane_order {members lane_index across_index decreasing width} {
+  set keyed {}
+  foreach flop $members {
+    set column [expr {[lindex $flop $lane_index] / $width}]
+    if {$decreasing} {
+      set column [expr {-$column}]
+    }
+    set across [lindex $flop $across_index]
+    if {$column % 2} {
+      set across [expr {-$across}]
+    }
+    lappend keyed [list $column $across $flop]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
 # Stitch the placed scan flops into balanced chains by location. The flops
 # are cut into equal bands across the lane axis, one chain a band. Each
 # chain runs away from the scan ports along one half of its band and comes
 # back along the other, so both of its ends lie at the port edge.
-proc scan_stitch {in_ports out_ports lane_axis buffer_master} {
+proc scan_stitch {in_ports out_ports lane_axis buffer_master column_width} {
   set block [ord::get_db_block]
   set chains [llength $in_ports]
   set across [expr {$lane_axis eq "x" ? "y" : "x"}]
+  set column_dbu [expr {round($column_width * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 
   # Scan flops and their places
   set flops {}
@@ -193,8 +213,8 @@ proc scan_stitch {in_ports out_ports lane_axis buffer_master} {
     set last [expr {($band + 1) * $count / $chains - 1}]
     set members [lrange $flops $first $last]
     set half [expr {[llength $members] / 2}]
-    set back [lsort -integer -decreasing -index $lane_index [lrange $members 0 [expr {$half - 1}]]]
-    set out [lsort -integer -index $lane_index [lrange $members $half end]]
+    set back [lane_order [lrange $members 0 [expr {$half - 1}]] $lane_index $across_index 1 $column_dbu]
+    set out [lane_order [lrange $members $half end] $lane_index $across_index 0 $column_dbu]
     set order [concat $out $back]
     if {[fed_by_tie [lindex $order end 3]]} {
       set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]

@@ -39,6 +39,15 @@ puts [format "TopMetal1 strap offset %.2f um, arm centre %.2f um into the core" 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $core_tm1_width -pitch $core_tm1_pitch -offset $tm1_offset
+
+# A rail in the arm meets only one strap of its net, whose via stack then
+# carries the current of the whole rail. One more strap of each net, outside
+# the pair, halves that current.
+set arm_step [expr {$core_tm1_pitch / 4.0 + $core_tm1_pitch / 8.0}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $core_tm1_width -pitch $core_tm1_pitch \
+  -offset [expr {$arm_center - $arm_step}] -number_of_straps 1 -nets VSS
+add_pdn_stripe -grid core -layer TopMetal1 -width $core_tm1_width -pitch $core_tm1_pitch \
+  -offset [expr {$arm_center + $arm_step}] -number_of_straps 1 -nets VDD
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid: Metal5 straps across the upright Metal4 supply pins

@@ -20,7 +20,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend scan_inputs "scan_in\[$chain\]"
   lappend scan_outputs "scan_out\[$chain\]"
 }
-set lengths [scan_stitch $scan_inputs $scan_outputs $scan_lane_axis sg13g2_buf_2]
+set lengths [scan_stitch $scan_inputs $scan_outputs $scan_lane_axis sg13g2_buf_2 $scan_column_width]
 puts "scan chain lengths: $lengths"
 flow_check scan_chains [expr {[llength $lengths] == 2 * $scan_chains}] "$lengths"
 

@@ -39,6 +39,8 @@ set scan_flop_map {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_lane_axis x
+# Each lane is walked in columns of this width, across the lane and back
+set scan_column_width 20.0
 
 # Ties, shared after the scan stitch. A tie drives at most the kit's default
 # fanout, all within the distance of it. Clusters are planned well inside

@@ -35,7 +35,7 @@ foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
 
 # First placement, by wire length, gives the scan order
 global_placement -density $place_density
-set lengths [scan_stitch $scan_inputs $scan_outputs $scan_lane_axis sg13g2_buf_2]
+set lengths [scan_stitch $scan_inputs $scan_outputs $scan_lane_axis sg13g2_buf_2 $scan_column_width]
 puts "scan chain lengths: $lengths"
 flow_check scan_chains [expr {[llength $scan_inputs] == $scan_chains && [llength $lengths] == 2 * $scan_chains}] "$lengths"
 

@@ -46,6 +46,8 @@ set scan_flop_map {
 }
 set scan_chains 2
 set scan_lane_axis y
+# Each lane is walked in columns of this width, across the lane and back
+set scan_column_width 20.0
 
 # Ties, shared after the scan stitch. A tie drives at most the kit's default
 # fanout, all within the distance of it. Clusters are planned well inside
