@@ -156,12 +156,23 @@ if {$clocks eq "ideal"} {
   set mid_sum 0.0
   set top_sinks 0
   set top_sum 0.0
+  set unclocked 0
   foreach pin [all_registers -clock_pins -rise_clock clk] {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     if {$late eq "" || $early eq ""} continue
-    set mid [expr {($late + $early) / 2.0}]
     set name [get_full_name $pin]
+
+    # The spare flops see no clock in function, because their gate's enable is
+    # tied low and scan_en is held low. Any other register must be reached.
+    if {abs($late) == Inf || abs($early) == Inf} {
+      if {![string match spare_* [file tail [get_full_name [get_cells -of_objects $pin]]]]} {
+        error "no clock reaches $name"
+      }
+      incr unclocked
+      continue
+    }
+    set mid [expr {($late + $early) / 2.0}]
     if {$late > [lindex $late_max 0]} { set late_max [list $late $name] }
     if {$late < [lindex $late_min 0]} { set late_min [list $late $name] }
     if {$mid > [lindex $mid_max 0]} { set mid_max [list $mid $name] }
@@ -174,6 +185,7 @@ if {$clocks eq "ideal"} {
     }
   }
   puts $out "arrivals $sinks"
+  puts $out "unclocked_spares $unclocked"
   puts $out [format "late_max %.4f %s" {*}$late_max]
   puts $out [format "late_min %.4f %s" {*}$late_min]
   puts $out [format "mid_max %.4f %s" {*}$mid_max]

@@ -256,6 +256,61 @@ the floorplan check and the cell count read. Every other spare of both
 levels is unused, with its inputs tied low. Group 24 still has its other ten
 cells for a later change.
 
+Using a spare flop
+------------------
+
+From release 1.3 the spare flops of each level are clocked through one clock
+gate of their own, ``spare_clock_gate`` (``sg13g2_slgcp_1``), which the spare
+step places and fixes at the level's clock root: in the partition beside
+the clock pin at the channel mouth, in the top a few rows from the root of
+the spine's own tree and clear of the H-tree's buffers. Its pins are
+connected as follows.
+
+=========  ==============================================================
+Pin        Connection
+=========  ==============================================================
+``CLK``    the level's free-running clock tree
+``GATE``   a shared tie-low net, so the gate stays shut in function
+``SCE``    ``scan_en``, so the gate is open in shift
+``GCLK``   a clock tree of its own to every spare flop and nothing else
+=========  ==============================================================
+
+In function the spare flops therefore see no clock edge and hold, and in
+shift they move data along their chains like every other flop. The clock
+tree builder balances the tree under the gate against the rest of the
+tree, and the layout's repairs time the spare flops at the functional
+period, because the layout times both modes at once with ``scan_en`` free.
+The checks in ``scripts/check_floorplan.py`` and ``scripts/cell_count.py``
+hold the gate to these connections and to its place, and count it as a
+spare outside the groups.
+
+A metal-only change that uses a spare flop must also clock it. The change
+takes the gate's ``GATE`` pin off its tie-low net and connects it to a
+tie-high net, within 40 um of the pin and with fewer than 8 pins, as for
+any other tie net. Nothing moves. The gate is then open in every cycle, so
+every spare flop of the level is clocked again, the used one and the
+unused ones alike, over the tree that was built and balanced for them. The
+unused flops load the 0 on their ``D`` in every cycle, which costs about
+0.16 mW a level. The gate is listed in the change's ``used_spares.txt``
+(``spare_clock_gate sg13g2_slgcp_1``), and the floorplan check then wants
+its ``GATE`` on a tie-high net and the cell count counts it as a clock
+cell.
+
+Note that the shared ties are built full. On the release 1.3 layouts every
+tie-high net within 40 um of either gate already drives 8 pins. In the top
+one pin of such a net can first be moved to another tie-high net that has
+room, which frees a place for ``GATE``. In the partition no single move
+frees one, so the change must move pins over two nets, or take a high
+level from a spare ``sg13g2_inv_2`` whose input stays tied low (the
+nearest is about 100 um from the gate) and then extend the floorplan
+check's rule for ``GATE`` to that driver.
+
+Sign-off's timer reads the gate's output as constant while ``GATE`` is
+tied low. It ignores the test enable, so it takes the spare flops as
+unclocked in mode ``shift`` as well, and the paths into and out of them in
+the chains are not timed there. The layout tool's timer does open the gate
+in shift, and ``make check-scan`` shifts through it in simulation.
+
 Routing, keep-outs and fill
 ---------------------------
 
