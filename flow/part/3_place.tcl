@@ -12,6 +12,36 @@ set_routing_layers -signal $signal_layers
 # Synthesis buffers go, since they were chosen before the cells had places
 remove_buffers
 
+# Far ends of the arms
+# The arms reach the channel only through their mouths, and the placer fills
+# them with logic whose nets all leave that way. Soft blockages keep the
+# logic to the part of each arm nearest the channel, and to the chain ports'
+# end of the north arm.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set south_keepouts [lmap blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMin] != [$core yMin]} continue
+  $blockage getBBox
+}]
+set north_keepouts [lmap blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMax] != [$core yMax]} continue
+  $blockage getBBox
+}]
+set arm_west [tcl::mathfunc::min {*}[lmap box $south_keepouts {$box xMax}]]
+set arm_east [tcl::mathfunc::max {*}[lmap box $south_keepouts {$box xMin}]]
+set south_mouth [tcl::mathfunc::min {*}[lmap box $south_keepouts {$box yMax}]]
+set north_mouth [tcl::mathfunc::max {*}[lmap box $north_keepouts {$box yMin}]]
+set open [expr {round($arm_open * $dbu)}]
+set ports_end [expr {round($arm_ports_open * $dbu)}]
+set arm_blockages [list \
+  [list $arm_west [$core yMin] $arm_east [expr {$south_mouth - $open}]] \
+  [list $arm_west [expr {$north_mouth + $open}] $arm_east [expr {[$core yMax] - $ports_end}]]]
+foreach box $arm_blockages {
+  [odb::dbBlockage_create $block {*}$box] setSoft
+  puts [format "arm soft blockage (%.2f %.2f) (%.2f %.2f) um" {*}[lmap value $box {expr {$value / double($dbu)}}]]
+}
+
 # First placement, by wire length, gives the scan order
 global_placement -density $place_density
 set scan_inputs {}

@@ -80,7 +80,15 @@ set sram_m5_pitch 37.8
 set sram_m5_offset 18.9
 
 # Placement
-set place_density 0.62
+# The arms are 104 um wide and reach the channel only through their mouths.
+# A lower target spreads logic up the arms, whose nets then overflow the
+# mouths (0.58: 1,385 tracks over at global route, 0.62: 298), so the
+# channel is packed closer instead (runs/030).
+set place_density 0.68
+# Logic in each arm stays within this distance of its mouth, and of the
+# chain ports at the north arm's end
+set arm_open 200.0
+set arm_ports_open 100.0
 
 # Clock tree and repairs
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -89,9 +97,9 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 
 # Each SRAM is clocked 0.2 to 0.4 ns ahead of its registers at the slow
-# corner. The tree aims at 0.28 ns, because routing has moved the lead by up
-# to 0.11 ns from its estimate after the tree.
-set sram_clock_lead 0.28
+# corner. The tree aims at the middle of that range, because routing has
+# moved the lead by up to 0.11 ns either way from its estimate after the tree.
+set sram_clock_lead 0.30
 set sram_clock_lead_tolerance 0.04
 set sram_clock_lead_range {0.2 0.4}
 set sram_clock_tries 30
