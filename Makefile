@@ -14,6 +14,8 @@ ECO_NAME ?=
 -include flow/views.mk
 -include checks/checks.mk
 -include checks/eco_bench.mk
+-include checks/assertions.mk
+-include checks/power.mk
 
 .PHONY: help vectors model-check vectors-check signoff-bench ci signoff
 
@@ -43,7 +45,7 @@ signoff-bench:
 	exit $$status
 
 # Continuous integration, in the order that fails soonest
-CI_STEPS := model-check vectors-check sim-all check-clock-gates check-clock-gates-bad signoff-bench synth ci-flow \
+CI_STEPS := model-check vectors-check sim-all check-clock-gates check-clock-gates-bad check-assertions-bad signoff-bench synth ci-flow \
   equivalence early
 
 ci:
@@ -53,9 +55,12 @@ ci:
 # ECO_NAME names one, the whole sign-off of each and the own checks. The top's flow
 # takes the partition's routed views only if they exist when make starts, so
 # each level gets a make of its own. SIGNOFF_FLAGS passes --record or
-# --release to every sign-off run.
+# --release to every sign-off run. A failed sign-off or check doesn't stop
+# the rest, and the target fails at the end.
 signoff:
-	$(MAKE) --no-print-directory views-part signoff-part
-	$(MAKE) --no-print-directory views-top signoff-top
-	$(if $(ECO_NAME),$(MAKE) --no-print-directory eco-views eco-report signoff-eco)
-	$(MAKE) --no-print-directory -k checks
+	@status=0; \
+	$(MAKE) --no-print-directory views-part && { $(MAKE) --no-print-directory signoff-part || status=1; } || status=1; \
+	$(MAKE) --no-print-directory views-top && { $(MAKE) --no-print-directory signoff-top || status=1; } || status=1; \
+	$(if $(ECO_NAME),$(MAKE) --no-print-directory eco-views eco-report signoff-eco || status=1;) \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
