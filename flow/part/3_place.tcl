@@ -74,6 +74,20 @@ write_def $results/3_place_ties.def
 # Timing-driven placement from there
 global_placement -timing_driven -skip_initial_place -density $place_density
 
+# Input word gates beside their ports
+# These gates take their enables straight from the valid ports and sit early
+# in the tree, so each is moved to its port and legalized from there.
+foreach {gate port} $port_gates {
+  set inst [$block findInst $gate]
+  set pin [lindex [[$block findBTerm $port] getBPins] 0]
+  set box [$pin getBBox]
+  set master [$inst getMaster]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -84,6 +98,14 @@ optimize_mirroring
 share_ties $tie_max_fanout $tie_max_distance $tie_plan_distance
 detailed_placement
 check_placement -verbose
+
+foreach {gate port} $port_gates {
+  set gate_box [[$block findInst $gate] getBBox]
+  set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set distance [expr {(abs([$gate_box xMin] - [$port_box xMin]) + abs([$gate_box yMin] - [$port_box yMin])) / double($dbu)}]
+  flow_check port_gate_$gate [expr {$distance <= $port_gate_distance}] \
+    [format "%.1f um from %s, against %.0f um" $distance $port $port_gate_distance]
+}
 
 check_macros 1
 check_unconstrained $results/3_place.unconstrained.rpt

@@ -89,6 +89,14 @@ set place_density 0.68
 # chain ports at the north arm's end
 set arm_open 200.0
 set arm_ports_open 100.0
+# Clock gates enabled straight from an input port, placed within this
+# distance of it
+set port_gates {
+  u_in_data_gate.u_cell sp_in_valid
+  u_in_side_gate.u_cell sp_in_valid
+  u_chain_data_gate.u_cell ch_in_valid
+}
+set port_gate_distance 30.0
 
 # Clock tree and repairs
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -104,7 +112,10 @@ set sram_clock_lead_tolerance 0.04
 set sram_clock_lead_range {0.2 0.4}
 set sram_clock_tries 30
 set sram_clock_tap sg13g2_buf_8
-set sram_clock_buffers {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+# Pin buffer sizes tried with each source. The delay cell fills the gap
+# between buf_2 and buf_4, which left two banks outside the aim with the
+# ring gates' tree.
+set sram_clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 set setup_margin 0.0
 
 # Hold is repaired to 0.1 ns at the slow and fast corners together. The SRAM
