@@ -4,16 +4,16 @@ ifneq ($(ECO_NAME),)
 
 .PHONY: eco-sim-base
 
-# The runs that the ECO changes must fail on the tree's RTL, and only on the
-# responses of the register that it changes (ERRORS, address 2, for
-# read_clear). Every other run must pass. A run that ends without a verdict of
+# The runs that the ECO changes (ECO_BASE_FAILS, set in eco/NAME/settings.mk)
+# must fail on the tree's RTL, and only on the responses of the register at
+# ECO_BASE_ADDR. Every other run must pass. A run that ends without a verdict of
 # the bench, or that fails on any other output, is wrong either way.
 # ECO_BASE_RTL names another design file whose RTL stands in for the tree's,
 # such as the copy's own, on which the target must fail.
 ECO_BASE := $(ECO)/base
 ECO_BASE_RTL ?= design.json
-ECO_BASE_FAILS ?= packets restart rules refs long random directed datacount
-ECO_BASE_ADDR ?= 2
+ECO_BASE_FAILS ?=
+ECO_BASE_ADDR ?=
 ECO_BASE_TIMEOUT ?= 600
 
 # Design file with the tree's RTL and the copy's bench, vectors and run list
@@ -26,6 +26,8 @@ $(ECO_BASE)/design.json: $(ECO_SRC)/design.json FORCE
 	@echo "$@: RTL of $(ECO_BASE_RTL), bench and vectors of $(ECO_SRC)"
 
 eco-sim-base: $(ECO_BASE)/design.json
+	@test -n "$(ECO_BASE_FAILS)" && test -n "$(ECO_BASE_ADDR)" \
+	  || { echo "eco-sim-base: eco/$(ECO_NAME)/settings.mk sets no ECO_BASE_FAILS or ECO_BASE_ADDR"; exit 1; }
 	@mkdir -p $(ECO_BASE)/sim
 	@$(JSON_GET) $< bench.plusargs > $(ECO_BASE)/runs.txt
 	@for name in $(ECO_BASE_FAILS); do \

@@ -69,6 +69,12 @@ set_load 0.010 [get_ports {ch_out_valid ch_out_data}]
 # ch_in_* gets a minimum input delay of -0.25 ns and every copy pads its own
 # chain inputs. The spine inputs keep 0, because the top's clock to output and
 # 0.8 mm of buffered wire already cover the same amount.
+#
+# sp_in_valid and ch_in_valid also enable the clock gates of the input and
+# chain word registers. A gate sits about 1.4 ns early in the partition's
+# tree, so its latch setup leaves about 4.1 ns inside for sp_in_valid and
+# 3.2 ns for ch_in_valid, both well above what a port-side gate needs. The
+# budgets above therefore stand for these ports too.
 set spine_in_share 0.50
 set spine_out_share 0.40
 set chain_share 0.55

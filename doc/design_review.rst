@@ -344,3 +344,40 @@ metal-only ECO of ``ric_top``, was worked through in turn (MC-2 on).
      - minor
      - The derivation script steps back through buffers and inverter pairs (``copies``, ``root``) before it compares nets.
      - ``eco/read_clear/derive.tcl`` on the 1.2 top, which found the shared term, the write and the 0x2 decode through the repair's buffers
+
+Release 1.3 review
+------------------
+
+Release 1.3 takes power down by clock gating on a new base layout of both
+levels. The plan was worked through by reading the RTL and the 1.2.1 run
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - PW-1
+     - Output registers that hold their last word break the OR merges and the idle-zero rule. Line 0 enters ``u_part0`` at edge e and line 1 enters ``u_part1`` at e+1. At e+13 ``delay_data_q`` still holds line 0's word W0 while ``chain_data_q`` takes W1, so the output at e+14 is W0|W1.
+     - serious
+     - Only ``in_data_q``, ``in_side_q`` and ``chain_data_q`` hold between words. ``result_data_q``, ``delay_data_q`` and ``sp_out_data`` are gated by their valid now or in the cycle before, so the edge after a word loads zero, and are enabled in reset.
+     - the locked bench's twelve runs (every output word, zero in idle cycles) on the RTL and both layout netlists; RTL assertions ``result_zero_check``, ``delay_zero_check`` and ``sp_out_zero_check``, each seen to fire on a broken copy (``make check-assertions-bad``)
+   * - PW-2
+     - The update's delay lines take four operands a tone. Tone A's w0 to w3 enter at e+4 to e+7 and tone B's at e+8 to e+11, and the update reads A's at e+13 to e+16, so all 8 stages hold live values and a slot a tone loses three of them.
+     - serious
+     - Each line is a ring of N one-operand slots (8 and 7), written in turn by a one-hot pointer, with a clock gate a slot and an N:1 read select at the slot about to be overwritten.
+     - the locked bench (every coefficient written back is checked through later output words); RTL assertions ``coef_ring_check`` and ``ref_ring_check`` against a shift register of the same depth, each seen to fire on a copy that reads the wrong slot
+   * - PW-3
+     - The gates of ``in_data_q``, ``in_side_q`` and ``chain_data_q`` can't take their enable from a register inside the partition, and sit about 1.4 ns early in the tree.
+     - minor
+     - They are the named exceptions to the enable rule, take ``sp_in_valid`` and ``ch_in_valid`` straight from the ports, and their port-to-gate paths join the budget derivation (``constraints/ric_part.sdc``, doc/interface.rst).
+     - the partition's flow reports at placement and after the tree (runs/029); sign-off ``slack`` of both levels and ``make boundary-timing``
+   * - Estimate
+     - The plan counted the gates and selects at nothing and the delay lines at their whole register power. Each slot's D pin still sees the operand bus every cycle, so the rings save about 1.7 mW a partition, and the block comes to about 62.2 mW against the 63.0 mW goal.
+     - minor
+     - The estimate was restated, and power is judged on the first placed and routed netlists, not only at the end.
+     - sign-off ``power`` of both levels and the goal ``power_mw`` of ``ric_top``; the breakdown by clock source (``make power-breakdown``, runs/028 and runs/031)

@@ -60,7 +60,20 @@ scan_out      4      out        scan chain outputs
 All partition outputs are driven directly by registers, and all partition
 inputs except ``clk`` and ``scan_en`` are captured directly by registers. ``sp_out_data`` and
 ``ch_out_data`` are zero while their valid is low, so the merge at the top and
-in the partition is an OR of its sources. The partition passes a ``ch_in``
+in the partition is an OR of its sources.
+
+Two inputs also enable clock gates. ``sp_in_valid`` opens the gates of the
+input word and sideband registers, and ``ch_in_valid`` the gate of the chain
+word register, so those registers load only with a valid word and hold
+between words. Their data are read only where the registered valid is high.
+A gate's clock arrives about 1.4 ns before the partition's registers, so
+these two ports see a latch setup check that ends that much earlier than a
+register's. With the input budgets of ``constraints/ric_part.sdc`` (50% of
+the period outside on the spine, 55% on the chain) about 4.1 ns is left
+inside for ``sp_in_valid`` and 3.2 ns for ``ch_in_valid``, for the input
+buffer, the wire to the gate and the latch setup. The gates are placed beside
+their ports. Hold at these gates gains the same 1.4 ns, so the chain inputs'
+-0.25 ns minimum input delay is covered there without padding. The partition passes a ``ch_in``
 word to ``sp_out`` unchanged. Scan chains are
 stitched after synthesis. Until then ``scan_out`` is tied low and
 ``scan_in`` is unread.

@@ -83,3 +83,8 @@ name = "ch_out_*"
 output_pct = [0.0, 55.0]
 load_ff = 10
 
+
+# The partition's share of the block's power goal (signoff/ric_top.toml),
+# recorded beside it without a bound of its own
+[[goal]]
+figure = "power_mw"

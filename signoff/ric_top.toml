@@ -55,3 +55,9 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is an outside pin that only clears the two-stage reset synchronizer at the spine's south end"
 
+
+# Release 1.3 power goal: the block on the workload at the typical corner,
+# each partition at its own run's figure, 15% below release 1.2.1's 74.28 mW
+[[goal]]
+figure = "power_mw"
+max = 63.0
