@@ -57,6 +57,12 @@ set cell_area [expr {$logic_area + $tie_cells_trial * $tie_area + $spare_groups_
 
 set height_raw [expr {(4 * $keepout + $cell_area / $target_utilization) / $core_width}]
 set core_height [expr {ceil($height_raw / $row_height) * $row_height}]
+set kept_utilization [expr {$cell_area / ($core_width * $kept_core_height - 4 * $keepout)}]
+lassign $kept_utilization_range kept_low kept_high
+set outline_kept [expr {$kept_utilization >= $kept_low && $kept_utilization <= $kept_high}]
+if {$outline_kept} {
+  set core_height $kept_core_height
+}
 if {[info exists ::env(TRIAL_OUTLINE)]} {
   set core_height $trial_core_height
 }
@@ -78,6 +84,9 @@ puts [format "  arm: %d chain pin pairs x 2 x %.2f um + 2 x %.1f um halo = %.2f 
 puts [format "  core width = 2 x %.2f + %.2f = %.2f um" $sram_width $arm_width $core_width]
 puts [format "  core height = (4 x %.0f + %.0f / %.2f) / %.2f = %.2f um, %.2f um in whole rows" \
   $keepout $cell_area $target_utilization $core_width $height_raw [expr {ceil($height_raw / $row_height) * $row_height}]]
+puts [format "  kept outline: core height %.2f um gives %.2f %% against %.0f to %.0f %%, %s" \
+  $kept_core_height [expr {100 * $kept_utilization}] [expr {100 * $kept_low}] [expr {100 * $kept_high}] \
+  [expr {$outline_kept ? "kept" : "derived again"}]]
 if {[info exists ::env(TRIAL_OUTLINE)]} {
   puts [format "  trial: core height %.2f um, the outline of release 1.0" $core_height]
 }

@@ -7,6 +7,11 @@ set threads 6
 set sram_master RM_IHPSG13_1P_2048x64_c2_bm_bist
 set target_utilization 0.56
 set utilization_tolerance 0.01
+# The outline of release 1.2 (core height 1587.60 um, die 1675.20 x
+# 1595.16 um) stays while the netlist fills it at 55 to 57%, and is derived
+# again at the target otherwise
+set kept_core_height 1587.60
+set kept_utilization_range {0.55 0.57}
 set core_margin_x 0.96
 set core_margin_y 3.78
 set sram_halo_pin 12.0
