@@ -248,13 +248,12 @@ clock and its SCD and SCE; its D and RESET_B move from the ties to the new
 logic. The ECO stages of ``flow/eco.mk`` then take the changed top through
 extraction, timing, GDS and sign-off.
 
-Release 1.2.1 uses two spares of the top, ``spare_24_nand2_0`` and
-``spare_24_nand2_1`` at (1698.24, 1833.30) um on the spine's west side, for
-the ERRORS clear-on-read (``eco/read_clear``, runs/026-read-clear-eco.rst).
-The ECO writes them to ``build/eco/read_clear/pnr/used_spares.txt``, which
-the floorplan check and the cell count read. Every other spare of both
-levels is unused, with its inputs tied low. Group 24 still has its other ten
-cells for a later change.
+Release 1.2.1 (commit dfc2624) used two spares of its top,
+``spare_24_nand2_0`` and ``spare_24_nand2_1``, for the ERRORS clear-on-read
+(runs/026-read-clear-eco.rst). From release 1.3 that change is in the RTL,
+and every spare of both levels is unused, with its inputs tied low. An ECO
+writes the spares that it uses to ``used_spares.txt`` in its layout folder,
+which the floorplan check and the cell count read.
 
 Using a spare flop
 ------------------
@@ -373,9 +372,8 @@ Their budgets name the register nearest the mean clock arrival as their
 Liberty view was written in a session of its own, from constraints without
 the input driver, so that one corner's delays never stand in another's.
 
-From release 1.2 on, both levels are built from the tree, whose RTL holds
-DATACOUNT. Release 1.1.1 (commit 22d4c86) builds its ECO'd top from its own
-commit. In release 1.2.1 every ``ric_top`` view and the assembled GDS are
-the ECO's (``build/eco/read_clear/``), and every ``ric_part`` view is
-release 1.2's, unchanged. The top's ports, pins, outline, placement, clock
-tree and the layers below Metal1 are those of release 1.2.
+Both levels are built from the tree, whose RTL holds DATACOUNT from
+release 1.2 and ERRORS clear-on-read from release 1.3. Release 1.3 is a new
+layout of every layer at both levels, on the outline of release 1.2.
+Release 1.1.1 (commit 22d4c86) and release 1.2.1 (commit dfc2624) build
+their ECO'd tops from their own commits.

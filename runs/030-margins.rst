@@ -122,4 +122,67 @@ layouts, the fast corner's clock figures and detailed routing of the top
 were not run. The partition's flow check of the floorplan and scan targets
 passed (20 of 20). The SRAM clock lead now comes within 5 ps of its lower
 bound of 0.2 ns, and the top's skew within 0.17 ns of its 0.7 ns limit.
-All figures were taken before the RTL of release 1.3.
+All figures above were taken before the RTL of release 1.3.
+
+With the release 1.3 netlist
+----------------------------
+
+The clock gating of run 029 brought the partition's overflow back: 298
+tracks at the first global route with the straps and the new scan order,
+201 without the straps. Every overflowing edge was now vertical at the
+mouth of the south arm (x = 700 to 900 um, y = 500 to 700 um). The nets
+there are the write-back path (``odd_word_q``, ``wdata_q``,
+``new_prev_q``) and logic without register names, and the arm held logic
+at 45 to 69% of its area from y = 300 um up to its mouth. Nothing is
+anchored at the south arm's far end, so the placer had spread the update's
+larger logic up the arm, and all of its nets left through the 95 um mouth.
+
+Placement density decides how far the logic spreads. With the straps and
+the new scan order, the first global route gave:
+
+=============================================  =========================
+Partition placement                            Overflow, first route
+=============================================  =========================
+density 0.62 (release 1.2)                     298 tracks
+density 0.62, routability-driven placement     310
+density 0.58                                   1,385
+density 0.68                                   22
+density 0.75                                   36
+=============================================  =========================
+
+A lower density spread more logic up the arms, and a higher one kept it in
+the channel. Density 0.68 alone did not hold once the spare clock gate was
+added (395 tracks, again at the south arm's mouth), so the arms' far ends
+also get soft placement blockages (``flow/part/3_place.tcl``), leaving 200
+um open at each mouth and 100 um at the chain ports' end of the north arm.
+A blockage over the south arm alone moved the overflow to the north arm's
+mouth (180 tracks); with both arms it was 3. The partition keeps this
+setting: 0.68 and the two blockages.
+
+The top's figure is not restored. Built from the same top netlist, its
+last full global route ended 25 tracks over with the partition one row
+taller (the derivation at 56% before the outline was pinned to release
+1.2's) and 1,027 tracks over at the 1.2 outline. The demand, not the
+capacity, changed: 165,813 against 140,935 tracks of wire in the same
+layers, from a placement 6% longer in wire. Overall usage is 36%, every
+overflowing edge has 1 to 4 tracks too many, and they lie on the spine's
+vertical edges beside the partitions' pin rows (y = 700 to 900 um and
+2,100 to 2,300 um) and at its centre, where the buses to the north
+partitions (``north_data``, ``north_side``, ``class_power``) pass. Three
+attempts did not bring it down:
+
+=============================================  =========================
+Top, at the 1.2 outline                        Overflow, last full route
+=============================================  =========================
+density 0.60 (release 1.2)                     1,027 tracks
+density 0.68                                   1,009
+density 0.75                                   1,340
+density 0.60, 200 router iterations            936
+density 0.60, scan lanes sorted as in 1.2      1,486
+=============================================  =========================
+
+The detailed router still finishes the top without a violation. The
+figure stays open in the README with its cause: the spine carries about
+500 vertical nets near its capacity at the flow's reduced adjustments, and
+small changes of the partitions' pins and the top's placement swing its
+overflow between about 20 and 1,600 tracks.

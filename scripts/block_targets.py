@@ -12,8 +12,11 @@ INSERTION_NS = 5.1
 TAP_SPREAD_NS = 0.060
 SKEW_NS = 0.7
 HOLD_SHARE = 0.10
+# The outline is derived at 56% and then kept while later netlists fill it
+# at 55 to 57% (flow/part/settings.tcl)
 UTILIZATION = 0.56
-UTILIZATION_ROUNDING = 0.005
+KEPT_LOW = 0.55
+KEPT_HIGH = 0.57
 CHANNEL_UM = 30.0
 
 NOT_LOGIC = re.compile(r"fill|decap|tap", re.I)
@@ -95,10 +98,11 @@ def utilization(report, lef, floorplan, log_path):
     if logged is None:
         report.item(False, "part starting utilization", f"no utilization line in {log_path}")
         return
-    ok = abs(value - UTILIZATION) < UTILIZATION_ROUNDING and abs(value - logged) < 0.001
+    ok = KEPT_LOW <= value <= KEPT_HIGH and abs(value - logged) < 0.001
     report.item(ok, "part starting utilization",
                 f"{100 * value:.2f} % = {cell_um2:.0f} um2 of cells / {free_um2:.0f} um2 (core less SRAMs and halos), "
-                f"placement log {100 * logged:.2f} %, target {100 * UTILIZATION:.0f} %")
+                f"placement log {100 * logged:.2f} %, target {100 * UTILIZATION:.0f} % on the outline it was derived for, "
+                f"{100 * KEPT_LOW:.0f} to {100 * KEPT_HIGH:.0f} % on that outline kept")
 
 
 # Column channel

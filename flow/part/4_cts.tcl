@@ -5,6 +5,7 @@ source $flow/common/load.tcl
 source $flow/common/checks.tcl
 source $flow/common/report.tcl
 source $flow/part/sram_clock.tcl
+source $flow/common/ties.tcl
 
 read_sdc_checked $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers
@@ -128,6 +129,12 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# The tree's buffers and the repairs move the loads of the ties, which
+# reached 41 um from their tie on the routed layout, so the ties are shared
+# again from where their loads now stand
+share_ties $tie_max_fanout $tie_max_distance $tie_plan_distance
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
