@@ -5,6 +5,7 @@ source $flow/common/load.tcl
 source $flow/common/checks.tcl
 source $flow/common/report.tcl
 source $flow/part/sram_clock.tcl
+source $flow/common/scan.tcl
 source $flow/common/ties.tcl
 
 read_sdc_checked $::env(SDC_FILE)
