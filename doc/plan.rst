@@ -211,7 +211,23 @@ across the SRAMs' Metal4 supply pins, and offer their supply pins on
 TopMetal1. The top carries power on TopMetal2 and joins the partitions' pins
 by a macro grid. The static IR limit of 3% per rail is shared as 2.0% inside a
 partition and 1.0% in the top, since the drops of the two levels add. The grid
-must stay within the technology LEF's DC current limits.
+must stay within the technology LEF's DC current limits. Each rail in the
+partition's arm meets two TopMetal1 straps of its net, so that no single via
+stack carries a whole rail's current.
+
+Most of the block's switching is in its clock pins, so registers that take
+a new value at most one cycle in four are clocked through a gate of their
+own (``ric_clock_gate``). The gate's enable comes straight from a register,
+such as a valid bit or a ring's slot pointer, because it is a latch setup
+path that ends early in the tree. The exceptions are the partition's input
+and chain word gates, whose enables are the valid ports. The update's
+operand delay lines are rings of slots, each slot written one cycle in N
+through its own gate and read in the cycle before it is written again. The
+output words are gated around their valid and load zero after each word,
+since the merges OR them. MAC accumulators and products work in every cycle
+of a tone and stay on the free-running clock, as do the top's port and
+output registers, which take a word in nearly every cycle. The spare flops
+hang on one gate per level that opens only in shift.
 
 Timing budgets
 --------------
@@ -229,6 +245,17 @@ shift             all ports     10 ns in and out
 Ports are driven by sg13g2_buf_4 and outputs see 40 fF. The partition's port
 budgets are derived in constraints/ric_part.sdc from the floorplan, as one set
 that holds in all four placements.
+
+Two partition inputs also enable clock gates: ``sp_in_valid`` those of the
+input word and side band, ``ch_in_valid`` that of the chain word. A gate's
+clock arrives about 1.4 ns before the registers' mean, so its latch setup
+ends that much earlier than a register's. With 50% of the period outside
+on the spine inputs and 55% on the chain inputs, that leaves about 4.1 ns
+and 3.2 ns inside for the input buffer, the wire and the latch, which a gate
+placed beside its port needs only a fraction of. The same 1.4 ns is hold
+margin at these gates, so the chain inputs' -0.25 ns minimum input delay
+needs no padding there. The layout reads 3.1 to 4.1 ns of setup slack on
+these paths (runs/029).
 
 Sizes
 -----

@@ -57,6 +57,12 @@ Record  Commit   Level     Stage reached     WNS (ns)  TNS     Hold      Overflo
                  1.2.1
 027     dfc2624  both      own checks        +1.713    0       +0.079    n/a        n/a    n/a
                            (flat timing)
+029     358fcf1  ric_part  routing, power    n/a       0       n/a       n/a        n/a    303,252 synth
+030     c5ab983  ric_part  global route      +0.721    0       -0.065    89         n/a    n/a
+                           (1.2.1 netlist)
+030     796e1ec  ric_part  global route      +0.460    0       +0.004    3          n/a    n/a
+030     a07a025  ric_top   global route      +0.823    0       +0.087    1,027      n/a    n/a
+031     a07a025  ric_part  sign-off, OPEN    +1.679    0       +0.032    21         0      402,220
 ======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
 
 Synthesis "met" is the synthesis tool's own layout estimate. Run 010 timed
@@ -106,4 +112,9 @@ Record                                 What it decided
 025-fill-1.2.1.rst                     the kit's fill and density rules on 1.2.1
 026-read-clear-eco.rst                 ERRORS clear-on-read as a metal-only ECO
 027-release-1.2.1.rst                  the release run of 1.2.1
+028-power-breakdown-1.2.1.rst          power of 1.2.1 by clock source
+029-clock-gating-rtl.rst               delay rings and gated word registers, the
+                                       port-to-gate paths, first power figure
+030-margins.rst                        grid currents and global-route overflow
+031-power-1.3.rst                      power of the 1.3 layouts by clock source
 =====================================  ==============================================
