@@ -33,11 +33,11 @@ end. Nothing can reach the block's grid from above.
 
 The block was signed off with exactly that feed: both ends of every strap
 held at the supply, and nothing else (``signoff/ric_top.feed.toml``). The
-static drop at the workload's power is then 0.135% at the top, and 0.150%
+static drop at the workload's power is then 0.113% at the top, and 0.043%
 in a partition fed where the top's straps cross its TopMetal1 pins. The 3%
 limit is shared as 1.0% at the top and 2.0% in a partition, since the drops
 add, and the chip's own drop up to the strap ends comes on top of both. The
-block draws 74.3 mW at the typical corner on the workload (run 021).
+block draws 61.1 mW at the typical corner on the workload (run 032).
 
 Clock
 -----
@@ -54,15 +54,16 @@ balance to the block's insertion at the ``clk`` pin:
 Corner  Taps (ns)    Spine registers     Latest register     Skew (ns)
                      mean (ns)           (ns)
 ======  ===========  ==================  ==================  ==========
-slow    1.025-1.042  2.506               2.699               0.381
-fast    0.444-0.451  1.061               1.171               0.173
+slow    1.116-1.119  2.209               2.584               0.399
+fast    0.498-0.500  0.941               1.115               0.180
 ======  ===========  ==================  ==================  ==========
 
-The figures are the flow's routed clock reports of release 1.2 (run 021),
-at 5% OCV.
+The figures are the release run's flat timing of both levels with
+extracted parasitics and 5% OCV (run 032, ``make check-targets`` and the
+port budgets of the top's sign-off).
 Inside the block the port registers count their budgets from the mean
 arrival, so the chip's port paths see the block as a set of registers
-clocked about 2.5 ns (slow) and 1.06 ns (fast) after ``clk``.
+clocked about 2.2 ns (slow) and 0.94 ns (fast) after ``clk``.
 
 Reset and scan
 --------------
@@ -75,10 +76,11 @@ edge that first samples ``rst_n`` high (doc/interface.rst, Reset). In shift
 mode the tester holds ``rst_n`` high.
 
 There are 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``.
-Chains 4k to 4k+3 run through partition k (912 flops each, a partition's
+Chains 4k to 4k+3 run through partition k (916 flops each, a partition's
 41 spare flops among them), and chains 16 and 17 through the top (1,660 and
-1,661 flops, with its 44 spare flops), 17,913 flops in all. ``scan_en`` high selects shift, and the clock gates are then
-transparent. ``make check-scan`` flushes every chain on the final netlists.
+1,661 flops, with its 44 spare flops), 17,977 flops in all. ``scan_en`` high
+selects shift, and the clock gates are then transparent, the spare flops'
+gate among them. ``make check-scan`` flushes every chain on the final netlists.
 
 Timing
 ------

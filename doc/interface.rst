@@ -560,28 +560,27 @@ Size
 
 The plan estimates 18,000 cells a partition and 10,000 at the top, about
 82,000 cells and 16 SRAMs in the block. As placed and routed in release
-1.2.1, the block holds 94,012 cells, fill, antenna diodes and macros aside
-(``make cell-count``, run 027). The two spares that the 1.2.1 ECO uses count
-as logic of the top, so release 1.2 had 6,161 logic cells and 528 spares
-there:
+1.3, the block holds 95,636 cells, fill, antenna diodes and macros aside
+(``make cell-count``, run 032). The spare cells include each level's spare
+clock gate:
 
 =======================  ========  =======  =======================
 Class                    ric_part  ric_top  Block (top + 4 copies)
 =======================  ========  =======  =======================
-logic                    13,953    6,163    61,975
-scan flops               3,607     3,277    17,705
-clock buffers and gates  732       754      3,682
-hold cells               854       294      3,710
-port buffers             181       110      834
-ties                     760       572      3,612
-spare cells              492       526      2,494
-all placed cells         20,579    11,696   94,012
+logic                    14,429    6,126    63,842
+scan flops               3,623     3,277    17,769
+clock buffers and gates  796       827      4,011
+hold cells               632       508      3,036
+port buffers             179       104      820
+ties                     770       577      3,657
+spare cells              493       529      2,501
+all placed cells         20,922    11,948   95,636
 =======================  ========  =======  =======================
 
 Every flop of the kit has a reset pin, and a flop without a reset ties it
 off, so a tie cell drives up to 8 such pins. The spare cells are 41 groups
 of 12 in a partition and 44 in the top (doc/integration.rst), and the
-spare flops are scan flops outside the 17,705 above. NREF is 8, the largest
+spare flops are scan flops outside the 17,769 above. NREF is 8, the largest
 setting that the stream can fill, so the planned size is the one measured
 here.
 

@@ -63,6 +63,13 @@ Record  Commit   Level     Stage reached     WNS (ns)  TNS     Hold      Overflo
 030     796e1ec  ric_part  global route      +0.460    0       +0.004    3          n/a    n/a
 030     a07a025  ric_top   global route      +0.823    0       +0.087    1,027      n/a    n/a
 031     a07a025  ric_part  sign-off, OPEN    +1.679    0       +0.032    21         0      402,220
+032     20f2ad9  ric_part  release, FAIL     +1.692    0       +0.038    23         0      402,291
+                           (constrained)
+032     20f2ad9  ric_top   release, FAIL     +2.290    0       +0.100    1,318      0      302,615
+                           (constrained,
+                           levels)
+032     20f2ad9  both      own checks        +1.692    0       +0.038    n/a        n/a    n/a
+                           (flat timing)
 ======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
 
 Synthesis "met" is the synthesis tool's own layout estimate. Run 010 timed
@@ -117,4 +124,5 @@ Record                                 What it decided
                                        port-to-gate paths, first power figure
 030-margins.rst                        grid currents and global-route overflow
 031-power-1.3.rst                      power of the 1.3 layouts by clock source
+032-release-1.3.rst                    the release run of 1.3
 =====================================  ==============================================
