@@ -13,13 +13,13 @@ CHECK_TIMEOUT ?= 3600
   check-reset-x check-reset-x-layout check-reset-x-bad check-reset-x-layout-bad check-flat check-flat-placed check-flat-bad flat-reports flat-reports-placed \
   check-targets check-targets-placed check-targets-bad check-em check-em-bad check-antenna check-antenna-bad \
   check-floorplan-final cell-count cell-count-bad timing-correlation timing-correlation-bad feed-points check-feed-points check-feed-points-bad \
-  check-floorplan-used-spares-bad check-spare-gate-bad check-scan-spare-gate-bad check-flat-unclocked-bad
+  check-floorplan-used-spares-bad check-spare-clock-bad check-flat-spare-clock-bad
 
 checks: check-floorplan-final check-scan check-reset-x check-reset-x-layout check-clock-gates check-flat check-targets check-em check-antenna cell-count \
   boundary-timing check-feed-points
 checks-bad: check-scan-bad check-reset-x-bad check-reset-x-layout-bad check-flat-bad check-targets-bad check-em-bad check-antenna-bad cell-count-bad \
   boundary-timing-bad timing-correlation-bad check-feed-points-bad compare-views-bad \
-  check-clock-gates-bad check-floorplan-used-spares-bad check-spare-gate-bad check-scan-spare-gate-bad check-flat-unclocked-bad
+  check-clock-gates-bad check-floorplan-used-spares-bad check-spare-clock-bad check-flat-spare-clock-bad
 checks-placed: check-scan check-reset-x check-flat-placed check-targets-placed
 
 # Kit views
@@ -98,21 +98,6 @@ check-scan-bad:
 	@mkdir -p $(CHECKS_OUT)/bad/scan_shift
 	@$(call check_sim_files,$(CHECKS_OUT)/bad/scan_shift/files.f,$(SCAN_TB) $(SCAN_BAD))
 	$(call expect_failure,scan_shift_bad,$(SCAN_BAD_COMMAND))
-
-# The partition's final netlist with the spare flops' clock gate shut in shift, so that
-# every chain through a spare flop must fail
-SCAN_GATE_BAD := tests/cases/spare_gate_bad/break.sed
-SCAN_GATE_BAD_OUT := $(CHECKS_OUT)/bad/spare_gate_scan
-SCAN_GATE_BAD_COMMAND = $(CHECK_PIN) $(PYTHON) scripts/scan_shift.py --top ric_part --chains 4 \
-  --netlist $(SCAN_GATE_BAD_OUT)/ric_part.v $(addprefix --lef ,$(CHECK_LEFS)) --work $(SCAN_GATE_BAD_OUT) --timeout 600 \
-  --simulate '$(call check_sim,$(SCAN_GATE_BAD_OUT)/files.f,scan_shift_tb,,{plusargs})'
-
-check-scan-spare-gate-bad:
-	@mkdir -p $(SCAN_GATE_BAD_OUT)
-	@sed -f $(SCAN_GATE_BAD) $(CHECK_PART_NETLIST) > $(SCAN_GATE_BAD_OUT)/ric_part.v
-	@cmp -s $(CHECK_PART_NETLIST) $(SCAN_GATE_BAD_OUT)/ric_part.v && { echo "$(SCAN_GATE_BAD) changed nothing"; exit 1; } || true
-	@$(call check_sim_files,$(SCAN_GATE_BAD_OUT)/files.f,$(SCAN_TB) $(SCAN_GATE_BAD_OUT)/ric_part.v)
-	$(call expect_failure,spare_gate_scan_bad,$(SCAN_GATE_BAD_COMMAND))
 
 # Control outputs known after a minimum reset from an unknown start
 RESET_X_TB := checks/reset_x_tb.sv
@@ -212,22 +197,22 @@ check-flat-bad:
 	@$(call flat_session,$(CHECKS_OUT)/bad/flat,func,slow,$(CHECK_TOP_PLACED)/3_place.v,$(CHECK_PART_PNR)/3_place.v,,,0,$(FLAT_BAD_SDC)) true
 	$(call expect_failure,flat_timing_bad,$(PYTHON) scripts/flat_timing.py --modes func --corners slow $(CHECKS_OUT)/bad/flat/func_slow.rpt)
 
-# A functional register behind the spare flops' gate, which no clock reaches in function,
-# must stop the flat session instead of dropping out of the arrivals like a spare flop
-FLAT_UNCLOCKED_BAD := tests/cases/spare_gate_bad/unclock.sed
-FLAT_UNCLOCKED_OUT := $(CHECKS_OUT)/bad/flat_unclocked
+# A spare flop of the top moved off the clock net, onto a constant, in a copy of the top's final
+# netlist: the flat session must stop at it rather than leave it out of the arrivals
+FLAT_SPARE_CLOCK_BAD := tests/cases/spare_clock_bad/unclock.sed
+FLAT_SPARE_CLOCK_OUT := $(CHECKS_OUT)/bad/flat_spare_clock
 
-check-flat-unclocked-bad:
-	@mkdir -p $(FLAT_UNCLOCKED_OUT)
-	@rm -f $(FLAT_UNCLOCKED_OUT)/*.rpt
-	@sed -f $(FLAT_UNCLOCKED_BAD) $(CHECK_TOP_NETLIST) > $(FLAT_UNCLOCKED_OUT)/top.v
-	@cmp -s $(CHECK_TOP_NETLIST) $(FLAT_UNCLOCKED_OUT)/top.v && { echo "$(FLAT_UNCLOCKED_BAD) changed nothing"; exit 1; } || true
-	@$(call flat_session,$(FLAT_UNCLOCKED_OUT),func,slow,$(FLAT_UNCLOCKED_OUT)/top.v,$(CHECK_PART_NETLIST),\
+check-flat-spare-clock-bad:
+	@mkdir -p $(FLAT_SPARE_CLOCK_OUT)
+	@rm -f $(FLAT_SPARE_CLOCK_OUT)/*.rpt
+	@sed -f $(FLAT_SPARE_CLOCK_BAD) $(CHECK_TOP_NETLIST) > $(FLAT_SPARE_CLOCK_OUT)/top.v
+	@cmp -s $(CHECK_TOP_NETLIST) $(FLAT_SPARE_CLOCK_OUT)/top.v && { echo "$(FLAT_SPARE_CLOCK_BAD) changed nothing"; exit 1; } || true
+	@$(call flat_session,$(FLAT_SPARE_CLOCK_OUT),func,slow,$(FLAT_SPARE_CLOCK_OUT)/top.v,$(CHECK_PART_NETLIST),\
 	  $(call check_spef,TOP,slow),$(call check_spef,PART,slow),1,) true
-	$(call expect_failure,flat_unclocked_bad,$(PYTHON) scripts/flat_timing.py --modes func --corners slow \
-	  $(wildcard $(FLAT_UNCLOCKED_OUT)/func_slow.rpt))
-	@grep -q "no clock reaches u_response_delay.valid\[1\]" $(FLAT_UNCLOCKED_OUT)/func_slow.log \
-	  || { echo "flat_unclocked_bad: the session did not stop at the unclocked register"; exit 1; }
+	$(call expect_failure,flat_spare_clock_bad,$(PYTHON) scripts/flat_timing.py --modes func --corners slow \
+	  $(wildcard $(FLAT_SPARE_CLOCK_OUT)/func_slow.rpt))
+	@grep -q "no clock reaches 1 register clock pins, such as spare_00_sdfrbpq_0/CLK" $(FLAT_SPARE_CLOCK_OUT)/func_slow.log \
+	  || { echo "flat_spare_clock_bad: the session did not stop at the unclocked spare flop"; exit 1; }
 
 # Targets of the block
 TARGET_INPUTS = $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PART_LEF)) \
@@ -365,29 +350,20 @@ check-floorplan-used-spares-bad:
 	    || { echo "used_spares_bad: $$level spare groups does not report: $$fault"; exit 1; }; \
 	done; done
 
-# The spare flops' clock gate, wrong in every way that the floorplan check and the cell
-# count look for. The case's one small layout stands for both levels, and each fault
-# must be reported at each level.
-SPARE_GATE_BAD := tests/cases/spare_gate_bad
-SPARE_GATE_FAULTS := "spare_clock_gate is PLACED, not FIXED" "spare_clock_gate/GATE is on a tie-high net, wanted tie-low" \
-  "spare_clock_gate/SCE is not reached from port scan_en" "spare_clock_gate/CLK is not reached from port clk" \
-  "1 of 1 spare flops not clocked through it" "it also reaches 1 other pins, such as u_load/A" "its CLK pin is"
+# Spare flops off the clock net: one clocked from a data net, one through an inverter. The
+# case's one small layout stands for both levels, and each fault must be reported at each level.
+SPARE_CLOCK_BAD := tests/cases/spare_clock_bad
+SPARE_CLOCK_FAULTS := "spare_01_sdfrbpq_0/CLK is not reached from port clk" "spare_02_sdfrbpq_0/CLK is reached from port clk inverted"
 
-check-spare-gate-bad:
+check-spare-clock-bad:
 	@mkdir -p $(CHECKS_OUT)/bad
-	$(call expect_failure,spare_gate_bad,$(PYTHON) scripts/check_floorplan.py --lef-dir $(CHECK_LEF_DIR) \
-	  --part-def $(SPARE_GATE_BAD)/spares.def --part-settings flow/part/settings.tcl \
-	  --top-def $(SPARE_GATE_BAD)/spares.def --top-settings flow/top/settings.tcl)
-	@for level in part top; do for fault in $(SPARE_GATE_FAULTS); do \
-	  grep "^FAIL $$level spare clock gate:" $(CHECKS_OUT)/bad/spare_gate_bad.log | grep -qF "$$fault" \
-	    || { echo "spare_gate_bad: $$level spare clock gate does not report: $$fault"; exit 1; }; \
+	$(call expect_failure,spare_clock_bad,$(PYTHON) scripts/check_floorplan.py --lef-dir $(CHECK_LEF_DIR) \
+	  --part-def $(SPARE_CLOCK_BAD)/spares.def --part-settings flow/part/settings.tcl \
+	  --top-def $(SPARE_CLOCK_BAD)/spares.def --top-settings flow/top/settings.tcl)
+	@for level in part top; do for fault in $(SPARE_CLOCK_FAULTS); do \
+	  grep "^FAIL $$level spare groups:" $(CHECKS_OUT)/bad/spare_clock_bad.log | grep -qF "$$fault" \
+	    || { echo "spare_clock_bad: $$level spare groups does not report: $$fault"; exit 1; }; \
 	done; done
-	@grep "^FAIL top spare clock gate:" $(CHECKS_OUT)/bad/spare_gate_bad.log | grep -qF "of H-tree buffer clk_root_buffer" \
-	  || { echo "spare_gate_bad: top spare clock gate does not report the H-tree buffer"; exit 1; }
-	$(call expect_failure,spare_gate_count_bad,$(PYTHON) scripts/cell_count.py $(addprefix --lef ,$(CHECK_LEFS)) \
-	  --sram $(CHECK_SRAM) --part-def $(SPARE_GATE_BAD)/spares.def --top-def $(SPARE_GATE_BAD)/spares.def)
-	@grep -q "^FAIL spare_gate spare clock gate: .*off the clock trace" $(CHECKS_OUT)/bad/spare_gate_count_bad.log \
-	  || { echo "spare_gate_count_bad: the gate off the clock trace is not reported"; exit 1; }
 
 # Supply feed points of both sign-off configurations. The top is fed at both
 # ends of every TopMetal2 strap, where the chip's straps continue them, and

@@ -156,23 +156,35 @@ if {$clocks eq "ideal"} {
   set mid_sum 0.0
   set top_sinks 0
   set top_sum 0.0
-  set unclocked 0
+
+  # Every register, spare flops and lockup latches included, must be reached by the
+  # clock: one that is not would drop out of the arrivals and the paths without a word.
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    set reached 0
+    foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+      set value [get_property $pin $property]
+      if {$value ne "" && abs($value) < 1e20} {
+        set reached 1
+      }
+    }
+    if {!$reached} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  if {[llength $unclocked]} {
+    error "no clock reaches [llength $unclocked] register clock pins, such as [join [lrange [lsort $unclocked] 0 4] {, }]"
+  }
+  puts $out "unclocked_registers 0"
+
   foreach pin [all_registers -clock_pins -rise_clock clk] {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
-    if {$late eq "" || $early eq ""} continue
-    set name [get_full_name $pin]
-
-    # The spare flops see no clock in function, because their gate's enable is
-    # tied low and scan_en is held low. Any other register must be reached.
-    if {abs($late) == Inf || abs($early) == Inf} {
-      if {![string match spare_* [file tail [get_full_name [get_cells -of_objects $pin]]]]} {
-        error "no clock reaches $name"
-      }
-      incr unclocked
-      continue
+    if {$late eq "" || $early eq ""} {
+      error "no rising arrival at [get_full_name $pin]"
     }
     set mid [expr {($late + $early) / 2.0}]
+    set name [get_full_name $pin]
     if {$late > [lindex $late_max 0]} { set late_max [list $late $name] }
     if {$late < [lindex $late_min 0]} { set late_min [list $late $name] }
     if {$mid > [lindex $mid_max 0]} { set mid_max [list $mid $name] }
@@ -185,7 +197,6 @@ if {$clocks eq "ideal"} {
     }
   }
   puts $out "arrivals $sinks"
-  puts $out "unclocked_spares $unclocked"
   puts $out [format "late_max %.4f %s" {*}$late_max]
   puts $out [format "late_min %.4f %s" {*}$late_min]
   puts $out [format "mid_max %.4f %s" {*}$mid_max]

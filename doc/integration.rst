@@ -79,8 +79,9 @@ There are 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``.
 Chains 4k to 4k+3 run through partition k (916 flops each, a partition's
 41 spare flops among them), and chains 16 and 17 through the top (1,660 and
 1,661 flops, with its 44 spare flops), 17,977 flops in all. ``scan_en`` high
-selects shift, and the clock gates are then transparent, the spare flops'
-gate among them. ``make check-scan`` flushes every chain on the final netlists.
+selects shift, and the clock gates are then transparent. The spare flops
+are clocked from the free-running tree in both modes. ``make check-scan``
+flushes every chain on the final netlists.
 
 Timing
 ------
@@ -234,9 +235,22 @@ the layout tool, for example::
   }
 
 The gates' inputs are tied low through the shared tie cells and their
-outputs are open. The spare flop is already a sink of the clock tree and a
-member of the nearest scan chain, with D tied low and RESET_B tied high, so
-a change that uses it leaves the clock tree and the chains as they are.
+outputs are open.
+
+Using a spare flop
+~~~~~~~~~~~~~~~~~~
+
+Every spare flop is clocked from its level's free-running clock net and
+balanced in that level's tree, as in release 1.2; release 1.3's clock gate
+in front of the spare flops has left both levels (release 1.3.1). Each
+spare flop is a member of the nearest scan chain, with D tied low and
+RESET_B tied high, so it is stitched and tested by scan, and a change that
+uses it needs no clock change and leaves the clock tree and the chains as
+they are: it moves D and RESET_B from the ties to the new logic and keeps
+CLK, SCD and SCE. The floorplan check holds every spare flop's CLK to being
+reached from port ``clk`` through the tree's buffers and inverters without
+inversion, and the flat timing session stops at any register that no clock
+reaches (checks/README.rst).
 
 A metal-only change takes the spares nearest the logic that it changes.
 On the routed database it disconnects each used input from its tie net
@@ -256,61 +270,6 @@ Release 1.2.1 (commit dfc2624) used two spares of its top,
 and every spare of both levels is unused, with its inputs tied low. An ECO
 writes the spares that it uses to ``used_spares.txt`` in its layout folder,
 which the floorplan check and the cell count read.
-
-Using a spare flop
-------------------
-
-From release 1.3 the spare flops of each level are clocked through one clock
-gate of their own, ``spare_clock_gate`` (``sg13g2_slgcp_1``), which the spare
-step places and fixes at the level's clock root: in the partition beside
-the clock pin at the channel mouth, in the top a few rows from the root of
-the spine's own tree and clear of the H-tree's buffers. Its pins are
-connected as follows.
-
-=========  ==============================================================
-Pin        Connection
-=========  ==============================================================
-``CLK``    the level's free-running clock tree
-``GATE``   a shared tie-low net, so the gate stays shut in function
-``SCE``    ``scan_en``, so the gate is open in shift
-``GCLK``   a clock tree of its own to every spare flop and nothing else
-=========  ==============================================================
-
-In function the spare flops therefore see no clock edge and hold, and in
-shift they move data along their chains like every other flop. The clock
-tree builder balances the tree under the gate against the rest of the
-tree, and the layout's repairs time the spare flops at the functional
-period, because the layout times both modes at once with ``scan_en`` free.
-The checks in ``scripts/check_floorplan.py`` and ``scripts/cell_count.py``
-hold the gate to these connections and to its place, and count it as a
-spare outside the groups.
-
-A metal-only change that uses a spare flop must also clock it. The change
-takes the gate's ``GATE`` pin off its tie-low net and connects it to a
-tie-high net, within 40 um of the pin and with fewer than 8 pins, as for
-any other tie net. Nothing moves. The gate is then open in every cycle, so
-every spare flop of the level is clocked again, the used one and the
-unused ones alike, over the tree that was built and balanced for them. The
-unused flops load the 0 on their ``D`` in every cycle, which costs about
-0.16 mW a level. The gate is listed in the change's ``used_spares.txt``
-(``spare_clock_gate sg13g2_slgcp_1``), and the floorplan check then wants
-its ``GATE`` on a tie-high net and the cell count counts it as a clock
-cell.
-
-Note that the shared ties are built full. On the release 1.3 layouts every
-tie-high net within 40 um of either gate already drives 8 pins. In the top
-one pin of such a net can first be moved to another tie-high net that has
-room, which frees a place for ``GATE``. In the partition no single move
-frees one, so the change must move pins over two nets, or take a high
-level from a spare ``sg13g2_inv_2`` whose input stays tied low (the
-nearest is about 100 um from the gate) and then extend the floorplan
-check's rule for ``GATE`` to that driver.
-
-Sign-off's timer reads the gate's output as constant while ``GATE`` is
-tied low. It ignores the test enable, so it takes the spare flops as
-unclocked in mode ``shift`` as well, and the paths into and out of them in
-the chains are not timed there. The layout tool's timer does open the gate
-in shift, and ``make check-scan`` shifts through it in simulation.
 
 Routing, keep-outs and fill
 ---------------------------

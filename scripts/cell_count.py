@@ -13,7 +13,6 @@ ESTIMATE = {"part": 18000, "top": 10000}
 # Standard cells by name
 TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 SPARE = re.compile(r"spare_([^_]+)_")
-SPARE_GATE = "spare_clock_gate"
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 FLOP = re.compile(r"sg13g2_(sdf|dfrbp|dlh|dll)")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_")
@@ -402,35 +401,15 @@ def main():
                 print(f"PASS {level} used spares: {detail}")
                 passed += 1
 
-        # The spare flops' clock gate is a spare outside the groups, on the clock network
-        gate_master = layout.components.get(SPARE_GATE)
-        gate_class = classes.get(SPARE_GATE)
-        gate_used = SPARE_GATE in (used[label] or ())
-        detail = (f"{SPARE_GATE} ({gate_master}) counted as {gate_class}"
-                  + (", listed as used" if gate_used else ", outside the groups")
-                  + (", on the clock trace" if SPARE_GATE in cells else ", off the clock trace"))
-        if gate_master is None:
-            print(f"FAIL {level} spare clock gate: no {SPARE_GATE} in the layout")
-            failed += 1
-        elif not CLOCK_GATE.match(gate_master) or SPARE_GATE not in cells \
-                or gate_class != ("clock" if gate_used else "spare"):
-            print(f"FAIL {level} spare clock gate: {detail}; wanted a clock gate on the clock trace, counted as "
-                  f"{'a clock cell' if gate_used else 'a spare'}")
-            failed += 1
-        else:
-            print(f"PASS {level} spare clock gate: {detail}")
-            passed += 1
-
         # Spares by group, and ties by value
         spares = [name for name, kind in classes.items() if kind == "spare"]
-        groups = {match.group(1) for match in (SPARE.match(name) for name in spares if name != SPARE_GATE) if match}
+        groups = {match.group(1) for match in (SPARE.match(name) for name in spares) if match}
         spare_flops = sum(1 for name in spares if FLOP.match(layout.components[name]))
         ties = Counter(layout.components[name] for name, kind in classes.items() if kind == "tie")
         in_use = sorted(name for name in used[label] or () if name in layout.components and SPARE.match(name))
-        print(f"     spare cells: {len(spares):,} named spare_ ({spare_flops} flops"
-              + (", the clock gate" if gate_class == "spare" else "") + f"), groups: {len(groups)}"
+        print(f"     spare cells: {len(spares):,} named spare_ ({spare_flops} flops), groups: {len(groups)}"
               + (f", and {len(in_use)} more in use by the ECO from groups "
-                 f"{', '.join(sorted({SPARE.match(name).group(1) for name in in_use if name != SPARE_GATE}))}" if in_use else ""))
+                 f"{', '.join(sorted({SPARE.match(name).group(1) for name in in_use}))}" if in_use else ""))
         print(f"     ties: {ties['sg13g2_tielo']:,} sg13g2_tielo, {ties['sg13g2_tiehi']:,} sg13g2_tiehi")
 
     # Table of both levels and the block

@@ -19,13 +19,9 @@ DEFAULTS = {
     "spare_max_distance": "150.0",
     "spare_group": "sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_mux2_2 1 sg13g2_xor2_1 1 "
                    "sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 1",
-    "spare_clock_gate": "sg13g2_slgcp_1",
-    "spare_gate_max_distance": "50.0",
-    "spare_htree_margin": "20.0",
 }
 TIE_OUTPUTS = {"sg13g2_tielo": ("L_LO", "low"), "sg13g2_tiehi": ("L_HI", "high")}
 SPARE_NAME = re.compile(r"spare_([^_]+)_")
-SPARE_GATE = "spare_clock_gate"
 
 # Single-input cells that a scan path may pass through, hold repair's delay cells among them
 CHAIN_CELL = re.compile(r"sg13g2_(buf|inv|dlygate)")
@@ -469,8 +465,6 @@ def spare_groups(design):
     groups = {}
     misnamed = []
     for name in design.components:
-        if name == SPARE_GATE:
-            continue
         if name.startswith("spare_"):
             match = SPARE_NAME.match(name)
             if match:
@@ -480,12 +474,11 @@ def spare_groups(design):
     return groups, misnamed
 
 
-def fan_out(design, pins, net, depth=24):
+def fan_out(design, pins, net, depth=32):
     """Input pins that a net reaches through buffers, inverters and delay cells, each
-    with whether an odd number of inverters lies on the way, and the cells passed."""
+    as (instance, pin, inverted), where inverted tells an odd number of inverters on the way."""
     by_pin = design.pin_nets()
     reached = []
-    cells = []
     todo = [(net, False, 0)]
     seen = set()
     while todo:
@@ -495,136 +488,16 @@ def fan_out(design, pins, net, depth=24):
         seen.add(net)
         for instance, pin in design.nets.get(net, []):
             if instance == "PIN":
-                reached.append((instance, pin, inverted))
                 continue
             master = design.components[instance]["master"]
             if pins.get(master, {}).get(pin, {}).get("direction") == "OUTPUT":
                 continue
             output = by_pin.get((instance, "X")) or by_pin.get((instance, "Y"))
             if pin == "A" and CHAIN_CELL.match(master) and output and level < depth:
-                cells.append(instance)
                 todo.append((output, inverted ^ master.startswith("sg13g2_inv"), level + 1))
             else:
                 reached.append((instance, pin, inverted))
-    return reached, cells
-
-
-def htree_cells(design):
-    """The top's scripted trunk and H-tree buffers, by the names that the clock stage gives them."""
-    return [name for name in design.components
-            if re.fullmatch(r"clk_(trunk_\d+|root|htree|htree_west|htree_east|tap_\S+)_buffer", name)]
-
-
-def spine_tree_root(design, sites):
-    """The middle of the lower edge of the top's centre row, where the spine's own tree starts."""
-    rows = sorted(design.rows, key=lambda row: row[2])
-    if not rows:
-        raise CheckError(f"{design.path}: no rows")
-    row = rows[len(rows) // 2]
-    return (row[1] + row[3]) / 2, row[2]
-
-
-def check_spare_gate(report, level, design, settings, sizes, sites, pins, used=None):
-    """The clock gate of the spare flops: its pins, its place at the level's clock root,
-    and a tree under it that reaches every spare flop and nothing else."""
-
-    def gate():
-        master, master_source = limit(settings, "spare_clock_gate")
-        reach, reach_source = limit(settings, "spare_gate_max_distance")
-        reach = float(reach)
-        item = design.components.get(SPARE_GATE)
-        if item is None:
-            return False, f"no {SPARE_GATE} in the layout"
-        faults = []
-        if item["master"] != master:
-            faults.append(f"{SPARE_GATE} is {item['master']}, not {master}{master_source}")
-        if item["status"] != "FIXED":
-            faults.append(f"{SPARE_GATE} is {item['status'] or 'unplaced'}, not FIXED")
-        lef = pins.get(item["master"])
-        if lef is None:
-            raise CheckError(f"{item['master']} is in no LEF")
-        absent = [pin for pin in ("CLK", "GATE", "SCE", "GCLK") if pin not in lef]
-        if absent:
-            return False, "; ".join(faults + [f"{item['master']} has no pin {', '.join(absent)}"])
-        by_pin = design.pin_nets()
-        values = {net: drivers[0][1] for net, drivers in tie_nets(design)[0].items()}
-
-        # Enable tied low, or high once an ECO has put a spare flop to use
-        listed = used or {}
-        wanted = "high" if SPARE_GATE in listed else "low"
-        enable = values.get(by_pin.get((SPARE_GATE, "GATE")))
-        if enable != wanted:
-            faults.append(f"{SPARE_GATE}/GATE is on {'a tie-' + enable if enable else 'no tie'} net, wanted tie-{wanted}"
-                          + (" (listed as used)" if SPARE_GATE in listed else ""))
-        if SPARE_GATE in listed and listed[SPARE_GATE] != item["master"]:
-            faults.append(f"listed {SPARE_GATE} is {item['master']}, not {listed[SPARE_GATE]}")
-
-        # Test enable from scan_en and clock from the free-running tree, both without inversion
-        for port, pin in (("scan_en", "SCE"), ("clk", "CLK")):
-            net = by_pin.get(("PIN", port))
-            if net is None:
-                faults.append(f"port {port} is on no net")
-                continue
-            reached, _ = fan_out(design, pins, net)
-            found = [inverted for instance, other, inverted in reached if (instance, other) == (SPARE_GATE, pin)]
-            if not found:
-                faults.append(f"{SPARE_GATE}/{pin} is not reached from port {port} through buffers")
-            elif any(found):
-                faults.append(f"{SPARE_GATE}/{pin} is reached from port {port} inverted")
-
-        # Every spare flop behind the gate, and nothing else
-        groups, _ = spare_groups(design)
-        flops = {name for names in groups.values() for name in names
-                 if "CLK" in pins.get(design.components[name]["master"], {})}
-        gated = by_pin.get((SPARE_GATE, "GCLK"))
-        reached, buffers = fan_out(design, pins, gated) if gated else ([], [])
-        clocked = {instance for instance, pin, inverted in reached if pin == "CLK" and not inverted}
-        others = [f"{instance}/{pin}" for instance, pin, inverted in reached
-                  if instance not in flops or pin != "CLK" or inverted]
-        missing = sorted(flops - clocked)
-        if missing:
-            faults.append(f"{len(missing)} of {len(flops)} spare flops not clocked through it, such as {missing[0]}")
-        if others:
-            faults.append(f"it also reaches {len(others)} other pins, such as {others[0]}")
-
-        # At the level's clock root: the partition's clock pin, or the root of the top's spine tree
-        point = pin_point(design, sizes, pins, SPARE_GATE, "CLK")
-        if level == "part":
-            box = design.pin_box("clk") if "clk" in design.pins else None
-            if box is None:
-                raise CheckError("port clk is not placed")
-            root, where = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2), "the clock pin"
-        else:
-            root, where = spine_tree_root(design, sites), "the spine tree's root (centre row)"
-        distance = design.um(abs(point[0] - root[0]) + abs(point[1] - root[1]))
-        if distance > reach:
-            faults.append(f"its CLK pin is {distance:.1f} um from {where}")
-
-        # Clear of the H-tree's buffers by the spare grid's margin
-        clear = ""
-        if level == "top":
-            margin, margin_source = limit(settings, "spare_htree_margin")
-            margin = round(float(margin) * design.units)
-            row = round(sites[design.rows[0][0]][1] * design.units)
-            box = component_box(design, SPARE_GATE, sizes)
-            buffers_near = []
-            for name in htree_cells(design):
-                other = component_box(design, name, sizes)
-                if box[0] < other[2] + margin and other[0] - margin < box[2] and \
-                        box[1] < other[3] + row and other[1] - row < box[3]:
-                    buffers_near.append(name)
-            if buffers_near:
-                faults.append(f"it stands within {design.um(margin)} um and a row of H-tree buffer {buffers_near[0]}")
-            clear = f", clear of {len(htree_cells(design))} H-tree buffers by {design.um(margin)} um{margin_source} and a row"
-
-        detail = (f"{SPARE_GATE} ({item['master']}) FIXED, GATE on a tie-{wanted} net, SCE from scan_en and CLK from clk "
-                  f"through buffers, {len(clocked & flops)} of {len(flops)} spare flops and nothing else behind it through "
-                  f"{len(buffers)} buffers, CLK pin {distance:.1f} um from {where} against {reach}{reach_source}{clear}")
-        if faults:
-            detail += f"; faults: {len(faults)}, {'; '.join(faults[:8])}"
-        return not faults, detail
-
-    report.check(f"{level} spare clock gate", gate)
+    return reached
 
 
 def check_ties_and_spares(report, level, design, settings, sizes, sites, pins, used=None):
@@ -737,6 +610,17 @@ def check_ties_and_spares(report, level, design, settings, sizes, sites, pins, u
         by_pin = design.pin_nets()
         values = {net: drivers[0][1] for net, drivers in tie_nets(design)[0].items()}
         faults = [f"{name} is not named spare_<group>_*" for name in misnamed]
+
+        # Spare flops are clocked from the level's clock port through the free-running
+        # tree's buffers and inverters, without inversion and without a clock gate
+        clock_net = by_pin.get(("PIN", "clk"))
+        if clock_net is None:
+            raise CheckError("port clk is on no net")
+        clock_pins = [(instance, inverted) for instance, pin, inverted in fan_out(design, pins, clock_net)
+                      if pin == "CLK"]
+        clocked = {instance for instance, inverted in clock_pins if not inverted}
+        inverted_clock = {instance for instance, inverted in clock_pins if inverted}
+        spare_flops = 0
         listed = used or {}
 
         def net_of(name, pin):
@@ -782,6 +666,11 @@ def check_ties_and_spares(report, level, design, settings, sizes, sites, pins, u
                             unused_faults.append(f"{name}/{pin} is not on a tie-{rule} net")
                         elif rule == "connected" and (not connected or net in values):
                             faults.append(f"{name}/{pin} is {'tied' if net in values else 'not connected'}")
+                    spare_flops += 1
+                    if name in inverted_clock:
+                        faults.append(f"{name}/CLK is reached from port clk inverted")
+                    elif name not in clocked:
+                        faults.append(f"{name}/CLK is not reached from port clk through buffers and inverters")
                 else:
                     for pin, shape in lef.items():
                         net, connected = net_of(name, pin)
@@ -799,7 +688,9 @@ def check_ties_and_spares(report, level, design, settings, sizes, sites, pins, u
                 else:
                     faults += open_inputs
         detail = (f"{len(groups)} groups against spare_group{source}, {sum(wanted.values())} cells each, FIXED, gate "
-                  f"inputs on tie-low nets, gate outputs open, flop D tied low, RESET_B tied high, CLK, SCE, SCD and Q connected")
+                  f"inputs on tie-low nets, gate outputs open, flop D tied low, RESET_B tied high, CLK, SCE, SCD and Q connected, "
+                  f"{sum(1 for name in clocked if SPARE_NAME.match(name))} of {spare_flops} spare flops clocked from port clk "
+                  f"through buffers")
         if used is not None:
             detail += f", and {len(listed)} cells listed as used"
             if listed:
@@ -812,7 +703,6 @@ def check_ties_and_spares(report, level, design, settings, sizes, sites, pins, u
     report.check(f"{level} tie nets", ties)
     report.check(f"{level} spare coverage", coverage)
     report.check(f"{level} spare groups", composition)
-    check_spare_gate(report, level, design, settings, sizes, sites, pins, used)
 
 
 # Checks

@@ -3,10 +3,6 @@
 # Tie cells of the spares' constant pins, by value
 set spare_ties {high {sg13g2_tiehi L_HI} low {sg13g2_tielo L_LO}}
 
-# Clock gate of the spare flops, with test enable. It is set here and not in
-# the levels' settings, because both levels take the same cell.
-set spare_clock_gate sg13g2_slgcp_1
-
 namespace eval spare {
   variable ys {}
   variable orients {}
@@ -180,34 +176,6 @@ proc spare::claim {k x} {
   lappend boxes [list $x $y [expr {$x + $spare_width}] [expr {$y + 2 * $height}] $k]
 }
 
-# Nearest free place of a one-row cell of the given width to a point, as
-# {row_index x}, or {} where no row has room
-proc spare::fit_cell {target_x target_y cell_width} {
-  variable ys
-  variable free
-  variable height
-  variable site
-  variable origin
-  set best {}
-  foreach y $ys intervals $free index [lsearch -all $ys *] {
-    set dy [expr {abs($y + $height / 2.0 - $target_y)}]
-    if {$best ne "" && $dy >= [lindex $best 2]} continue
-    foreach interval $intervals {
-      lassign $interval start end
-      set low [expr {$origin + ($start - $origin + $site - 1) / $site * $site}]
-      set high [expr {$origin + ($end - $cell_width - $origin) / $site * $site}]
-      if {$high < $low} continue
-      set x [expr {$origin + round(($target_x - $cell_width / 2.0 - $origin) / double($site)) * $site}]
-      set x [expr {min(max($x, $low), $high)}]
-      set distance [expr {abs($x + $cell_width / 2.0 - $target_x) + $dy}]
-      if {$best eq "" || $distance < [lindex $best 2]} {
-        set best [list $index $x $distance]
-      }
-    }
-  }
-  return [lrange $best 0 1]
-}
-
 # A site centre farther than reach (Manhattan) from every group's bounding
 # box, as {x y}, or {} where there is none. Every site of every row counts.
 proc spare::far_site {reach} {
@@ -331,30 +299,16 @@ proc htree_keepouts {buffer_master trunk_buffers margin margin_rows} {
   return $boxes
 }
 
-# Where the top's clock stage starts the spine's own tree, in um: the clock
-# pin is moved there for the build, to the middle of the lower edge of the
-# centre row, just above the root buffer. The rule follows the clock stage.
-proc spine_tree_root {} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set rows [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
-  set box [[lindex $rows [expr {[llength $rows] / 2}] 1] getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}]
-}
-
 # Spare groups of the cells in group (master and count pairs) on a grid of
 # pitch {x y} (um) through the core's centre moved
 # by offset {x y}, so that every site lies within reach (um, Manhattan, from
 # the site's centre to the group's bounding box) of a group. Each grid point
 # takes the nearest free place within half a pitch, and a group is added
 # wherever the grid leaves a site out of reach. Groups keep off every placed
-# cell, blockage, region and keep-out box (um). Every spare flop is clocked
-# through one clock gate, spare_clock_gate, placed first at the free site
-# nearest to gate_point {x y} (um): its clock from the net of clock_port, its
-# test enable from that of enable_port, and its enable tied low, so the flops
-# shift in scan and hold in function.
+# cell, blockage, region and keep-out box (um). The flop is clocked by the
+# net of clock_port and enabled by that of enable_port.
 # Returns {groups added farthest_um}.
-proc place_spares {group pitch offset reach clock_port enable_port gate_point {keepouts {}}} {
+proc place_spares {group pitch offset reach clock_port enable_port {keepouts {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -406,22 +360,6 @@ proc place_spares {group pitch offset reach clock_port enable_port gate_point {k
   foreach keepout $keepouts {
     spare::take {*}[lmap value $keepout {expr {round($value * $dbu)}}]
   }
-
-  # Clock gate of the spare flops, with its tie-low beside it
-  set gate_master [$db findMaster $::spare_clock_gate]
-  set gate_tie [$db findMaster [lindex [dict get $::spare_ties low] 0]]
-  if {$gate_master eq "NULL" || $gate_tie eq "NULL"} {
-    error "spares: no master $::spare_clock_gate or [lindex [dict get $::spare_ties low] 0]"
-  }
-  set gate_width [expr {[$gate_master getWidth] + [$gate_tie getWidth]}]
-  lassign [lmap value $gate_point {expr {round($value * $dbu)}}] gate_x gate_y
-  set gate_place [spare::fit_cell $gate_x $gate_y $gate_width]
-  if {$gate_place eq ""} {
-    error "spares: no free place for $::spare_clock_gate"
-  }
-  lassign $gate_place gate_row gate_x
-  set gate_y [lindex $spare::ys $gate_row]
-  spare::take $gate_x $gate_y [expr {$gate_x + $gate_width}] [expr {$gate_y + $spare::height}]
 
   # Grid points
   lassign [lmap value $pitch {expr {round($value * $dbu)}}] pitch_x pitch_y
@@ -477,27 +415,7 @@ proc place_spares {group pitch offset reach clock_port enable_port gate_point {k
     error "spares: port $clock_port has no net"
   }
   set enable_net [port_net $enable_port]
-
-  set gate_orient [lindex $spare::orients $gate_row]
-  set gate_low [odb::dbNet_create $block spare_clock_gate_low]
-  set tie [odb::dbInst_create $block $gate_tie tie_low_spare_clock_gate]
-  [$tie findITerm [lindex [dict get $::spare_ties low] 1]] connect $gate_low
-  $tie setOrient $gate_orient
-  $tie setLocation [expr {$gate_x + [$gate_master getWidth]}] $gate_y
-  $tie setPlacementStatus PLACED
-  set gate [odb::dbInst_create $block $gate_master spare_clock_gate]
-  set gated_net [odb::dbNet_create $block spare_gated_clock]
-  $gated_net setSigType CLOCK
-  [$gate findITerm CLK] connect $clock_net
-  [$gate findITerm GATE] connect $gate_low
-  [$gate findITerm SCE] connect $enable_net
-  [$gate findITerm GCLK] connect $gated_net
-  $gate setOrient $gate_orient
-  $gate setLocation $gate_x $gate_y
-  $gate setPlacementStatus FIRM
-
   set gates {}
-  set spare_flops 0
   set digits [string length [expr {max(10, [llength $places] - 1)}]]
   foreach place $places number [lsearch -all $places *] {
     lassign $place x0 y0 x1 y1 k
@@ -525,8 +443,7 @@ proc place_spares {group pitch offset reach clock_port enable_port gate_point {k
           set inst [odb::dbInst_create $block $master ${group_name}_${kind}_$index]
           set status FIRM
           if {[$master findMTerm CLK] ne "NULL"} {
-            [$inst findITerm CLK] connect $gated_net
-            incr spare_flops
+            [$inst findITerm CLK] connect $clock_net
             [$inst findITerm SCE] connect $enable_net
             [$inst findITerm D] connect [dict get $nets low]
             [$inst findITerm RESET_B] connect [dict get $nets high]
@@ -548,18 +465,13 @@ proc place_spares {group pitch offset reach clock_port enable_port gate_point {k
   }
 
   # Gates only, because repair and buffer removal must leave them alone but
-  # the clock tree builder must connect the flop. The clock gate drives a net
-  # of constant low, which no repair may take as a reason to remove it.
-  set_dont_touch [get_cells [concat $gates spare_clock_gate]]
+  # the clock tree builder must connect the flop
+  set_dont_touch [get_cells $gates]
 
   lassign [spare::farthest $reach_dbu] farthest x y
   set farthest [expr {$farthest / double($dbu)}]
   puts [format "Spare cells: %d groups of %d cells, %d on a %s um grid and %d added, farthest site %.1f um from a group at (%.2f, %.2f)" \
     [llength $places] [tcl::mathop::+ {*}[lmap {master count} $group {set count}]] $on_grid [join $pitch " x "] $added $farthest \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  puts [format "Spare clock gate: %s at (%.2f, %.2f), %.1f um from (%.2f, %.2f), clocking %d spare flops" \
-    $::spare_clock_gate [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}] \
-    [expr {(abs($gate_x + $gate_width / 2.0 - round([lindex $gate_point 0] * $dbu)) + abs($gate_y + $spare::height / 2.0 - round([lindex $gate_point 1] * $dbu))) / $dbu}] \
-    {*}$gate_point $spare_flops]
   return [list [llength $places] $added $farthest]
 }

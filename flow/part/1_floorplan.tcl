@@ -291,11 +291,8 @@ foreach inst $srams corner $corners {
 repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
 
-# Spare groups on a grid, fixed before placement, and the spare flops' clock
-# gate beside the clock tap
-set spare_gate_point [list $core_margin_x [expr {($mouth_low + $mouth_high) / 2}]]
-lassign [place_spares $spare_group $spare_pitch $spare_offset $spare_max_distance clk scan_en $spare_gate_point] \
-  spare_groups spare_added spare_farthest
+# Spare groups on a grid, fixed before placement
+lassign [place_spares $spare_group $spare_pitch $spare_offset $spare_max_distance clk scan_en] spare_groups spare_added spare_farthest
 flow_check spare_groups [expr {$spare_farthest <= $spare_max_distance}] \
   [format "%d groups, %d added to the grid, farthest site %.1f um" $spare_groups $spare_added $spare_farthest]
 

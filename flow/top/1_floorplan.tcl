@@ -144,10 +144,9 @@ repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
 
 # Spare groups on a grid, fixed before placement and clear of the sites
-# that the H-tree's buffers take at the clock stage, and the spare flops'
-# clock gate at the root of the spine's own tree
+# that the H-tree's buffers take at the clock stage
 set htree_sites [htree_keepouts $htree_buffer $htree_trunk_buffers $spare_htree_margin 1]
-lassign [place_spares $spare_group $spare_pitch $spare_offset $spare_max_distance clk scan_en [spine_tree_root] $htree_sites] \
+lassign [place_spares $spare_group $spare_pitch $spare_offset $spare_max_distance clk scan_en $htree_sites] \
   spare_groups spare_added spare_farthest
 flow_check spare_groups [expr {$spare_farthest <= $spare_max_distance}] \
   [format "%d groups, %d added to the grid, farthest site %.1f um" $spare_groups $spare_added $spare_farthest]
