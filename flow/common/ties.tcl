@@ -245,6 +245,46 @@ proc ties::cluster {pins max_fanout radius offsets tie_width} {
   return $clusters
 }
 
+# Largest Manhattan distance from a tie's output pin to its loads' pins, in dbu
+proc ties::farthest_load {output} {
+  set box [$output getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set farthest 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm getInst] eq [$output getInst]} continue
+    set box [$iterm getBBox]
+    set farthest [expr {max($farthest, abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y))}]
+  }
+  return $farthest
+}
+
+# Fix the ties that drive a pin of a macro. Such loads never move, but the
+# rows along a macro's pin edge fill with the tree's buffers and the hold and
+# timing repairs, whose legalization pushes small placed cells such as ties
+# out of the pin channel, so that a tie planned there again after the tree
+# may find no free site within reach. A fixed tie keeps its place, the
+# legalizer moves the new cells around it, and share_ties keeps it for its
+# macro pins. Returns the number of ties fixed.
+proc fix_macro_ties {} {
+  set block [ord::get_db_block]
+  set fixed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni [dict values $ties::cells]} continue
+    set net [[$inst findITerm [[ties::output_pin $master] getName]] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst && [[[$iterm getInst] getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+        break
+      }
+    }
+  }
+  return $fixed
+}
+
 # Replace the one-per-pin tie cells by shared ties of at most max_fanout
 # pins, all within max_distance (um, Manhattan, load pin to the tie's output
 # pin) once the ties are legalized. Clusters are planned to plan_distance,
@@ -277,19 +317,57 @@ proc share_ties {max_fanout max_distance {plan_distance {}} {checked 1}} {
   foreach {value master_name} $ties::cells {
     set master [$db findMaster $master_name]
     dict set values $master_name $value
-    dict set summary $value {pins 0 before 0 kept 0 after 0 distance 0.0 beyond 0}
+    dict set summary $value {pins 0 before 0 kept 0 fixed 0 after 0 distance 0.0 beyond 0 fixed_beyond 0}
     dict set pins $value {}
     set tie_width [expr {max($tie_width, [$master getWidth])}]
   }
+  set fixed_beyond 0
+  set fixed_farthest 0
+  set tie_nets {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![dict exists $values [$master getName]]} continue
     set value [dict get $values [$master getName]]
-    set net [[$inst findITerm [[ties::output_pin $master] getName]] getNet]
+    set output [$inst findITerm [[ties::output_pin $master] getName]]
+    set net [$output getNet]
 
     # A net with a port keeps its own tie
     if {$net ne "NULL" && [llength [$net getBTerms]]} {
       dict set summary $value kept [expr {[dict get $summary $value kept] + 1}]
+      continue
+    }
+
+    # A fixed tie (fix_macro_ties) keeps its place and its macro loads, and
+    # is judged where it stands. Its other loads may have moved: those now
+    # beyond the plan's reach are shared again with the rest.
+    if {[$inst getPlacementStatus] eq "FIRM" && $net ne "NULL"} {
+      dict set summary $value fixed [expr {[dict get $summary $value fixed] + 1}]
+      set box [$output getBBox]
+      set tie_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set tie_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst || [[$load getMaster] isBlock]} continue
+        set box [$iterm getBBox]
+        if {abs(([$box xMin] + [$box xMax]) / 2 - $tie_x) + abs(([$box yMin] + [$box yMax]) / 2 - $tie_y) <= $radius} continue
+        if {[$load isDoNotTouch]} {
+          $load setDoNotTouch 0
+          lappend held $load
+        }
+        set box [$iterm getBBox]
+        dict lappend pins $value [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+        $net setDoNotTouch 0
+        $iterm disconnect
+      }
+      lappend tie_nets [$net getName]
+      set distance [ties::farthest_load $output]
+      set fixed_farthest [expr {max($fixed_farthest, $distance)}]
+      dict set summary $value distance [expr {max([dict get $summary $value distance], $distance / double($dbu))}]
+      if {$distance > $radius} {
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        dict set summary $value fixed_beyond [expr {[dict get $summary $value fixed_beyond] + $loads}]
+      }
       continue
     }
     dict set summary $value before [expr {[dict get $summary $value before] + 1}]
@@ -318,7 +396,6 @@ proc share_ties {max_fanout max_distance {plan_distance {}} {checked 1}} {
   ties::free_spans $block $tie_width
 
   # One tie a cluster, in the orientation of its row
-  set tie_nets {}
   foreach {value master_name} $ties::cells {
     set master [$db findMaster $master_name]
     set output [ties::output_pin $master]
@@ -361,8 +438,8 @@ proc share_ties {max_fanout max_distance {plan_distance {}} {checked 1}} {
     }
     dict set summary $value pins [llength [dict get $pins $value]]
     dict set summary $value after $made
-    dict set summary $value distance [expr {$farthest / double($dbu)}]
-    dict set summary $value beyond $beyond
+    dict set summary $value distance [expr {max([dict get $summary $value distance], $farthest / double($dbu))}]
+    dict set summary $value beyond [expr {$beyond + [dict get $summary $value fixed_beyond]}]
   }
   global_connect
   foreach inst $held {
@@ -375,8 +452,8 @@ proc share_ties {max_fanout max_distance {plan_distance {}} {checked 1}} {
   }
 
   foreach {value data} $summary {
-    puts [format "ties %s: %d constant pins, %d ties before, %d after, %d kept for ports, farthest pin %.1f um, %d pins beyond %.1f um" \
-      $value [dict get $data pins] [dict get $data before] [dict get $data after] [dict get $data kept] \
+    puts [format "ties %s: %d constant pins, %d ties before, %d after, %d kept for ports, %d fixed kept, farthest pin %.1f um, %d pins beyond %.1f um" \
+      $value [dict get $data pins] [dict get $data before] [dict get $data after] [dict get $data kept] [dict get $data fixed] \
       [dict get $data distance] [dict get $data beyond] [expr {$radius / double($dbu)}]]
   }
   set beyond [tcl::mathop::+ 0 {*}[lmap {value data} $summary {dict get $data beyond}]]

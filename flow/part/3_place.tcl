@@ -97,6 +97,10 @@ optimize_mirroring
 # so that only the ties themselves move in the last legalization
 share_ties $tie_max_fanout $tie_max_distance $tie_plan_distance
 detailed_placement
+
+# The SRAMs' ties keep their places in the pin channels from here on, where
+# the tree's buffers and the repairs would push them out of reach
+puts "ties fixed at SRAM pins: [fix_macro_ties]"
 check_placement -verbose
 
 foreach {gate port} $port_gates {
