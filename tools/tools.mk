@@ -11,6 +11,8 @@ SIM := poppy
 EQCHECK := eqcheck
 SIGNOFF := signoff
 TOOL_THREADS := 3
+# The layout tool's per-net routing layers, for the top's layer plan
+NET_LAYERS_HOOK := tools/net_layers.tcl
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM := RM_IHPSG13_1P_2048x64_c2_bm_bist
