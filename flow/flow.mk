@@ -231,8 +231,12 @@ place-top: $(TOP_PNR)/3_place.def $(TOP_PNR)/3_place_func.summary.rpt $(TOP_PNR)
 .PHONY: cts-top route-top gds-top signoff-top
 .PRECIOUS: $(TOP_PNR)/final_%.stamp
 
-TOP_LATE_SCRIPTS := $(TOP_SCRIPTS) flow/top/common.tcl
-TOP_LATE_ENV = SDC_FILE=$(abspath $(TOP_SDC)) RIC_MODE=$(PNR_MODE) CORNERS="$(TOP_CORNERS)" PART_VIEWS=$(abspath $(TOP_PART_VIEWS))
+# The router's hook for the top's layer plan comes with the tool's make include.
+# TOP_LAYER_PLAN_SPAN overrides the plan's span (um; 0 builds without a plan).
+TOP_LAYER_PLAN_SPAN ?=
+TOP_LATE_SCRIPTS := $(TOP_SCRIPTS) flow/top/common.tcl $(NET_LAYERS_HOOK)
+TOP_LATE_ENV = SDC_FILE=$(abspath $(TOP_SDC)) RIC_MODE=$(PNR_MODE) CORNERS="$(TOP_CORNERS)" PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) \
+  NET_LAYERS_HOOK=$(abspath $(NET_LAYERS_HOOK)) $(if $(TOP_LAYER_PLAN_SPAN),LAYER_PLAN_SPAN=$(TOP_LAYER_PLAN_SPAN))
 PART_TIMING_VIEWS = $(foreach corner,$(TOP_CORNERS),$(TOP_PART_VIEWS)/ric_part_$(corner).lib)
 
 $(TOP_PNR)/4_cts.stamp: flow/top/4_cts.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(TOP_PNR)/3_place.def FORCE
@@ -316,6 +320,37 @@ doc/images/ric_top_route.png: $(TOP_PNR)/final.def flow/common/image.tcl
 
 cts-top: $(TOP_PNR)/4_cts.def
 groute-top: $(TOP_PNR)/5_grt.def
+
+# Overflow and vertical demand of the spine's bands, from the global route
+# that the detailed router takes (6_route), with the nets on the overflowing
+# edges: the south copies' mouths and the 290 um below them, the spine
+# centre, and the north copies' mouths and the 260 um below them
+CONGESTION_BANDS ?= --band south:360:960 --band centre:1580:2000 --band north:2000:2580
+congestion_bands = $(PYTHON) scripts/congestion_bands.py --report $(1) --guides $(2) --def $(3) \
+  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(TOP_PART_VIEWS)/ric_part.lef $(CONGESTION_BANDS)
+
+.PHONY: congestion-bands congestion-bands-bad
+congestion-bands: $(TOP_PNR)/6_route.def
+	$(call congestion_bands,$(TOP_PNR)/6_route.congestion.rpt,$(TOP_PNR)/6_route.guide,$(TOP_PNR)/5_grt.def) \
+	  --tsv $(TOP_PNR)/congestion_bands.tsv > $(TOP_PNR)/congestion_bands.txt; \
+	  status=$$?; cat $(TOP_PNR)/congestion_bands.txt; exit $$status
+
+# A report cut off inside an entry, and a guide file with a line of four
+# fields: each run must fail on its unparsed text
+congestion-bands-bad: $(TOP_PNR)/6_route.def
+	@mkdir -p $(BUILD)/congestion_bad
+	@head -c 2000 $(TOP_PNR)/6_route.congestion.rpt > $(BUILD)/congestion_bad/cut.rpt
+	@sed '3s/ [A-Za-z0-9]*$$//' $(TOP_PNR)/6_route.guide > $(BUILD)/congestion_bad/short.guide
+	@for run in "cut.rpt $(abspath $(TOP_PNR))/6_route.guide" "$(abspath $(TOP_PNR))/6_route.congestion.rpt short.guide"; do \
+	  set -- $$run; report=$$1; guides=$$2; \
+	  case $$report in /*) ;; *) report=$(BUILD)/congestion_bad/$$report;; esac; \
+	  case $$guides in /*) ;; *) guides=$(BUILD)/congestion_bad/$$guides;; esac; \
+	  if $(call congestion_bands,$$report,$$guides,$(TOP_PNR)/5_grt.def) > $(BUILD)/congestion_bad/run.log 2>&1; then \
+	    cat $(BUILD)/congestion_bad/run.log; echo "congestion-bands-bad: $$run did not fail"; exit 1; fi; \
+	  grep -q "^FAIL congestion bands: .*unparsed" $(BUILD)/congestion_bad/run.log \
+	    || { cat $(BUILD)/congestion_bad/run.log; echo "congestion-bands-bad: $$run failed without naming the unparsed text"; exit 1; }; \
+	  echo "congestion-bands-bad: $$(tail -1 $(BUILD)/congestion_bad/run.log | cut -c1-100), as it must"; \
+	done
 route-top: $(TOP_PNR)/final.def $(TOP_TIMING)
 gds-top: $(TOP_GDS)
 

@@ -91,11 +91,12 @@ foreach name $scripted {
 }
 set_routing_layers -signal $signal_layers
 
-# Global route
+# Global route, with the long nets on their planned layers
+apply_layer_plan
 foreach {layers adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_report_file $results/5_grt.congestion.rpt -verbose
+global_route -congestion_report_file $results/5_grt_first.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage $results/5_grt_before_repair
 
@@ -105,7 +106,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 detailed_placement
-global_route -congestion_report_file $results/5_grt.congestion.rpt -verbose
+global_route -congestion_report_file $results/5_grt_repaired.congestion.rpt -verbose
 repair_antennas $antenna_cell
 global_connect
 detailed_placement

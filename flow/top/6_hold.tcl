@@ -28,6 +28,7 @@ set before [sta::worst_slack_cmd min]
 set padded 0
 if {$before < $routed_hold_margin * 1e-9} {
   remove_fillers
+  apply_layer_plan
   global_route -start_incremental
   for {set round 0} {$round < 3} {incr round} {
     set pins {}

@@ -12,11 +12,14 @@ read_sdc_checked $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
 
-# Guides again, with the same adjustments as the global route stage
+# Guides again, with the same layer plan and adjustments as the global
+# route stage. Their congestion report and guides are kept for the band
+# report (make congestion-bands).
+apply_layer_plan
 foreach {layers adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -verbose
+global_route -verbose -congestion_report_file $results/6_route.congestion.rpt -guide_file $results/6_route.guide
 
 detailed_route -output_drc $results/6_route.drc.rpt -verbose 1 \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]

@@ -157,3 +157,59 @@ proc check_top_clock {figures} {
     flow_check skew_$view_corner [expr {$skew <= $::skew_max}] [format "%.3f ns" $skew]
   }
 }
+
+# Long vertical signal nets of the spine: nets of the top, clock and supply
+# nets aside, whose pins (partition pins and ports included) span more than
+# min_span um in y, as {name span_um}
+proc long_spine_nets {min_span} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set low Inf
+    set high -Inf
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set low [expr {min($low, $y)}]
+      set high [expr {max($high, $y)}]
+    }
+    if {$high == -Inf} continue
+    set span [expr {($high - $low) / double($dbu)}]
+    if {$span > $min_span} {
+      lappend found [list [$net getName] $span]
+    }
+  }
+  return $found
+}
+
+# The layer plan (settings.tcl), given to the router through the hook that
+# NET_LAYERS_HOOK names, which defines net_layers {layers nets}. Each stage
+# that routes gives it again, before its global route. The scripted clock
+# nets are held to htree_layers, so that no later route moves them down.
+proc apply_layer_plan {} {
+  set span $::layer_plan_span
+  if {[info exists ::env(LAYER_PLAN_SPAN)]} {
+    set span $::env(LAYER_PLAN_SPAN)
+  }
+  if {$span <= 0} {
+    puts "layer plan: none"
+    return 0
+  }
+  if {![info exists ::env(NET_LAYERS_HOOK)] || ![file readable $::env(NET_LAYERS_HOOK)]} {
+    error "layer plan: NET_LAYERS_HOOK names no readable router hook"
+  }
+  source $::env(NET_LAYERS_HOOK)
+  set planned [lmap item [long_spine_nets $span] {lindex $item 0}]
+  set nets [get_nets $planned]
+  if {[llength $nets] != [llength $planned]} {
+    error "layer plan: [llength $planned] nets planned, [llength $nets] found by name"
+  }
+  net_layers $::layer_plan_layers $nets
+  set scripted [scripted_clock_nets]
+  net_layers $::htree_layers $scripted
+  puts [format "layer plan: %d nets spanning over %.0f um on %s, %d scripted clock nets on %s" \
+    [llength $planned] $span $::layer_plan_layers [llength $scripted] $::htree_layers]
+  return [llength $planned]
+}

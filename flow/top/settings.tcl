@@ -96,6 +96,15 @@ set place_density 0.60
 set port_buffer sg13g2_buf_2
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set htree_layers Metal5-TopMetal1
+
+# Layer plan. Signal nets whose pins span more than layer_plan_span um in y
+# (the ports' wires to the parser and from the response, the scan and reset
+# nets of the far copies, the buses between the distribution and the north
+# mouths) pass the spine's congested bands without a pin there, so they
+# route on layer_plan_layers and leave Metal2 and Metal3 to the local nets.
+# The trunk and H-tree nets keep to htree_layers through every route.
+set layer_plan_span 400.0
+set layer_plan_layers Metal4-TopMetal1
 set htree_buffer sg13g2_buf_16
 set htree_trunk_buffers 3
 set pin_stack_max 3.0
