@@ -381,3 +381,46 @@ records.
      - minor
      - The estimate was restated, and power is judged on the first placed and routed netlists, not only at the end.
      - sign-off ``power`` of both levels and the goal ``power_mw`` of ``ric_top``; the breakdown by clock source (``make power-breakdown``, runs/028 and runs/031)
+
+Release 1.3.1 review
+--------------------
+
+Release 1.3.1 signs off the clock-gated design of release 1.3 on a new base
+layout of both levels, with no RTL change. The first row was found by the
+release run of 1.3 (run 032) and read against the cell library; the plan
+for 1.3.1 was then worked through case by case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SG-1
+     - With the spare flops' clock gate closed in function (enable tied low, test enable on ``scan_en``), the spare flops have no clock, and the SCD of each flop that follows one in a chain is an endpoint whose data comes from an unclocked flop: 37 in the partition and 44 in the top, in ``func`` as well as ``shift``, since the kit's SCD checks carry no ``when`` condition. ``constrained`` fails at both levels on the design, not the timer.
+     - serious
+     - The spare flops are clocked from their level's free-running clock net again and balanced in its tree; the gate and its tie leave both levels; the three pending rows are withdrawn. The floorplan check holds every spare flop's CLK to being reached from ``clk`` through buffers and inverters without inversion.
+     - ``signoff run --early`` on both placed levels, ``constrained`` 19 of 19 at each (run 033); sign-off ``constrained`` at both levels in both modes in the release run (run 036)
+   * - SG-2
+     - The plan named the north-bound buses for the south band, but they start at the spine centre and never reach it; the south band's nets are the input word on its way to the parser and the scan and reset nets.
+     - serious
+     - The congestion map of the 1.3.1 top's own route is read band by band with the nets on each band's overflowing gcells, local or passing (``make congestion-bands``). The change chosen from them is a layer plan: nets whose pins span more than 400 um route on Metal4 to TopMetal1, the clock trunk on its own layers. No floorplan blockage is used.
+     - runs/034: the nets of each band, with the port nets of the south band traced to their registers
+   * - SG-3
+     - One pair of builds can't judge the overflow change: the top's overflow moved by hundreds of tracks on a change of the partition alone, and 1.3.1 changes the partition's tree.
+     - serious
+     - The change is judged against the 1.3.1 top built without it from the same netlists and partition views, and also at three placement densities, on each band's overflow and demand and the total.
+     - runs/034: 580 to 58 tracks at the flow's density; at 0.68 and 0.75 the centre and north bands fall or stay at zero, the south band falls at 0.75 and not at 0.68 (466 to 470), which the record and the README state
+   * - Estimate
+     - The plan counted the spare flops at 0.8 mW and left out their share of the tree; the block comes to about 62.3 mW, 0.6 to 0.75 mW under the goal.
+     - minor
+     - The first routed partition's power was read before the top was built, and ``runs/signoff.csv`` was recorded again before the release run.
+     - runs/033 (14.069 mW a partition, 62.79 mW for the block before the layer plan); the release run's ``power`` and goal (run 036)
+   * - Flat timing
+     - Flat timing skipped any register that no clock reaches, so a spare flop off the clock net would drop out of its results unseen, and two bad-case targets of the own checks were built on the gate.
+     - minor
+     - The flat session stops at any register clock pin that no clock reaches; the gate's targets and cases leave; the new case ``tests/cases/spare_clock_bad`` holds a spare flop off the clock net.
+     - ``make check-spare-clock-bad`` (floorplan check) and ``make check-flat-spare-clock-bad`` (flat timing), both failing as they must (run 033)
