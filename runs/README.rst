@@ -70,6 +70,19 @@ Record  Commit   Level     Stage reached     WNS (ns)  TNS     Hold      Overflo
                            levels)
 032     20f2ad9  both      own checks        +1.692    0       +0.038    n/a        n/a    n/a
                            (flat timing)
+033     1ee3ee2  ric_part  routing, early    n/a       0       n/a       5          n/a    n/a
+                           sign-off
+033     1ee3ee2  ric_top   global route,     +2.738    0       +0.100    580        n/a    n/a
+                           no layer plan
+034     77c5553  ric_top   global route,     +2.731    0       +0.100    58         n/a    n/a
+                           layer plan
+034     77c5553  ric_part  sign-off, PASS    +1.824    0       +0.028    5          0      401,089
+034     77c5553  ric_top   sign-off, PASS    +2.731    0       +0.100    58         0      305,839
+035     77c5553  both      extra DRC rules   n/a       n/a     n/a       n/a        0      n/a
+036     ab1d7e4  ric_part  release, PASS     +1.824    0       +0.028    5          0      401,089
+036     ab1d7e4  ric_top   release, PASS     +2.731    0       +0.100    58         0      305,839
+036     ab1d7e4  both      own checks        +1.823    0       +0.028    n/a        n/a    n/a
+                           (flat timing)
 ======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
 
 Synthesis "met" is the synthesis tool's own layout estimate. Run 010 timed
@@ -83,7 +96,10 @@ overflow of its own; run 016's figures come from sign-off runs with
 From run 020 on, the area is taken with the spare cells, and the top's
 overflow is that of its last full global route. The 1.2.1 top of runs 026
 and 027 is routed by the ECO alone, which routes seven nets, so it has no
-overflow of its own.
+overflow of its own. From run 033 on, the top's overflow is that of the
+global route before detailed routing (runs/034), and the sign-off runs of
+run 034's rows are the whole recorded runs without ``--release``; the top's
+timing in rows 033 and 034 at global route is the flow's routed report.
 
 =====================================  ==============================================
 Record                                 What it decided
@@ -125,4 +141,11 @@ Record                                 What it decided
 030-margins.rst                        grid currents and global-route overflow
 031-power-1.3.rst                      power of the 1.3 layouts by clock source
 032-release-1.3.rst                    the release run of 1.3
+033-spare-flops-on-clock.rst           spare flops on the free-running tree, early
+                                       sign-off, ties fixed at the SRAM pins
+034-top-overflow-bands.rst             the top's overflow band by band, the layer
+                                       plan at three placements
+035-extra-drc-1.3.1.rst                the kit's extra DRC rules on 1.3.1, where the
+                                       deck's tiles fall
+036-release-1.3.1.rst                  the release run of 1.3.1
 =====================================  ==============================================
