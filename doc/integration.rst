@@ -33,11 +33,11 @@ end. Nothing can reach the block's grid from above.
 
 The block was signed off with exactly that feed: both ends of every strap
 held at the supply, and nothing else (``signoff/ric_top.feed.toml``). The
-static drop at the workload's power is then 0.113% at the top, and 0.043%
+static drop at the workload's power is then 0.112% at the top, and 0.046%
 in a partition fed where the top's straps cross its TopMetal1 pins. The 3%
 limit is shared as 1.0% at the top and 2.0% in a partition, since the drops
 add, and the chip's own drop up to the strap ends comes on top of both. The
-block draws 61.1 mW at the typical corner on the workload (run 032).
+block draws 62.97 mW at the typical corner on the workload (run 036).
 
 Clock
 -----
@@ -54,16 +54,16 @@ balance to the block's insertion at the ``clk`` pin:
 Corner  Taps (ns)    Spine registers     Latest register     Skew (ns)
                      mean (ns)           (ns)
 ======  ===========  ==================  ==================  ==========
-slow    1.116-1.119  2.209               2.584               0.399
-fast    0.498-0.500  0.941               1.115               0.180
+slow    1.040-1.059  2.309               2.667               0.422
+fast    0.449-0.457  0.979               1.173               0.201
 ======  ===========  ==================  ==================  ==========
 
 The figures are the release run's flat timing of both levels with
-extracted parasitics and 5% OCV (run 032, ``make check-targets`` and the
+extracted parasitics and 5% OCV (run 036, ``make check-targets`` and the
 port budgets of the top's sign-off).
 Inside the block the port registers count their budgets from the mean
 arrival, so the chip's port paths see the block as a set of registers
-clocked about 2.2 ns (slow) and 0.94 ns (fast) after ``clk``.
+clocked about 2.3 ns (slow) and 0.98 ns (fast) after ``clk``.
 
 Reset and scan
 --------------
@@ -264,6 +264,15 @@ clock and its SCD and SCE; its D and RESET_B move from the ties to the new
 logic. The ECO stages of ``flow/eco.mk`` then take the changed top through
 extraction, timing, GDS and sign-off.
 
+From release 1.3.1 every route of the top gives a layer plan first: the
+signal nets whose pins span more than 400 um in y route on Metal4 to
+TopMetal1, and the trunk and H-tree nets on Metal5 and TopMetal1
+(``apply_layer_plan`` in ``flow/top/common.tcl``, runs/034). The ECO
+scripts of ``flow/top/eco`` were written before it and do not give the
+plan; an ECO on the 1.3.1 top must call ``apply_layer_plan`` before its
+incremental route, or the router may move planned nets that it reroutes
+off their layers.
+
 Release 1.2.1 (commit dfc2624) used two spares of its top,
 ``spare_24_nand2_0`` and ``spare_24_nand2_1``, for the ERRORS clear-on-read
 (runs/026-read-clear-eco.rst). From release 1.3 that change is in the RTL,
@@ -334,7 +343,7 @@ Liberty view was written in a session of its own, from constraints without
 the input driver, so that one corner's delays never stand in another's.
 
 Both levels are built from the tree, whose RTL holds DATACOUNT from
-release 1.2 and ERRORS clear-on-read from release 1.3. Release 1.3 is a new
-layout of every layer at both levels, on the outline of release 1.2.
+release 1.2 and ERRORS clear-on-read from release 1.3. Release 1.3.1 is a
+new layout of every layer at both levels, on the outline of release 1.2.
 Release 1.1.1 (commit 22d4c86) and release 1.2.1 (commit dfc2624) build
 their ECO'd tops from their own commits.

@@ -560,21 +560,20 @@ Size
 
 The plan estimates 18,000 cells a partition and 10,000 at the top, about
 82,000 cells and 16 SRAMs in the block. As placed and routed in release
-1.3, the block holds 95,636 cells, fill, antenna diodes and macros aside
-(``make cell-count``, run 032). The spare cells include each level's spare
-clock gate:
+1.3.1, the block holds 95,419 cells, fill, antenna diodes and macros aside
+(``make cell-count``, run 036):
 
 =======================  ========  =======  =======================
 Class                    ric_part  ric_top  Block (top + 4 copies)
 =======================  ========  =======  =======================
-logic                    14,429    6,126    63,842
+logic                    14,443    6,113    63,885
 scan flops               3,623     3,277    17,769
-clock buffers and gates  796       827      4,011
-hold cells               632       508      3,036
-port buffers             179       104      820
-ties                     770       577      3,657
-spare cells              493       529      2,501
-all placed cells         20,922    11,948   95,636
+clock buffers and gates  792       791      3,959
+hold cells               570       702      2,982
+port buffers             155       78       698
+ties                     763       578      3,630
+spare cells              492       528      2,496
+all placed cells         20,838    12,067   95,419
 =======================  ========  =======  =======================
 
 Every flop of the kit has a reset pin, and a flop without a reset ties it
