@@ -20,7 +20,7 @@
     "rtl/top/ric_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 11.764, "target_ns": 11.764}],
+  "clocks": [{"port": "clk", "period_ns": 10.0, "target_ns": 10.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "ric_tb",

@@ -3,7 +3,7 @@
 
 module reset_x_tb;
 
-  localparam real PERIOD = 11.764;
+  localparam real PERIOD = 10.0;
   localparam int RESET_MIN = 4;
   localparam int IGNORED_AFTER_RELEASE = 2;
   localparam int DRAIN = 24;

@@ -9,7 +9,7 @@ if {[info exists ::env(RIC_MODE)]} {
 if {$ric_mode eq "shift"} {
     set period 40.0
 } else {
-    set period 11.764
+    set period 10.0
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.35 [get_clocks clk]
@@ -47,21 +47,22 @@ set_load 0.010 [get_ports {ch_out_valid ch_out_data}]
 # The spine inputs (sp_in_*, rst_n, scan_en, scan_in) come from top registers
 # 0.8 to 1 mm away. Outside we expect about 0.5 ns of clock to output, 1.2 ns
 # of buffered spine wire and 0.7 ns of skew, 2.4 ns in all. We give the
-# outside half the period (5.88 ns), which leaves the partition 5.53 ns after
-# uncertainty for the input buffer and the wire to a capture register
+# outside half the period (5.0 ns at 10 ns), which leaves the partition 4.65 ns
+# after uncertainty for the input buffer and the wire to a capture register
 # anywhere in the cross.
 #
 # The spine outputs (sp_out_*, scan_out) go to a top register at the spine.
 # The short wire, the scan flop's setup and the skew come to about 1.5 ns, so
-# 40% of the period (4.71 ns) is ample outside, and the partition keeps 6.71 ns
+# 40% of the period (4.0 ns) is ample outside, and the partition keeps 5.65 ns
 # for its output register's clock to output and wire.
 #
 # The chain ports (ch_out_* into the neighbour's ch_in_*) cross at most 30 um
 # of channel, so the hop is the two copies' own wiring plus the skew. At 55%
-# each copy keeps 4.94 ns, and 2 x 4.94 + 0.7 = 10.6 ns fits in the 11.41 ns
-# that the hop has after uncertainty. Two copies that meet their own budgets
-# therefore meet the hop, which an even split (2 x 5.53 + 0.7 = 11.76 ns)
-# would not.
+# each copy keeps 4.15 ns, and 2 x 4.15 + 0.7 = 9.0 ns fits in the 9.65 ns
+# that the hop has after uncertainty. The 0.65 ns left must also cover 5% OCV
+# on the clock paths that the two H-tree arms don't share (about 0.43 ns), so
+# about 0.2 ns remains. Two copies that meet their own budgets therefore meet
+# the hop, which an even split (2 x 4.65 + 0.7 = 10.0 ns) would not.
 #
 # The two ends of a chain hop hang on different H-tree arms, so most of a 5 ns
 # insertion is not common to both and 5% OCV takes about 0.25 ns of hold
@@ -72,8 +73,8 @@ set_load 0.010 [get_ports {ch_out_valid ch_out_data}]
 #
 # sp_in_valid and ch_in_valid also enable the clock gates of the input and
 # chain word registers. A gate sits about 1.4 ns early in the partition's
-# tree, so its latch setup leaves about 4.1 ns inside for sp_in_valid and
-# 3.2 ns for ch_in_valid, both well above what a port-side gate needs. The
+# tree, so its latch setup leaves about 3.2 ns inside for sp_in_valid and
+# 2.7 ns for ch_in_valid, both well above what a port-side gate needs. The
 # budgets above therefore stand for these ports too.
 set spine_in_share 0.50
 set spine_out_share 0.40

@@ -9,7 +9,7 @@ if {[info exists ::env(RIC_MODE)]} {
 if {$ric_mode eq "shift"} {
     set period 40.0
 } else {
-    set period 11.764
+    set period 10.0
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.35 [get_clocks clk]

@@ -13,7 +13,7 @@
     "rtl/part/ric_part_update.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 11.764, "target_ns": 11.764}],
+  "clocks": [{"port": "clk", "period_ns": 10.0, "target_ns": 10.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "ric_tb",

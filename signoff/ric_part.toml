@@ -69,7 +69,7 @@ load_ff = 40
 [[timing.port]]
 name = "ch_in_*"
 modes = ["func"]
-input_ns = [-0.25, 6.47]
+input_ns = [-0.25, 5.5]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
