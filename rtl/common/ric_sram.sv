@@ -1,6 +1,7 @@
 // Single-port 2048x64 SRAM macro with BIST off and every bit written
 module ric_sram (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        mem_en,
   input  logic        write_en,
   input  logic        read_en,
@@ -28,5 +29,21 @@ module ric_sram (
     .A_BIST_DIN  (64'd0),
     .A_BIST_BM   (64'd0)
   );
+
+`ifndef SYNTHESIS
+  // One access a cycle
+  // The power figures count a read or a write for each enabled edge, so a
+  // read never comes with a write and neither comes without the enable.
+  logic reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen_q <= reset_seen_q | (rst_n === 1'b0);
+  end
+
+  access_check: assert property (@(posedge clk)
+      reset_seen_q |-> !(read_en && write_en) && ((read_en || write_en) == mem_en))
+    else $error("SRAM enables break the one-access rule (mem_en %b, read_en %b, write_en %b)",
+                mem_en, read_en, write_en);
+`endif
 
 endmodule
