@@ -97,6 +97,7 @@ foreach inst $srams {
       $buffer swapMaster [[ord::get_db] findMaster $master]
       estimate_parasitics -placement
       set lead [expr {$mean - [sram_clock_arrival $inst]}]
+      if {[sram_clock_slew $inst] > $sram_clock_slew_limit} continue
       lappend tried [list [expr {abs($lead - $sram_clock_lead)}] $driver $net $master $lead]
       if {abs($lead - $sram_clock_lead) <= $sram_clock_lead_tolerance} break
     }
@@ -119,6 +120,9 @@ detailed_placement
 estimate_parasitics -placement
 set leads_ok [expr {[tcl::mathfunc::min {*}$leads] >= $lead_low && [tcl::mathfunc::max {*}$leads] <= $lead_high}]
 flow_check sram_clock_lead $leads_ok [format "%s ns, wanted %.2f to %.2f" [lmap lead $leads {format %.3f $lead}] $lead_low $lead_high]
+set slews [lmap inst $srams {sram_clock_slew $inst}]
+flow_check sram_clock_slew [expr {[tcl::mathfunc::max {*}$slews] <= $sram_clock_slew_limit}] \
+  [format "%s ns, at most %.2f" [lmap slew $slews {format %.3f $slew}] $sram_clock_slew_limit]
 
 # Port budgets against the built tree
 set ::clock_tree_built 1

@@ -48,6 +48,13 @@ if {$corner eq "slow"} {
 } else {
   puts "SRAM clock lead at $corner: $lead_text"
 }
+set slews [lmap inst [find_srams $sram_master] {sram_clock_slew $inst}]
+set slew_text [format "%s ns, at most %.2f" [lmap slew $slews {format %.3f $slew}] $sram_clock_slew_limit]
+if {$corner eq "slow"} {
+  flow_check sram_clock_slew [expr {[tcl::mathfunc::max {*}$slews] <= $sram_clock_slew_limit}] $slew_text
+} else {
+  puts "SRAM clock slew at $corner: $slew_text"
+}
 set clock_pins [get_pins -hierarchical */CLK -filter "is_register_clock"]
 set arrivals [lmap pin $clock_pins {pin_arrival $pin}]
 puts [format "register clock arrival at %s: %.3f to %.3f ns over %d pins" $corner \

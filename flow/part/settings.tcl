@@ -109,12 +109,16 @@ set port_buffer sg13g2_buf_2
 set cts_cluster_size 8
 set cts_max_skew 0.15
 
-# Each SRAM is clocked 0.2 to 0.4 ns ahead of its registers at the slow
-# corner. The tree aims at the middle of that range, because routing has
-# moved the lead by up to 0.11 ns either way from its estimate after the tree.
-set sram_clock_lead 0.30
+# Each SRAM is clocked 0.40 to 0.62 ns ahead of its registers at the slow
+# corner. The block's skew is the largest lead plus a few ps, so the top of
+# the range keeps it under 0.7 ns. The tree aims below the middle, because
+# routing has added 0.04 to 0.07 ns to the estimate after the tree at 10 ns.
+set sram_clock_lead 0.50
 set sram_clock_lead_tolerance 0.04
-set sram_clock_lead_range {0.2 0.4}
+set sram_clock_lead_range {0.40 0.62}
+# Slew at each SRAM clock pin at the slow corner. The read and the data-input
+# hold of the SRAM both grow with it.
+set sram_clock_slew_limit 0.15
 set sram_clock_tries 30
 set sram_clock_tap sg13g2_buf_8
 # Pin buffer sizes tried with each source. The delay cell fills the gap

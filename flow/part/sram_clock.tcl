@@ -43,3 +43,7 @@ proc mean_arrival {pins} {
 proc sram_clock_arrival {inst} {
   pin_arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "name == A_CLK"]
 }
+
+proc sram_clock_slew {inst} {
+  get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == A_CLK"] slew_max
+}
