@@ -457,11 +457,16 @@ proc share_ties {max_fanout max_distance {plan_distance {}} {checked 1}} {
       [dict get $data distance] [dict get $data beyond] [expr {$radius / double($dbu)}]]
   }
   set beyond [tcl::mathop::+ 0 {*}[lmap {value data} $summary {dict get $data beyond}]]
+  set farthest [tcl::mathfunc::max 0.0 {*}[lmap {value data} $summary {dict get $data distance}]]
   if {!$checked} {
     return $summary
   }
-  flow_check tie_reach [expr {$beyond == 0}] \
-    [format "%d constant pins beyond %.1f um of their tie" $beyond [expr {$radius / double($dbu)}]]
+
+  # Clusters are planned inside the plan distance, but a pin with no free site
+  # that near gets the nearest one, so the bound is the full distance
+  flow_check tie_reach [expr {$farthest <= $max_distance}] \
+    [format "farthest pin %.1f um from its tie, against %.1f um; %d pins beyond the plan's %.1f um" \
+      $farthest $max_distance $beyond [expr {$radius / double($dbu)}]]
 
   set lost {}
   foreach name $synchronizers {
