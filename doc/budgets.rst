@@ -23,9 +23,8 @@ the tree is built it adds ``-reference_pin`` with the register whose
 arrival is nearest the mean at every corner, for example
 ``g_bank[3].u_bank.wdata_q[18]$_DFF_P_/CLK`` at the slow corner in the
 partition's sign-off of run 014. The partition's own insertion delay is therefore
-charged to neither side. Because the four taps arrive within a few
-picoseconds of each other (README, targets), one reference serves all four
-copies.
+charged to neither side. Because the four taps arrive within 20 ps of
+each other (README, targets), one reference serves all four copies.
 
 Clock
 -----
@@ -36,7 +35,7 @@ late) on cells and nets.
 =====  ===========  =================  ================
 Mode   Period (ns)  Setup uncertainty  Hold uncertainty
 =====  ===========  =================  ================
-func   11.764       0.35 ns            0.05 ns
+func   10.000       0.35 ns            0.05 ns
 shift  40.000       0.35 ns            0.05 ns
 =====  ===========  =================  ================
 
@@ -52,19 +51,19 @@ are driven by the ``X`` output of the cell named.
 =============  =================================  =====  ========  ========  =========  =========  ==============
 Group          Ports                              Share  func max  func min  shift max  shift min  Driver or load
 =============  =================================  =====  ========  ========  =========  =========  ==============
-spine inputs   ``sp_in_valid``, ``sp_in_data``,   50%    5.882     0         20.000     0          sg13g2_buf_4
+spine inputs   ``sp_in_valid``, ``sp_in_data``,   50%    5.000     0         20.000     0          sg13g2_buf_4
                ``sp_in_side``
-reset          ``rst_n``                          50%    5.882     0         20.000     0          sg13g2_buf_4
-scan inputs    ``scan_en``, ``scan_in``           50%    5.882     0         20.000     0          sg13g2_buf_4
-spine outputs  ``sp_out_valid``, ``sp_out_data``  40%    4.706     0         16.000     0          40 fF
-scan outputs   ``scan_out``                       40%    4.706     0         16.000     0          40 fF
-chain inputs   ``ch_in_valid``, ``ch_in_data``    55%    6.470     -0.250    22.000     -0.250     sg13g2_buf_4
-chain outputs  ``ch_out_valid``, ``ch_out_data``  55%    6.470     0         22.000     0          10 fF
+reset          ``rst_n``                          50%    5.000     0         20.000     0          sg13g2_buf_4
+scan inputs    ``scan_en``, ``scan_in``           50%    5.000     0         20.000     0          sg13g2_buf_4
+spine outputs  ``sp_out_valid``, ``sp_out_data``  40%    4.000     0         16.000     0          40 fF
+scan outputs   ``scan_out``                       40%    4.000     0         16.000     0          40 fF
+chain inputs   ``ch_in_valid``, ``ch_in_data``    55%    5.500     -0.250    22.000     -0.250     sg13g2_buf_4
+chain outputs  ``ch_out_valid``, ``ch_out_data``  55%    5.500     0         22.000     0          10 fF
 clock          ``clk``                            none   none      none      none       none       sg13g2_buf_4
 =============  =================================  =====  ========  ========  =========  =========  ==============
 
-Each maximum is the share times the period (for example 0.55 x 11.764 =
-6.470 ns). The shares are fractions of the period, so they hold in both modes,
+Each maximum is the share times the period (for example 0.55 x 10.000 =
+5.500 ns). The shares are fractions of the period, so they hold in both modes,
 and nothing in them depends on where a copy is placed or how it is oriented.
 The outside share carries the clock to output of the far register, its wire
 and the skew between the two ends, which may be up to the block's 0.7 ns.
@@ -73,31 +72,34 @@ Spine inputs. ``sp_in_*`` and ``rst_n`` come from top registers 0.8 to 1 mm
 away along the spine, and the scan inputs come up the same spine from the
 top's ports. Outside we expect about 0.5 ns of
 clock to output, 1.2 ns of buffered spine wire and 0.7 ns of skew, 2.4 ns in
-all. Half the period (5.882 ns) leaves 3.5 ns of margin on that estimate,
-and the copy keeps 11.764 - 5.882 - 0.35 = 5.532 ns for its input buffer and
+all. Half the period (5.000 ns) leaves 2.6 ns of margin on that estimate,
+and the copy keeps 10.000 - 5.000 - 0.35 = 4.650 ns for its input buffer and
 the wire to a capture register anywhere in the cross.
 
 Spine outputs. ``sp_out_*`` and ``scan_out`` go to a top register at the
 spine. The short wire, the scan flop's setup and the skew come to about
-1.5 ns, so 40% (4.706 ns) is ample outside. The copy keeps 11.764 - 4.706 -
-0.35 = 6.708 ns for its output register's clock to output and the wire to the
+1.5 ns, so 40% (4.000 ns) is ample outside. The copy keeps 10.000 - 4.000 -
+0.35 = 5.650 ns for its output register's clock to output and the wire to the
 pin. The 40 fF load stands for up to 200 um of wire to the spine register.
 
 Chain ports. ``ch_out_*`` of one copy drives ``ch_in_*`` of its column
 neighbour across at most 30 um of channel, so a hop is the two copies' own
-wiring plus the skew. At 55% each copy keeps 11.764 - 6.470 - 0.35 = 4.944 ns,
-and the hop needs 2 x 4.944 + 0.7 = 10.59 ns of the 11.414 ns that it has
-after uncertainty. Two copies that meet their own budgets therefore meet the
-hop. An even split would not, since 2 x 5.532 + 0.7 = 11.764 ns. The 10 fF
-load stands for the channel wire and the neighbour's input buffer.
+wiring plus the skew. At 55% each copy keeps 10.000 - 5.500 - 0.35 =
+4.150 ns, and the hop needs 2 x 4.150 + 0.7 = 9.000 ns of the 9.650 ns that
+it has after uncertainty. The 0.65 ns left must also cover 5% OCV on the clock
+paths that the two copies don't share, about 0.43 ns for a tree at the
+5.1 ns insertion limit (doc/plan.rst, Clock), which leaves about 0.2 ns.
+Two copies that meet their own budgets therefore meet the hop. An even
+split would not, since 2 x 4.650 + 0.7 = 10.000 ns. The 10 fF load stands
+for the channel wire and the neighbour's input buffer.
 
 Chain hold. The two ends of a hop hang on different arms of the H-tree, so
-most of an insertion of up to 5 ns is not common to launch and capture. With
-5% OCV on that part the fast corner loses about 0.25 ns of hold margin, and
-the short channel wire adds nothing to cover it. ``ch_in_*`` therefore has a
-minimum input delay of -0.25 ns, so every copy pads its own chain inputs. The
-spine inputs keep 0, because the top's clock to output and 0.8 mm of buffered
-wire already cover the same amount.
+most of an insertion of up to 5.1 ns is not common to launch and capture.
+With 5% OCV on that part the fast corner loses about 0.25 ns of hold
+margin, and the short channel wire adds nothing to cover it. ``ch_in_*``
+therefore has a minimum input delay of -0.25 ns, so every copy pads its own
+chain inputs. The spine inputs keep 0, because the top's clock to output and
+0.8 mm of buffered wire already cover the same amount.
 
 Shift mode uses the same shares at 40 ns, which gives 20.000, 16.000 and
 22.000 ns. The chain inputs keep -0.25 ns, since hold does not scale with the
@@ -123,7 +125,11 @@ The input delay is 4.7 ns because the FEQ's symbol buffer abuts the block,
 and the output delay is 5.3 ns because the trellis decoder sits across a
 channel. These are the chip's figures and are taken as given. The scan ports
 share them. In shift the budget is 10 ns in and out, a quarter of the 40 ns
-period, which is a smaller share than either functional budget.
+period, which is a smaller share than either functional budget. The
+delays count from the mean clock arrival, so at 10.000 ns an input register
+has 10.000 - 4.7 - 0.35 = 4.95 ns from its port and an output register
+10.000 - 5.3 - 0.35 = 4.35 ns to its port, each less only its own clock's
+offset from the mean.
 
 ``rst_n`` is asynchronous and only reaches the two-stage reset synchronizer.
 It has no clocked budget. ``set_max_delay 5.0 -ignore_clock_latency`` bounds
@@ -210,6 +216,15 @@ and ``scan_in`` read 0.194 ns there in run 017. The chain hops keep
 carries on its chain inputs covers the unshared clock path in every placement.
 Hold slack is the same in both modes to within 1 ps, since the period does not
 enter a hold check.
+
+These figures were taken at release 1.1's period of 11.764 ns, and the
+check has not been run at 10.000 ns. On the same netlists and parasitics
+every setup figure of mode ``func`` would be 1.764 ns lower, because each
+path runs either between two registers or to a top port whose delay does
+not change. The smallest would be +0.581 ns on ``scan_out`` of ``u_part2``
+and the chain hops would keep about +6.56 ns. Hold and the figures of mode
+``shift`` don't depend on the functional period. Release 2.0's own figures
+come from the same check on its layouts.
 
 The check covers the slow and fast corners only. Each session also reports
 hold at the slow corner and setup at the fast corner, and those are not

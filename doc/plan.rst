@@ -100,15 +100,39 @@ the RTL is kept beside it in rtl/part/ric_part.sv.
 SRAM read budget
 ----------------
 
-The read path binds the partition's timing. At the slow corner the SRAM gives
-read data 9.00 to 9.15 ns after its clock into 1 to 20 fF (kit Liberty),
-9.45 to 9.61 ns with the 5% late derate. The period is 11.764 ns less
-0.35 ns of setup uncertainty, and the scan flop's setup costs about 0.3 ns,
-which leaves about 1.5 ns for the wire into the capture register and for
-clock skew. We therefore place a capture register beside every read-data pin,
-with at most a 2:1 select in front, and clock each SRAM 0.2 to 0.4 ns ahead
-of the registers around it. The early clock adds to that margin and also
-takes up part of the SRAM inputs' hold requirement of 0.85 to 1.05 ns.
+The SRAM read binds the partition's timing, and with it the speed grade. At
+the slow corner the SRAM gives read data 9.04 ns after its clock with run
+036's clock slew and load at the pin (0.08 ns, 8 fF), and up to 9.29 ns at
+the largest slew and load of its table (kit Liberty). With the 5% late
+derate that is 9.50 to 9.75 ns. The capture register is a scan flop with a
+setup of about 0.34 ns, and the setup uncertainty is 0.35 ns, so at run
+036's slew and load a read whose SRAM is clocked with its registers needs
+about 10.2 ns, more than the 10.000 ns period. A one-cycle read therefore
+needs the SRAM clocked early. We place a capture register beside every
+read-data pin, with at most a 2:1 select in front, and clock each SRAM
+ahead of the registers around it.
+
+In release 1.3.1 each SRAM is clocked 0.31 to 0.33 ns ahead of the mean of
+its registers, and the read is the partition's worst path, +1.824 ns at
+11.764 ns in run 036, which leaves +0.060 ns at 10.000 ns on the same
+layout. The lead counts against the block's skew limit of 0.7 ns, of which
+run 036 used 0.422 ns at the slow corner, so the lead can grow by about
+0.25 ns. That brings the read to about +0.3 ns and puts the fastest
+one-cycle read near 9.7 ns. A faster grade would need a two-cycle read.
+
+The lead and its bounds are set in flow/part/settings.tcl
+(``sram_clock_lead`` and ``sram_clock_lead_range``), and the flow checks
+every SRAM against the bounds after the tree and on the routed layout.
+Release 1.3.1 aimed at 0.30 ns within 0.2 to 0.4 ns. At 10.000 ns the
+tree aims at 0.50 ns within 0.40 to 0.62 ns (runs/039), since the block's
+skew comes out at the largest lead plus a few picoseconds.
+
+The early clock also adds hold margin at the SRAM inputs, whose worst was
++0.028 ns at the fast corner in run 036. At the slow corner the SRAM's
+data-input hold is 1.03 to 1.21 ns for fast data edges, and both the hold
+and the read grow with the slew at the clock pin. The branch of the tree
+that makes the lead therefore also bounds that slew, to 0.15 ns at the
+slow corner (``sram_clock_slew_limit``).
 
 Floorplan
 ---------
@@ -176,32 +200,50 @@ and a die of 3528.48 x 3220.56 um in release 1.2, with column channels of
 Clock
 -----
 
-There is one clock, ``clk``. Mode ``func`` runs it at 11.764 ns and mode
-``shift`` at 40 ns with ``scan_en`` high. ``clk`` enters at the spine's south
-end, and a buffered trunk takes it up the spine to the root at the spine's
-centre. A scripted H-tree on Metal5 and TopMetal1 runs from the root to one
-tap on each partition's spine edge, at the channel mouth, with its buffers and
-wires placed by script so that the four branches are equal by construction.
-Each partition builds its own tree from its tap, and the top's own registers
-hang off the root, balanced to the partitions' mean insertion.
+There is one clock, ``clk``. Mode ``func`` runs it at 10.000 ns, the 100 MHz
+grade of release 2.0, and mode ``shift`` at 40 ns with ``scan_en`` high.
+Release 1.3.1 is the 85 MHz grade at 11.764 ns, and it builds from its own
+commit (ab1d7e4).
 
-================================  ========  ==============
-Item                              Target    First estimate
-================================  ========  ==============
-insertion to any flop or SRAM     5.1 ns    3.4 to 4.2 ns
-four tap arrivals, both corners   60 ps     equal branches
-skew across the block             0.7 ns    0.3 + 0.4 ns
-================================  ========  ==============
+``clk`` enters at the spine's south end, and a trunk of three buffers takes
+it up the spine to the root at the spine's centre. A scripted H-tree on
+Metal5 and TopMetal1 runs from the root to one tap on each partition's spine
+edge, at the channel mouth, with its buffers and wires placed by script so
+that the four branches are equal by construction. The root drives a bar
+across the spine's middle row, which drives one buffer at each spine edge,
+and each edge buffer drives the tap buffers of its column. Each partition
+builds its own tree from its tap, and the top's own registers hang off the
+root, balanced to the partitions' mean insertion.
 
-The SRAMs' early clock counts against the block's skew, so the skew budget
-is split as at most 0.4 ns of SRAM lead and at most 0.3 ns of spread among
-the registers.
+================================  ========  ===============================
+Item                              Target    Release 1.3.1 (run 036)
+================================  ========  ===============================
+insertion to any flop or SRAM     5.1 ns    2.667 ns slow, 1.173 ns fast
+four tap arrivals, both corners   60 ps     20 ps slow, 9 ps fast
+skew across the block             0.7 ns    0.422 ns slow, 0.201 ns fast
+================================  ========  ===============================
 
-The chain hops join leaves of different H-tree arms, so most of their clock
-path is not common to both ends, and 5% OCV takes about 0.25 ns of hold
-margin there at the fast corner. The partition's constraints give the chain
-inputs a minimum input delay that covers it, so every copy carries its own
-hold buffers on those inputs.
+The SRAMs' early clock counts against the block's skew. In run 036 the
+widest spread at the slow corner runs from an SRAM clock pin to a register,
+so the skew limit is what bounds the lead (SRAM read budget).
+
+The chain hops join two partitions of one column, whose clock paths are
+common only up to the column's edge buffer. In run 036 the clock leaves
+that buffer 0.86 ns after the port at the slow corner (0.82 ns without the
+late derate) and 0.37 ns at the fast corner. The tap buffer and the
+partition's own tree belong to one end only, and 5% OCV on them counts
+against the hop, late at one end and early at the other. A tree at the
+5.1 ns insertion limit leaves each end about 4.3 ns of its own (5.1 ns less
+about 0.8 ns of common path), which costs 2 x 0.05 x 4.3 = 0.43 ns of setup
+margin. Run 036's tree, at 2.667 ns, leaves about 1.8 ns unshared and costs
+about 0.18 ns. The setup budget of the hop takes the 0.43 ns of the limit
+(Timing budgets).
+
+For hold the partition's constraints give the chain inputs a minimum input
+delay of -0.25 ns, so every copy carries its own hold buffers on those
+inputs. That covers 5% OCV on up to 2.5 ns of unshared path at the fast
+corner, where the whole insertion was 1.173 ns in run 036, and it does not
+depend on the period.
 
 Power
 -----
@@ -215,19 +257,49 @@ must stay within the technology LEF's DC current limits. Each rail in the
 partition's arm meets two TopMetal1 straps of its net, so that no single via
 stack carries a whole rail's current.
 
-Most of the block's switching is in its clock pins, so registers that take
-a new value at most one cycle in four are clocked through a gate of their
-own (``ric_clock_gate``). The gate's enable comes straight from a register,
-such as a valid bit or a ring's slot pointer, because it is a latch setup
-path that ends early in the tree. The exceptions are the partition's input
-and chain word gates, whose enables are the valid ports. The update's
-operand delay lines are rings of slots, each slot written one cycle in N
-through its own gate and read in the cycle before it is written again. The
-output words are gated around their valid and load zero after each word,
-since the merges OR them. MAC accumulators and products work in every cycle
-of a tone and stay on the free-running clock, as do the top's port and
-output registers, which take a word in nearly every cycle. The spare flops
-hang on one gate per level that opens only in shift.
+Most of the standard cells' switching is in their clock pins, so registers
+that take a new value at most one cycle in four are clocked through a gate
+of their own (``ric_clock_gate``). The gate's enable comes straight from a
+register, such as a valid bit or a ring's slot pointer, because it is a
+latch setup path that ends early in the tree. The exceptions are the
+partition's input and chain word gates, whose enables are the valid ports.
+The update's operand delay lines are rings of slots, each slot written one
+cycle in N through its own gate and read in the cycle before it is written
+again. The output words are gated around their valid and load zero after
+each word, since the merges OR them. MAC accumulators and products work in
+every cycle of a tone and stay on the free-running clock, as do the top's
+port and output registers, which take a word in nearly every cycle. The
+spare flops are clocked from each level's free-running clock and balanced
+in its tree. Behind a gate that is closed in function, a spare flop would
+feed the next scan input from an unclocked flop.
+
+The SRAMs' accesses are a large part of the block's power. The typical
+Liberty gives 122.4 pJ a read and 155.4 pJ a write, as the clock pin's
+energy under conditions on ``A_MEN``, ``A_REN`` and ``A_WEN``. In run
+036's workload activity each SRAM reads in 10.4% of the cycles and writes
+in another 10.4% (``A_MEN`` is high 20.8% of the time), so its accesses take
+0.104 x (122.4 + 155.4) = 28.9 pJ a cycle, which is 2.46 mW at 85 MHz and
+2.89 mW at 100 MHz.
+
+Sign-off's power check weighs each of those conditions as if the three pins
+were independent. It puts a read at 0.208 x 0.104 x 0.896 = 1.9% of the
+cycles instead of 10.4%, and a write the same, so it leaves out about
+2.0 mW of every SRAM at 85 MHz, about 31 mW for the block. The RTL never
+enables a read together with a write, nor either without ``A_MEN``, and an
+assertion in the SRAM wrapper (``ric_sram``) holds that rule. Every enabled
+edge is then exactly one read or one write. scripts/sram_power.py counts
+them from the workload's activity, multiplies the counts by the Liberty's
+energies and gives the difference to the check's own figure as the SRAM's
+``power.macro_mw`` in each level's sign-off configuration, so that power,
+static IR and the grid currents all include it.
+
+The power goal of release 2.0 on the workload at the typical corner is
+1.02 x 100/85 of release 1.3.1's corrected figure, which is measured on
+1.3.1's own layouts with only the sign-off configuration changed. Power
+scales with the clock, so the goal allows 2% more energy a tone for the
+upsizing and buffering that the faster clock brings. From the figures above
+1.3.1's 62.97 mW becomes about 94 mW, which puts the goal near 113 mW. Both
+are estimates until the derivation has run on the layouts.
 
 Timing budgets
 --------------
@@ -235,27 +307,56 @@ Timing budgets
 ================  ============  ===============================================
 Mode              Ports         Budget
 ================  ============  ===============================================
-func              in_*          input delay 4.7 ns max, 0 ns min, from the mean
-                                clock arrival
+func              in_*          input delay 4.7 ns max, 0 ns min
 func              out_*         output delay 5.3 ns max, 0 ns min
 func              rst_n         asynchronous, set_max_delay 5.0 ns
 shift             all ports     10 ns in and out
 ================  ============  ===============================================
 
-Ports are driven by sg13g2_buf_4 and outputs see 40 fF. The partition's port
-budgets are derived in constraints/ric_part.sdc from the floorplan, as one set
-that holds in all four placements.
+Ports are driven by sg13g2_buf_4 and outputs see 40 fF. Every delay counts
+from the mean clock arrival at the registers of its level, so only a
+register's own offset from that mean counts against it. At 10.000 ns an
+input register of the top has 10.000 - 4.7 - 0.35 = 4.95 ns from its port,
+less the time by which its clock comes before the mean. An output register
+has 10.000 - 5.3 - 0.35 = 4.35 ns to its port, less the time by which its
+clock comes after the mean. The chip's delays don't scale with the period,
+so these paths lose the whole 1.764 ns against the 6.71 and 6.11 ns of
+release 1.3.1.
 
-Two partition inputs also enable clock gates: ``sp_in_valid`` those of the
-input word and side band, ``ch_in_valid`` that of the chain word. A gate's
-clock arrives about 1.4 ns before the registers' mean, so its latch setup
-ends that much earlier than a register's. With 50% of the period outside
-on the spine inputs and 55% on the chain inputs, that leaves about 4.1 ns
-and 3.2 ns inside for the input buffer, the wire and the latch, which a gate
-placed beside its port needs only a fraction of. The same 1.4 ns is hold
-margin at these gates, so the chain inputs' -0.25 ns minimum input delay
-needs no padding there. The layout reads 3.1 to 4.1 ns of setup slack on
-these paths (runs/029).
+The partition's port budgets are fractions of the period, derived in
+constraints/ric_part.sdc from the floorplan as one set that holds in all
+four placements (doc/budgets.rst has every port). The outside share is the
+port's input or output delay, and the copy keeps the rest of the cycle less
+0.35 ns of uncertainty.
+
+===============  =====  =============  =============
+Ports            Share  Outside (ns)   Inside (ns)
+===============  =====  =============  =============
+spine inputs     50%    5.000          4.650
+spine outputs    40%    4.000          5.650
+chain ports      55%    5.500          4.150
+===============  =====  =============  =============
+
+A chain hop is the wiring of two copies across at most 30 um of channel,
+plus the skew between them. Each copy keeps 4.15 ns, and
+2 x 4.15 + 0.7 = 9.0 ns of the 9.65 ns that the hop has after uncertainty.
+The 0.65 ns left must also cover the 0.43 ns that 5% OCV takes on the clock
+paths that the two ends don't share (Clock), which leaves about 0.2 ns. An
+even split of the cycle would not fit, since 2 x 4.65 + 0.7 = 10.0 ns.
+
+Three clock gates take their enable straight from a partition input.
+``u_in_data_gate`` and ``u_in_side_gate`` are enabled by ``sp_in_valid``
+and ``u_chain_data_gate`` by ``ch_in_valid``, and placement puts each within
+30 um of its port. A gate's clock arrives about 1.4 ns before the
+registers' mean, so its latch setup ends that much earlier than a
+register's. That leaves 10.000 - 5.0 - 0.35 - 1.4 = 3.25 ns inside for the
+two spine gates and 10.000 - 5.5 - 0.35 - 1.4 = 2.75 ns for the chain gate,
+for the input buffer, the wire and the latch. A gate beside its port needs
+only a fraction of that. Run 029 read 3.1 to 4.1 ns of setup slack on these
+paths at 11.764 ns, and with the period and the input delays scaled the
+same layout would read about 2.3 to 3.2 ns. The same 1.4 ns is hold margin
+at these gates, so the chain inputs' -0.25 ns minimum input delay needs no
+padding there.
 
 Sizes
 -----
