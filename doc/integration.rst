@@ -267,11 +267,11 @@ extraction, timing, GDS and sign-off.
 From release 1.3.1 every route of the top gives a layer plan first: the
 signal nets whose pins span more than 400 um in y route on Metal4 to
 TopMetal1, and the trunk and H-tree nets on Metal5 and TopMetal1
-(``apply_layer_plan`` in ``flow/top/common.tcl``, runs/034). The ECO
-scripts of ``flow/top/eco`` were written before it and do not give the
-plan; an ECO on the 1.3.1 top must call ``apply_layer_plan`` before its
-incremental route, or the router may move planned nets that it reroutes
-off their layers.
+(``apply_layer_plan`` in ``flow/top/common.tcl``, runs/034). The ECO's
+routing stage (``flow/top/eco/apply_patch.tcl``) gives the same plan once
+the patch is applied and before its incremental route, so a net that the
+patch adds or stretches past the span is planned too, and
+``TOP_LAYER_PLAN_SPAN`` sets the span there as it does for the top.
 
 Release 1.2.1 (commit dfc2624) used two spares of its top,
 ``spare_24_nand2_0`` and ``spare_24_nand2_1``, for the ERRORS clear-on-read

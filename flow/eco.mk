@@ -82,6 +82,10 @@ $(ECO_SYNTH)/ric_top.v: $(ECO_SYNTH)/inputs.sha256
 
 ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_SCRIPTS := $(TOP_SCRIPTS) flow/top/eco/eco.tcl
+# The stages that route give the top's layer plan first (flow/top/common.tcl),
+# with its hook and TOP_LAYER_PLAN_SPAN. That file also reads the partition's
+# timing views.
+ECO_ROUTE_INPUTS := $(TOP_LATE_SCRIPTS) flow/top/eco/eco.tcl $(PART_TIMING_VIEWS)
 ECO_PART_LEF := $(TOP_PART_VIEWS)/ric_part.lef
 ECO_HOLD_ENV = $(TOP_LATE_ENV) $(foreach corner,$(TOP_CORNERS),SPEF_$(corner)=$(abspath $(ECO_PNR))/1_patch_$(corner).spef) \
   IN_DB=$(abspath $(ECO_PNR))/1_patch.odb
@@ -108,11 +112,11 @@ $(ECO_PATCH) $(ECO_USED_SPARES) &: $(ECO_PNR)/0_derive.stamp
 eco-patch: $(ECO_PATCH)
 
 # Stage 1: the patch, routed net by net
-$(ECO_PNR)/1_patch.stamp: flow/top/eco/apply_patch.tcl $(ECO_SCRIPTS) $(ECO_PATCH) $(ECO_START).def FORCE
-	$(call pnr_stamp,METAL_ONLY=1)
+$(ECO_PNR)/1_patch.stamp: flow/top/eco/apply_patch.tcl $(ECO_ROUTE_INPUTS) $(ECO_PATCH) $(ECO_START).def FORCE
+	$(call pnr_stamp,$(TOP_LATE_ENV) METAL_ONLY=1)
 
 $(ECO_PNR)/1_patch.odb $(ECO_PNR)/1_patch.def &: $(ECO_PNR)/1_patch.stamp
-	$(call stage,$(ECO_PNR),top/eco,apply_patch,STAGE=1_patch METAL_ONLY=1 PATCH=$(abspath $(ECO_PATCH)) \
+	$(call stage,$(ECO_PNR),top/eco,apply_patch,$(TOP_LATE_ENV) STAGE=1_patch METAL_ONLY=1 PATCH=$(abspath $(ECO_PATCH)) \
 	  IN_DB=$(abspath $(ECO_START)).odb,1_patch)
 
 # Stage 2: a hold report on the patched layout
@@ -153,11 +157,11 @@ endef
 $(ECO_PNR)/1_patch.sites: $(ECO_PATCH) $(ECO_START).def flow/top/eco/place_patch.py $(ECO_PNR)/patch.checked
 	$(call eco_sites,$(ECO_PATCH),$(ECO_START).def)
 
-$(ECO_PNR)/1_patch.stamp: flow/top/eco/apply_patch.tcl $(ECO_SCRIPTS) $(ECO_PATCH) $(ECO_PNR)/1_patch.sites $(ECO_START).def FORCE
-	$(call pnr_stamp)
+$(ECO_PNR)/1_patch.stamp: flow/top/eco/apply_patch.tcl $(ECO_ROUTE_INPUTS) $(ECO_PATCH) $(ECO_PNR)/1_patch.sites $(ECO_START).def FORCE
+	$(call pnr_stamp,$(TOP_LATE_ENV))
 
 $(ECO_PNR)/1_patch.odb $(ECO_PNR)/1_patch.def &: $(ECO_PNR)/1_patch.stamp
-	$(call stage,$(ECO_PNR),top/eco,apply_patch,STAGE=1_patch PATCH=$(abspath $(ECO_PATCH)) \
+	$(call stage,$(ECO_PNR),top/eco,apply_patch,$(TOP_LATE_ENV) STAGE=1_patch PATCH=$(abspath $(ECO_PATCH)) \
 	  SITES=$(abspath $(ECO_PNR))/1_patch.sites IN_DB=$(abspath $(ECO_START)).odb,1_patch)
 
 # Stage 2: hold on the patched layout, and a patch of delay cells if it misses the margin
@@ -172,11 +176,11 @@ $(ECO_PNR)/2_hold.patch: $(ECO_PNR)/2_hold.stamp
 $(ECO_PNR)/2_hold.sites: $(ECO_PNR)/2_hold.patch $(ECO_PNR)/1_patch.def flow/top/eco/place_patch.py
 	$(call eco_sites,$<,$(ECO_PNR)/1_patch.def)
 
-$(ECO_PNR)/3_hold.stamp: flow/top/eco/apply_patch.tcl $(ECO_SCRIPTS) $(ECO_PNR)/2_hold.patch $(ECO_PNR)/2_hold.sites $(ECO_PNR)/1_patch.def FORCE
-	$(call pnr_stamp)
+$(ECO_PNR)/3_hold.stamp: flow/top/eco/apply_patch.tcl $(ECO_ROUTE_INPUTS) $(ECO_PNR)/2_hold.patch $(ECO_PNR)/2_hold.sites $(ECO_PNR)/1_patch.def FORCE
+	$(call pnr_stamp,$(TOP_LATE_ENV))
 
 $(ECO_PNR)/3_hold.odb $(ECO_PNR)/3_hold.def &: $(ECO_PNR)/3_hold.stamp
-	$(call stage,$(ECO_PNR),top/eco,apply_patch,STAGE=3_hold PATCH=$(abspath $(ECO_PNR))/2_hold.patch \
+	$(call stage,$(ECO_PNR),top/eco,apply_patch,$(TOP_LATE_ENV) STAGE=3_hold PATCH=$(abspath $(ECO_PNR))/2_hold.patch \
 	  SITES=$(abspath $(ECO_PNR))/2_hold.sites IN_DB=$(abspath $(ECO_PNR))/1_patch.odb,3_hold)
 
 eco: $(ECO_PNR)/3_hold.def

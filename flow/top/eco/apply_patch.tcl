@@ -4,6 +4,7 @@ source $flow/top/settings.tcl
 set signoff_rc 1
 source $flow/common/load.tcl
 source $flow/common/checks.tcl
+source $flow/top/common.tcl
 source $flow/top/eco/eco.tcl
 
 set stage $::env(STAGE)
@@ -35,6 +36,11 @@ if {$metal_only} {
   set fillers_removed [eco_place $cells $::env(SITES)]
 }
 global_connect
+
+# Layer plan, given after the patch and not before the incremental route
+# starts. The plan picks its nets by their pins, so a net that the patch adds
+# or stretches past the span is planned too.
+apply_layer_plan
 foreach net $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
