@@ -8,6 +8,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 from collections import Counter, defaultdict
 
 from cell_count import CLOCK_GATE, CLOCK_PINS, FLOP, TIE, InputError, Layout, read_lefs
@@ -79,14 +80,37 @@ def read_power_figures(path):
     return figures
 
 
+def read_macro_mw(path):
+    """[power] macro_mw of a sign-off configuration and the files that it includes, in mW a macro."""
+    found = {}
+    try:
+        with open(path, "rb") as stream:
+            config = tomllib.load(stream)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise InputError(f"{path}: {error}")
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for master, value in read_macro_mw(name).items():
+            if master in found:
+                raise InputError(f"{path}: macro_mw of {master} is given twice")
+            found[master] = value
+    for master, value in config.get("power", {}).get("macro_mw", {}).items():
+        if master in found or not isinstance(value, (int, float)):
+            raise InputError(f"{path}: macro_mw of {master} is given twice or is not a number")
+        found[master] = float(value)
+    return found
+
+
 class Level:
     """One level's layout, power table and clock trace."""
 
-    def __init__(self, label, signoff, def_path, macros, clock, srams, partition):
+    def __init__(self, label, signoff, def_path, macros, clock, srams, partition, macro_mw):
         self.label = label
         self.table_path = os.path.join(signoff, "power", "instances.tsv")
         self.report_path = os.path.join(signoff, "report.json")
-        self.table = read_table(self.table_path)
+        # The sign-off adds [power] macro_mw to its figures, not to its table
+        self.table = {name: (cell, power + macro_mw.get(cell, 0.0))
+                      for name, (cell, power) in read_table(self.table_path).items()}
         self.figures = read_power_figures(self.report_path)
         self.power_mw = float(self.figures["power_mw"])
         self.layout = Layout(def_path)
@@ -301,6 +325,8 @@ def main():
     parser.add_argument("--partition", default="ric_part", help="master of the partitions in the top")
     parser.add_argument("--clock", default="clk", help="clock port of both levels")
     parser.add_argument("--largest", type=int, default=6, help="register groups listed in each clock class")
+    parser.add_argument("--part-config", required=True, help="the partition's sign-off configuration")
+    parser.add_argument("--top-config", required=True, help="the top's sign-off configuration")
     parser.add_argument("--tsv", help="all groups as TSV")
     arguments = parser.parse_args()
 
@@ -308,9 +334,9 @@ def main():
         macros = read_lefs(arguments.lef)
         srams = set(arguments.sram)
         part = Level("part", arguments.part_signoff, arguments.part_def, macros, arguments.clock, srams,
-                     arguments.partition)
+                     arguments.partition, read_macro_mw(arguments.part_config))
         top = Level("top", arguments.top_signoff, arguments.top_def, macros, arguments.clock, srams,
-                    arguments.partition)
+                    arguments.partition, read_macro_mw(arguments.top_config))
     except (InputError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL inputs: {error}")
         print("0 passed, 1 failed")

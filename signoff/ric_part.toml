@@ -88,3 +88,8 @@ load_ff = 10
 # recorded beside it without a bound of its own
 [[goal]]
 figure = "power_mw"
+
+# SRAM access power that the check's own weighting of the Liberty leaves out, from
+# scripts/sram_power.py --period-ns 10 on the release 1.3.1 run's power outputs (run 036)
+[power]
+macro_mw.RM_IHPSG13_1P_2048x64_c2_bm_bist = 2.302

@@ -56,8 +56,8 @@ modes = ["func"]
 reason = "rst_n is an outside pin that only clears the two-stage reset synchronizer at the spine's south end"
 
 
-# Release 1.3 power goal: the block on the workload at the typical corner,
-# each partition at its own run's figure, 15% below release 1.2.1's 74.28 mW
+# Release 2.0 power goal: 1.02 x 100/85 of release 1.3.1's block with the SRAMs counted in
+# full (94.263 mW at 85 MHz, run 037 on the ab1d7e4 layouts), rounded down to 0.1 mW
 [[goal]]
 figure = "power_mw"
-max = 63.0
+max = 113.1
