@@ -239,7 +239,7 @@ TOP_LATE_ENV = SDC_FILE=$(abspath $(TOP_SDC)) RIC_MODE=$(PNR_MODE) CORNERS="$(TO
   NET_LAYERS_HOOK=$(abspath $(NET_LAYERS_HOOK)) $(if $(TOP_LAYER_PLAN_SPAN),LAYER_PLAN_SPAN=$(TOP_LAYER_PLAN_SPAN))
 PART_TIMING_VIEWS = $(foreach corner,$(TOP_CORNERS),$(TOP_PART_VIEWS)/ric_part_$(corner).lib)
 
-$(TOP_PNR)/4_cts.stamp: flow/top/4_cts.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(TOP_PNR)/3_place.def FORCE
+$(TOP_PNR)/4_cts.stamp: flow/top/4_cts.tcl flow/top/htree.tcl $(TOP_LATE_SCRIPTS) $(TOP_SDC) $(PART_TIMING_VIEWS) $(TOP_PNR)/3_place.def FORCE
 	$(call pnr_stamp,$(TOP_LATE_ENV))
 
 $(TOP_PNR)/4_cts.odb $(TOP_PNR)/4_cts.def &: $(TOP_PNR)/4_cts.stamp
