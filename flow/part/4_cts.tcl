@@ -89,6 +89,8 @@ foreach inst $srams {
   set tried {}
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_clock_tries - 1}]] {
     lassign $candidate error driver net
+    # The tap is one more load, and the source's fanout stays within the library's limit
+    if {[llength [$net getITerms]] - 1 >= $clock_max_fanout} continue
     $input connect $net
     $tap setLocation {*}[$driver getLocation]
     $tap setPlacementStatus PLACED

@@ -107,6 +107,7 @@ set port_gate_distance 30.0
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set port_buffer sg13g2_buf_2
 set cts_cluster_size 8
+set clock_max_fanout 8
 set cts_max_skew 0.15
 
 # Each SRAM is clocked 0.40 to 0.62 ns ahead of its registers at the slow
