@@ -408,7 +408,7 @@ doc/images/ric_part_place.png: $(PART_PNR)/3_place.def flow/common/image.tcl
 doc/images/ric_top_place.png: $(TOP_PNR)/3_place.def flow/common/image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=1400 DEF=$(abspath $<) IMAGE=$(abspath $@) \
-	  BLOCK_LEFS=$(abspath $(PART_PNR))/ric_part.lef $(OPENROAD) -exit -no_init flow/common/image.tcl > $(TOP_PNR)/image.log 2>&1
+	  BLOCK_LEFS=$(abspath $(TOP_PART_VIEWS))/ric_part.lef $(OPENROAD) -exit -no_init flow/common/image.tcl > $(TOP_PNR)/image.log 2>&1
 
 doc/images/ric_part_route.png: $(PART_FINAL)/final.def flow/common/image.tcl
 	@mkdir -p $(@D)

@@ -41,6 +41,12 @@ set port_count [llength [$block getBTerms]]
 set spine_for_ports [expr {$port_count * $port_pitch / [llength $port_layers] + 2 * $port_margin + 2 * $part_halo_spine}]
 set spine [expr {max($spine_for_cells, $spine_for_ports)}]
 set spine [expr {ceil(($part_width + $spine) / $site_width) * $site_width - $part_width}]
+set kept_utilization [expr {$cell_area / ($kept_spine * $core_height - $halo_area)}]
+lassign $kept_utilization_range kept_low kept_high
+set outline_kept [expr {$kept_utilization >= $kept_low && $kept_utilization <= $kept_high && $kept_spine >= $spine_for_ports}]
+if {$outline_kept} {
+  set spine $kept_spine
+}
 if {[info exists ::env(TRIAL_OUTLINE)]} {
   set spine $trial_spine
 }
@@ -62,6 +68,9 @@ puts [format "  spine for cells = (%.0f / %.2f + %.0f halo) / %.2f = %.2f um" \
   $cell_area $target_utilization $halo_area $core_height $spine_for_cells]
 puts [format "  spine for %d ports on %d layers at %.2f um = %.2f um" \
   $port_count [llength $port_layers] $port_pitch $spine_for_ports]
+puts [format "  kept outline: spine %.2f um gives %.2f %% against %.0f to %.0f %%, %s" \
+  $kept_spine [expr {100 * $kept_utilization}] [expr {100 * $kept_low}] [expr {100 * $kept_high}] \
+  [expr {$outline_kept ? "kept" : "derived again"}]]
 puts [format "  spine %.2f um on the site grid, core width = 2 x %.2f + %.2f = %.2f um" \
   $spine $part_width $spine $core_width]
 puts [format "  utilization of the spine = %.0f / %.0f = %.2f %%" $cell_area $free_area [expr {100 * $utilization}]]

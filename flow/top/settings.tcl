@@ -15,6 +15,10 @@ set partitions {
 }
 set target_utilization 0.50
 set utilization_tolerance 0.02
+# The spine of release 1.2 (die 3528.48 x 3220.56 um) stays while the
+# netlist fills it at 48 to 52%, and is derived again at the target otherwise
+set kept_spine 176.16
+set kept_utilization_range {0.48 0.52}
 set core_margin_x 0.96
 set core_margin_y 3.78
 set column_channel_min 20.0
