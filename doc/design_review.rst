@@ -424,3 +424,47 @@ for 1.3.1 was then worked through case by case.
      - minor
      - The flat session stops at any register clock pin that no clock reaches; the gate's targets and cases leave; the new case ``tests/cases/spare_clock_bad`` holds a spare flop off the clock net.
      - ``make check-spare-clock-bad`` (floorplan check) and ``make check-flat-spare-clock-bad`` (flat timing), both failing as they must (run 033)
+
+Release 2.0
+-----------
+
+Release 2.0 closes the same block at 100 MHz (10.000 ns) at the slow
+corner, as a drop-in replacement for release 1.3.1 with the same function,
+ports, outline, partition pins, taps, grid and feed points. The plan was
+worked through against the kit's Liberty and LEF, and the power figures of
+release 1.3.1 were read again against the workload's activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SP-1
+     - The sign-off's power check weighs the SRAM Liberty's read and write conditions as if A_MEN, A_REN and A_WEN were independent. In this design A_REN and A_WEN are exclusive and each comes with A_MEN, so reads and writes each happen in about 10.4% of the cycles where the check counts about 1.9%. Every power figure since release 1.2.1 leaves out most of the SRAMs' access energy, and so do static IR and the grid currents.
+     - serious
+     - ``scripts/sram_power.py`` derives each SRAM's reads and writes from the workload's activity and the Liberty's energies at the power corner, and gives the difference to the check's own figure as ``power.macro_mw`` in the partition's configuration, so that power, IR and the grid currents include it. ``make check-sram-power`` holds the committed value to a fresh derivation. An assertion in the SRAM wrapper holds the enables exclusive and each with A_MEN. Release 1.3.1's figures are corrected on its own layouts, and the 2.0 power goal rests on the corrected figure.
+     - runs/037 (1.3.1 corrected, configuration only); ``make check-sram-power`` and ``make check-sram-power-bad``; ``make check-assertions-bad`` (``sram_access.sed`` fires the assertion); the release run's power, IR and goal (run 041)
+   * - SP-2
+     - The kept outline leaves about 637,000 um2 for standard cells, so a point of starting utilization is about 6,370 um2. At 56.56% in release 1.3.1, about 2,800 um2 of growth from a synthesis at 10 ns passes 57%.
+     - serious
+     - The first synthesis at 10 ns is read against the budget before any layout, and synthesis upsizes only where a path needs it. The floorplan's utilization check holds 55% to 57% on the kept outline.
+     - runs/038 (first synthesis and placement at 10 ns: 56.95%); the release run's floorplan check and starting utilization (run 041)
+   * - Ports
+     - The plan gave output registers 4.35 ns "less the clock's arrival", while sign-off counts port budgets from the mean clock arrival at the registers.
+     - minor
+     - The plan counts the top's port paths from the mean clock arrival, and only a register's offset from the mean counts against it.
+     - doc/plan.rst (Timing budgets); sign-off ``sdc`` and ``slack`` of the top in the release run (run 041)
+   * - Slew
+     - At the slow corner the SRAM's data-input hold is 1.03 to 1.21 ns, and both it and the read grow with the slew at the SRAM clock pin, which the lead's branch did not bound.
+     - minor
+     - The branch that makes the lead skips any pin buffer that leaves more than 0.15 ns of slew at the slow corner, and the flow checks the slew after the tree and on the routed partition.
+     - runs/039 (0.053 to 0.056 ns slow after routing); flow check ``sram_clock_slew`` in the release run (run 041)
+   * - Chain hop
+     - The chain hop's 0.65 ns left after 2 x 4.15 + 0.7 ns must also cover 5% OCV on the clock paths that the two H-tree arms don't share.
+     - minor
+     - The derivation in the plan and the partition's SDC shows the OCV and the 0.2 ns left.
+     - doc/plan.rst (Timing budgets); flat timing across the chain hops (``make check-flat``) and the boundary slack of each copy in the release run (run 041)

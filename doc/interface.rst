@@ -20,7 +20,7 @@ Ports
 ============  =====  =========  ==================================================
 Port          Width  Direction  Use
 ============  =====  =========  ==================================================
-clk           1      in         clock, 85 MHz (11.764 ns)
+clk           1      in         clock, 100 MHz (10.000 ns)
 rst_n         1      in         asynchronous reset, active low
 in_valid      1      in         input word valid
 in_data       48     in         input word
@@ -614,3 +614,10 @@ made as a metal-only ECO on the routed 1.2 top, ``eco/read_clear``, whose RTL
 and test patches ``make`` applies to a copy, so the tree's ``rtl/`` stays at
 release 1.2. Ports, latency, the tone path, every other register and the
 throughput are unchanged.
+
+Release 2.0 runs the same RTL at 100 MHz. Its only RTL change is an
+assertion in the SRAM wrapper, which synthesis leaves out: after reset the
+read and write enables are never high together, and each comes with the
+memory enable. The wrapper has an ``rst_n`` input for it. Ports, latency,
+the tone path, every register and the cycle-by-cycle behaviour are those
+of release 1.3.1, which stays the 85 MHz grade (11.764 ns).

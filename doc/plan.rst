@@ -52,7 +52,8 @@ Throughput
 A symbol of 16 lines carries 16 x (8 + 1024) = 16,512 tone words. At one word
 per cycle that takes 16,512 cycles, against the 21,250 cycles of a 4 kHz
 symbol at 85 MHz, which leaves 4,738 cycles (22%) for configuration packets
-and gaps. A partition takes a quarter of the words, one every 4 cycles at
+and gaps. At 100 MHz the symbol has 25,000 cycles, and the margin only
+grows. A partition takes a quarter of the words, one every 4 cycles at
 most, and its pipeline accepts a new tone every 4 cycles, so it never limits
 the rate. The workload run of the testbench measures both figures
 (``symbol_cycles`` and ``symbol_tones``).

@@ -83,6 +83,16 @@ Record  Commit   Level     Stage reached     WNS (ns)  TNS     Hold      Overflo
 036     ab1d7e4  ric_top   release, PASS     +2.731    0       +0.100    58         0      305,839
 036     ab1d7e4  both      own checks        +1.823    0       +0.028    n/a        n/a    n/a
                            (flat timing)
+037     ab1d7e4  both      power and IR,     n/a       n/a     n/a       n/a        n/a    n/a
+                           SRAMs in full
+038     6495711  ric_part  routing, 10 ns    +0.054    0       +0.052    4          n/a    n/a
+038     6495711  ric_top   routing, 10 ns    +1.729    0       +0.101    not kept   n/a    n/a
+039     011a88c  ric_part  routing           +0.264    0       +0.052    4          n/a    398,720
+039     011a88c  ric_top   routing           +1.518    0       +0.100    9          n/a    301,865
+040     0dab693  ric_part  sign-off, PASS    +0.225    0       +0.056    4          0      398,945
+040     0dab693  ric_top   sign-off, PASS    +1.684    0       +0.101    1          0      300,697
+040     0dab693  both      own checks        +0.225    0       +0.056    n/a        n/a    n/a
+                           (flat timing)
 ======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
 
 Synthesis "met" is the synthesis tool's own layout estimate. Run 010 timed
@@ -148,4 +158,11 @@ Record                                 What it decided
 035-extra-drc-1.3.1.rst                the kit's extra DRC rules on 1.3.1, where the
                                        deck's tiles fall
 036-release-1.3.1.rst                  the release run of 1.3.1
+037-sram-power-1.3.1.rst               the SRAMs' access power in full, 1.3.1's
+                                       power, IR and grid currents corrected
+038-first-layout-10ns.rst              first synthesis and layout at 10 ns,
+                                       area budget, worst paths by class
+039-sram-clock-lead.rst                the SRAM clock lead and slew at 10 ns
+040-closure-10ns.rst                   the first sign-off at 10 ns, the tap
+                                       spread, the 2.0 base layout
 =====================================  ==============================================
