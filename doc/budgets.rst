@@ -23,7 +23,7 @@ the tree is built it adds ``-reference_pin`` with the register whose
 arrival is nearest the mean at every corner, for example
 ``g_bank[3].u_bank.wdata_q[18]$_DFF_P_/CLK`` at the slow corner in the
 partition's sign-off of run 014. The partition's own insertion delay is therefore
-charged to neither side. Because the four taps arrive within 20 ps of
+charged to neither side. Because the four taps arrive within 2 ps of
 each other (README, targets), one reference serves all four copies.
 
 Clock
@@ -167,64 +167,55 @@ and ``scripts/boundary_table.py``). It read
 ``build/signoff/ric_top/layout/final.v`` and
 ``build/signoff/ric_part/layout/final.v`` with the sign-off's
 ``parasitics/slow_1p08V_125C.spef`` and ``parasitics/fast_1p32V_m40C.spef`` of
-both levels, from the whole sign-off runs of the release run of 1.1 (run
-017, commit 81ba651), and was run again on them once the check took flat
-timing's constraints. Every driver was annotated, and the run ended with
-``112 passed, 0 failed``. Each cell gives setup at the slow corner, then hold at the
-fast corner, as worst slack in ns.
+both levels, from the whole sign-off runs recorded on the 2.0 layouts
+(run 040, commit 0dab693), whose layouts the release run rebuilt unchanged
+(run 041). Every driver was annotated, and the run ended with ``112 passed,
+0 failed``. Each cell gives setup at the slow corner, then hold at the fast
+corner, as worst slack in ns.
 
 Mode ``func``:
 
-========  ================  ================  ================  ================
-Ports     u_part0           u_part1           u_part2           u_part3
-========  ================  ================  ================  ================
-sp_in_*   +7.687 / +0.208   +8.465 / +0.159   +7.679 / +0.211   +8.458 / +0.162
-rst_n     +10.236 / +0.163  +10.297 / +0.134  +10.289 / +0.149  +10.279 / +0.137
-scan_in   +5.248 / +0.109   +4.766 / +0.305   +5.166 / +0.166   +4.789 / +0.227
-sp_out_*  +7.517 / +0.544   open              +7.633 / +0.516   open
-scan_out  +2.374 / +0.583   +2.375 / +0.858   +2.345 / +0.619   +2.426 / +0.717
-ch_in_*   +8.322 / +0.614   +8.333 / +0.614   +8.322 / +0.615   +8.333 / +0.613
-ch_out_*  +8.333 / +0.614   +8.322 / +0.614   +8.333 / +0.613   +8.322 / +0.615
-========  ================  ================  ================  ================
+========  ===============  ===============  ===============  ===============
+Ports     u_part0          u_part1          u_part2          u_part3
+========  ===============  ===============  ===============  ===============
+sp_in_*   +6.151 / +0.179  +6.266 / +0.211  +6.152 / +0.176  +6.269 / +0.211
+rst_n     +8.656 / +0.130  +8.548 / +0.142  +8.591 / +0.132  +8.575 / +0.134
+scan_in   +3.216 / +0.122  +2.735 / +0.407  +3.286 / +0.156  +2.816 / +0.381
+sp_out_*  +7.467 / +0.379  open             +7.357 / +0.417  open
+scan_out  +1.538 / +0.499  +1.576 / +0.643  +1.532 / +0.492  +1.545 / +0.662
+ch_in_*   +6.679 / +0.676  +6.681 / +0.676  +6.678 / +0.676  +6.681 / +0.675
+ch_out_*  +6.681 / +0.676  +6.679 / +0.676  +6.681 / +0.675  +6.678 / +0.676
+========  ===============  ===============  ===============  ===============
 
 Mode ``shift``:
 
 ========  ================  ================  ================  ================
 Ports     u_part0           u_part1           u_part2           u_part3
 ========  ================  ================  ================  ================
-sp_in_*   +35.922 / +0.208  +36.701 / +0.159  +35.915 / +0.211  +36.694 / +0.162
-rst_n     +38.472 / +0.163  +38.533 / +0.134  +38.525 / +0.149  +38.515 / +0.137
-scan_in   +28.184 / +0.109  +27.701 / +0.305  +28.102 / +0.166  +27.725 / +0.227
-sp_out_*  +35.754 / +0.544  open              +35.869 / +0.516  open
-scan_out  +25.910 / +0.583  +25.911 / +0.858  +25.881 / +0.619  +25.962 / +0.717
-ch_in_*   +36.558 / +0.614  +36.569 / +0.614  +36.558 / +0.615  +36.569 / +0.613
-ch_out_*  +36.569 / +0.614  +36.558 / +0.614  +36.569 / +0.613  +36.558 / +0.615
+sp_in_*   +36.151 / +0.179  +36.266 / +0.211  +36.152 / +0.176  +36.269 / +0.211
+rst_n     +38.656 / +0.130  +38.548 / +0.142  +38.591 / +0.132  +38.575 / +0.134
+scan_in   +27.916 / +0.122  +27.435 / +0.407  +27.986 / +0.156  +27.516 / +0.381
+sp_out_*  +37.467 / +0.379  open              +37.357 / +0.417  open
+scan_out  +26.838 / +0.500  +26.876 / +0.643  +26.832 / +0.492  +26.846 / +0.662
+ch_in_*   +36.679 / +0.676  +36.681 / +0.676  +36.678 / +0.676  +36.681 / +0.675
+ch_out_*  +36.681 / +0.676  +36.679 / +0.676  +36.681 / +0.675  +36.678 / +0.676
 ========  ================  ================  ================  ================
 
-The copies differ by at most 0.79 ns of setup slack in any group (on the
-spine inputs), and the chain hops of
-both columns are within 11 ps of each other. The smallest setup slack is on
-``scan_out`` (2.345 ns in ``u_part2``). That path runs from the last flop of
-a chain down the spine to the top's ``scan_out`` port, so it is bound by the
-top's 5.3 ns output budget rather than by the partition's share. The smallest
-hold slack is 0.109 ns on ``scan_in`` of ``u_part0``, from a top port with a
-minimum delay of 0, and the spine inputs keep at least 0.159 ns. Before the
-check took flat timing's constraints, the scan ports' budgets counted from
-the mean of all registers of the block, 0.09 ns later at the fast corner,
-and ``scan_in`` read 0.194 ns there in run 017. The chain hops keep
-0.613 ns of hold slack at the fast corner, so the padding that each copy
-carries on its chain inputs covers the unshared clock path in every placement.
-Hold slack is the same in both modes to within 1 ps, since the period does not
-enter a hold check.
-
-These figures were taken at release 1.1's period of 11.764 ns, and the
-check has not been run at 10.000 ns. On the same netlists and parasitics
-every setup figure of mode ``func`` would be 1.764 ns lower, because each
-path runs either between two registers or to a top port whose delay does
-not change. The smallest would be +0.581 ns on ``scan_out`` of ``u_part2``
-and the chain hops would keep about +6.56 ns. Hold and the figures of mode
-``shift`` don't depend on the functional period. Release 2.0's own figures
-come from the same check on its layouts.
+The copies differ by at most 0.55 ns of setup slack in any group (on
+``scan_in``), and the chain hops of both columns are within 3 ps of each
+other. The smallest setup slack is on ``scan_out`` (1.532 ns in
+``u_part2``). That path runs from the last flop of a chain down the spine to
+the top's ``scan_out`` port, so it is bound by the top's 5.3 ns output
+budget rather than by the partition's share, and it lost the whole 1.764 ns
+of the shorter period. The smallest hold slack is 0.122 ns on ``scan_in``
+of ``u_part0``, from a top port with a minimum delay of 0, and
+``sp_in_*`` keep at least 0.176 ns and ``rst_n`` 0.130 ns. The chain hops keep 0.675 ns of hold slack
+at the fast corner, so the padding that each copy carries on its chain
+inputs covers the unshared clock path in every placement. Hold slack is the
+same in both modes to within 1 ps, since the period does not enter a hold
+check. Release 1.1's figures at 11.764 ns (run 017) had the smallest setup
+slack on the same ``scan_out`` path (+2.345 ns) and the chain hops at
++8.32 ns.
 
 The check covers the slow and fast corners only. Each session also reports
 hold at the slow corner and setup at the fast corner, and those are not

@@ -33,11 +33,14 @@ end. Nothing can reach the block's grid from above.
 
 The block was signed off with exactly that feed: both ends of every strap
 held at the supply, and nothing else (``signoff/ric_top.feed.toml``). The
-static drop at the workload's power is then 0.112% at the top, and 0.046%
+static drop at the workload's power is then 0.194% at the top, and 0.059%
 in a partition fed where the top's straps cross its TopMetal1 pins. The 3%
 limit is shared as 1.0% at the top and 2.0% in a partition, since the drops
 add, and the chip's own drop up to the strap ends comes on top of both. The
-block draws 62.97 mW at the typical corner on the workload (run 036).
+block draws 109.11 mW at 100 MHz at the typical corner on the workload
+(run 041), the SRAMs' access energy counted in full (runs/037). Release
+1.3.1, the 85 MHz grade, draws 94.26 mW on the same basis, where its
+sign-off gave 62.97 mW with most of the SRAMs' access energy left out.
 
 Clock
 -----
@@ -54,16 +57,17 @@ balance to the block's insertion at the ``clk`` pin:
 Corner  Taps (ns)    Spine registers     Latest register     Skew (ns)
                      mean (ns)           (ns)
 ======  ===========  ==================  ==================  ==========
-slow    1.040-1.059  2.309               2.667               0.422
-fast    0.449-0.457  0.979               1.173               0.201
+slow    1.044-1.046  2.076               2.519               0.620
+fast    0.451-0.452  0.888               1.066               0.276
 ======  ===========  ==================  ==================  ==========
 
 The figures are the release run's flat timing of both levels with
-extracted parasitics and 5% OCV (run 036, ``make check-targets`` and the
-port budgets of the top's sign-off).
-Inside the block the port registers count their budgets from the mean
-arrival, so the chip's port paths see the block as a set of registers
-clocked about 2.3 ns (slow) and 0.98 ns (fast) after ``clk``.
+extracted parasitics and 5% OCV (run 041, ``make check-targets`` and the
+port budgets of the top's sign-off). The skew is that of the SRAMs' early
+clock, 0.40 to 0.62 ns ahead of their registers, which the one-cycle read
+needs at 100 MHz. Inside the block the port registers count their budgets
+from the mean arrival, so the chip's port paths see the block as a set of
+registers clocked about 2.08 ns (slow) and 0.89 ns (fast) after ``clk``.
 
 Reset and scan
 --------------
@@ -92,7 +96,7 @@ doc/budgets.rst gives every budget of both levels with its derivation:
 =======  ===============  ==================================================
 Mode     Ports            Budget
 =======  ===============  ==================================================
-func     ``clk``          11.764 ns, uncertainty 0.35 ns setup, 0.05 ns hold
+func     ``clk``          10.000 ns, uncertainty 0.35 ns setup, 0.05 ns hold
 func     ``in_*``         input delay 4.7 ns max, 0 min, from the mean
                           clock arrival at the port registers
 func     ``out_*``        output delay 5.3 ns max, 0 min
@@ -118,8 +122,8 @@ Reference of the budgets
 The top's sign-off, its views and the flat timing of both levels (``make
 check-flat``) count the budgets from the same point: the register of the top
 whose clock arrival, taken midway between early and late, lies nearest the
-mean of the top's own 3,277 registers. That mean is 2.22 ns at the slow
-corner and 0.93 ns at the fast corner. Flat timing finds the register in a
+mean of the top's own 3,277 registers. That mean is 2.08 ns at the slow
+corner and 0.89 ns at the fast corner (run 041). Flat timing finds the register in a
 session of its own, which links the top over the partition's Liberty view as
 sign-off does and writes the constraints with the register named, and the
 flat session then reads those constraints. Among registers within a
@@ -130,7 +134,11 @@ Flat timing used to take the mean over all 17,721 flop and SRAM clock pins
 of the block, 2.39 ns slow and 1.03 ns fast, because the partitions'
 registers sit deeper in the tree. Every budget then moved 0.16 ns (slow) and
 0.09 ns (fast) later, and ``out_data`` showed only 0.010 ns of hold at the
-fast corner. The worst slack at the ports in mode ``func``, in ns:
+fast corner. The worst slack at the ports in mode ``func``, in ns, as
+measured at 11.764 ns on release 1.0's layouts (the sign-off column is that
+of run 014, runs/012). At 10 ns the setup
+figures of ``in_*`` and ``out_*`` are 1.764 ns lower, since their budgets
+are fixed in ns, and the release run's own port figures are in runs/041:
 
 ======  ==========  ======  ========  ===========  ==========
 Corner  Ports       Check   Sign-off  Flat before  Flat now
@@ -343,7 +351,10 @@ Liberty view was written in a session of its own, from constraints without
 the input driver, so that one corner's delays never stand in another's.
 
 Both levels are built from the tree, whose RTL holds DATACOUNT from
-release 1.2 and ERRORS clear-on-read from release 1.3. Release 1.3.1 is a
-new layout of every layer at both levels, on the outline of release 1.2.
+release 1.2 and ERRORS clear-on-read from release 1.3. Release 2.0 is the
+100 MHz grade, a new layout of every layer at both levels on the outline of
+release 1.2, with the same ports, partition pins, taps, grid and feed
+points as release 1.3.1, so a chip placed for 1.3.1 takes it in the same
+place. Release 1.3.1 (commit ab1d7e4) stays the 85 MHz grade.
 Release 1.1.1 (commit 22d4c86) and release 1.2.1 (commit dfc2624) build
 their ECO'd tops from their own commits.

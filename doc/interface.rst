@@ -560,20 +560,20 @@ Size
 
 The plan estimates 18,000 cells a partition and 10,000 at the top, about
 82,000 cells and 16 SRAMs in the block. As placed and routed in release
-1.3.1, the block holds 95,419 cells, fill, antenna diodes and macros aside
-(``make cell-count``, run 036):
+2.0, the block holds 95,799 cells, fill, antenna diodes and macros aside
+(``make cell-count``, run 041):
 
 =======================  ========  =======  =======================
 Class                    ric_part  ric_top  Block (top + 4 copies)
 =======================  ========  =======  =======================
-logic                    14,443    6,113    63,885
+logic                    14,564    6,125    64,381
 scan flops               3,623     3,277    17,769
-clock buffers and gates  792       791      3,959
-hold cells               570       702      2,982
-port buffers             155       78       698
-ties                     763       578      3,630
+clock buffers and gates  954       704      4,520
+hold cells               483       289      2,221
+port buffers             166       114      778
+ties                     766       570      3,634
 spare cells              492       528      2,496
-all placed cells         20,838    12,067   95,419
+all placed cells         21,048    11,607   95,799
 =======================  ========  =======  =======================
 
 Every flop of the kit has a reset pin, and a flop without a reset ties it

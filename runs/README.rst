@@ -93,6 +93,10 @@ Record  Commit   Level     Stage reached     WNS (ns)  TNS     Hold      Overflo
 040     0dab693  ric_top   sign-off, PASS    +1.684    0       +0.101    1          0      300,697
 040     0dab693  both      own checks        +0.225    0       +0.056    n/a        n/a    n/a
                            (flat timing)
+041     95a532b  ric_part  release, PASS     +0.225    0       +0.056    4          0      398,945
+041     95a532b  ric_top   release, PASS     +1.684    0       +0.101    1          0      300,697
+041     95a532b  both      own checks        +0.225    0       +0.056    n/a        n/a    n/a
+                           (flat timing)
 ======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
 
 Synthesis "met" is the synthesis tool's own layout estimate. Run 010 timed
@@ -165,4 +169,5 @@ Record                                 What it decided
 039-sram-clock-lead.rst                the SRAM clock lead and slew at 10 ns
 040-closure-10ns.rst                   the first sign-off at 10 ns, the tap
                                        spread, the 2.0 base layout
+041-release-2.0.rst                    the release run of 2.0
 =====================================  ==============================================
