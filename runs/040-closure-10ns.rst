@@ -169,6 +169,11 @@ not changed. In the partition the worst element is a standard-cell via
 SRAM current: in the partition, VDD Metal4 1.4%, Metal5 1.9% and TopVia1
 15.1% of their limits, and the top's TopMetal2 3.6% (VDD) and 3.9% (VSS).
 
-Not checked in this record: the fill trial, the kit's extra DRC rules
-(run 035 covers 1.3.1 only) and a DRC deck run of the H-tree's drawn bars
-apart from sign-off's ``drc`` and ``routing`` checks, which passed.
+The recorded runs were made without ``--release``, so their ``drc``
+checks ran the kit's extra rules as well (1,036 s and 1,112 s). All nine
+reports of each level (main deck, front and back parts, six extra parts)
+hold no marker, and the extra parts' reports list 272 rule categories at
+each level (counted as ``<category>`` entries of the report files). The
+top read the partitions as black boxes that had passed their own run. The
+H-tree's drawn bars are covered by that ``drc`` and by ``routing``, both
+passed. Not checked in this record: the fill trial.

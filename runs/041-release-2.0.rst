@@ -97,6 +97,8 @@ of run 040.
 What was not run
 ----------------
 
-The kit's extra DRC rules and the fill trial were not run on the 2.0
-layouts (run 035 and the 1.3 fill trial are the last of each). Static IR
+A release run of a level over 10,000 cells leaves the kit's extra DRC
+rules out (the ``drc`` note says so). They ran in the recorded whole runs
+of run 040 on the same layouts, with no marker at either level. The fill
+trial was not run on the 2.0 layouts (the 1.3 trial is the last). Static IR
 does not model the chip's grid up to the strap ends.
