@@ -216,17 +216,20 @@ and each edge buffer drives the tap buffers of its column. Each partition
 builds its own tree from its tap, and the top's own registers hang off the
 root, balanced to the partitions' mean insertion.
 
-================================  ========  ===============================
-Item                              Target    Release 1.3.1 (run 036)
-================================  ========  ===============================
-insertion to any flop or SRAM     5.1 ns    2.667 ns slow, 1.173 ns fast
-four tap arrivals, both corners   60 ps     20 ps slow, 9 ps fast
-skew across the block             0.7 ns    0.422 ns slow, 0.201 ns fast
-================================  ========  ===============================
+================================  ========  ===========================  ===========================
+Item                              Target    Release 1.3.1 (run 036)      Release 2.0 (run 041)
+================================  ========  ===========================  ===========================
+insertion to any flop or SRAM     5.1 ns    2.667 ns slow, 1.173 fast    2.519 ns slow, 1.066 fast
+four tap arrivals, both corners   60 ps     20 ps slow, 9 ps fast        2 ps slow, 2 ps fast
+skew across the block             0.7 ns    0.422 ns slow, 0.201 fast    0.620 ns slow, 0.276 fast
+================================  ========  ===========================  ===========================
 
-The SRAMs' early clock counts against the block's skew. In run 036 the
+The SRAMs' early clock counts against the block's skew. In both runs the
 widest spread at the slow corner runs from an SRAM clock pin to a register,
-so the skew limit is what bounds the lead (SRAM read budget).
+so the skew limit is what bounds the lead (SRAM read budget). The upright
+bars of the H-tree are drawn by ``flow/top/htree.tcl`` in gaps between the
+spine's supply straps, so that both bars see the same neighbours (runs/040
+gives the 20 ps of run 036 and its cause).
 
 The chain hops join two partitions of one column, whose clock paths are
 common only up to the column's edge buffer. In run 036 the clock leaves
@@ -298,9 +301,9 @@ The power goal of release 2.0 on the workload at the typical corner is
 1.02 x 100/85 of release 1.3.1's corrected figure, which is measured on
 1.3.1's own layouts with only the sign-off configuration changed. Power
 scales with the clock, so the goal allows 2% more energy a tone for the
-upsizing and buffering that the faster clock brings. From the figures above
-1.3.1's 62.97 mW becomes about 94 mW, which puts the goal near 113 mW. Both
-are estimates until the derivation has run on the layouts.
+upsizing and buffering that the faster clock brings. Corrected on its own
+layouts, 1.3.1 draws 94.263 mW (runs/037), so the goal is 113.1 mW, and the
+release draws 109.11 mW (run 041).
 
 Timing budgets
 --------------
