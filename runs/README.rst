@@ -170,4 +170,5 @@ Record                                 What it decided
 040-closure-10ns.rst                   the first sign-off at 10 ns, the tap
                                        spread, the 2.0 base layout
 041-release-2.0.rst                    the release run of 2.0
+042-fill-2.0.rst                       the kit's fill and density rules on 2.0
 =====================================  ==============================================
