@@ -138,7 +138,10 @@ set hold_area_limit 0.10
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Row gaps take decap cells wherever they fit, for the Activ that the
+# density rules need and for decoupling. The 8- and 4-site fill cells are
+# left out, so that a gap of 8 sites becomes a decap_8 and a fill_1.
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 set route_time_limit 2700
 

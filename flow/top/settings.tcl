@@ -139,4 +139,7 @@ set routed_hold_margin 0.1
 # Routing
 set antenna_cell sg13g2_antennanp
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
-set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Row gaps take decap cells wherever they fit, for the Activ that the
+# density rules need and for decoupling. The 8- and 4-site fill cells are
+# left out, so that a gap of 8 sites becomes a decap_8 and a fill_1.
+set filler_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
