@@ -16,6 +16,7 @@ ECO_NAME ?=
 -include checks/eco_bench.mk
 -include checks/assertions.mk
 -include checks/power.mk
+-include checks/fill_parasitics.mk
 
 .PHONY: help vectors model-check vectors-check signoff-bench ci signoff
 
