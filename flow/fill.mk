@@ -1,62 +1,115 @@
-# Metal fill trial on a copy of the assembled top, with the kit's fill and density rules
+# Metal, Activ and GatPoly fill of both levels, and the kit's density rules
 
-# The assembled top that is handed off: the ECO's where there is one (flow/eco.mk)
-FILL_FROM ?= $(BUILD)
-FILL_TOP := $(if $(ECO_NAME),$(FILL_FROM)/eco/$(ECO_NAME),$(FILL_FROM)/ric_top)
-FILL_GDS := $(FILL_TOP)/final.gds
-FILL_DEF := $(FILL_TOP)/pnr/final.def
-FILL_OUT := $(BUILD)/fill_trial
 FILL_THREADS ?= 4
 FILL_TIMEOUT ?= 60m
-FILL_ACTIV ?= 0
+FILL_MAP := $(PLATFORM_DIR)/sg13g2.map
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+CLOCK_PORT := $(call json_get,design.json,clocks.0.port)
 
-KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-KIT_FILL_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
+PART_FILLED := $(PART_FINAL)/final_filled.gds
+PART_CLOCK_SHAPES := $(PART_FINAL)/clock_shapes.txt
+TOP_FILLED := $(dir $(TOP_GDS))final_filled.gds
+TOP_CLOCK_SHAPES := $(TOP_PNR)/clock_shapes.txt
+DENSITY := $(BUILD)/density
 
-# The kit's seal ring keeps the inner edge of its EdgeSeal ring 36.4 um inside its cell box, so
-# the ring is placed that far outside the outline and its hole, where the fill goes, is the
-# outline itself
-SEAL_RING_INSET := 36.4
+.PHONY: fill-part fill-top density-part check-density check-density-bad check-clock-shapes-bad check-fill-bad
 
-.PHONY: fill-trial
+# Clock wires of a routed database, traced from the clock port and held to
+# the clock tree's own report
+# $(call clock_shapes,RESULTS,DATABASE,REPORTS,OUTPUT)
+clock_shapes = $(call stage,$(1),common,clock_shapes,IN_DB=$(abspath $(2)) LIBERTY="$(abspath $(SLOW_LIBS))" \
+  CLOCK_PORT=$(CLOCK_PORT) CLOCK_REPORTS="$(abspath $(3))" CLOCK_SHAPES=$(abspath $(4)),$(basename $(notdir $(4))))
 
-fill-trial:
-	@test -f $(FILL_GDS) -a -f $(FILL_DEF) || { echo "fill trial needs $(FILL_GDS) and $(FILL_DEF)"; exit 1; }
-	rm -rf $(FILL_OUT)
-	mkdir -p $(FILL_OUT)
-	cp $(FILL_GDS) $(FILL_OUT)/unfilled.gds
+$(PART_CLOCK_SHAPES): $(PART_FINAL)/final.odb flow/common/clock_shapes.tcl
+	$(call clock_shapes,$(PART_FINAL),$<,$(PART_PNR)/4_cts.tree.rpt,$@)
+	@grep -h -E '^(clock nets|.*subnets|[0-9]+ wire)' $(PART_FINAL)/clock_shapes.log
 
-# Seal ring around the outline. sealring.py hands its width to the Y axis, so the sizes go in swapped.
-	@ring=$$(awk '/^DIEAREA/ { printf "%.3f %.3f", $$8 / 1000 + 2 * $(SEAL_RING_INSET), $$7 / 1000 + 2 * $(SEAL_RING_INSET) }' $(FILL_DEF)); \
-	test -n "$$ring" || { echo "no DIEAREA in $(FILL_DEF)"; exit 1; }; \
-	set -- $$ring; echo "seal ring $$2 x $$1 um"; \
-	cd $(FILL_OUT) && env $(KIT_FILL_ENV) timeout 10m klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	  -rd input=unfilled.gds -rd output=ring.gds -rd width=$$1 -rd height=$$2 \
-	  -rd offset_x=-$(SEAL_RING_INSET) -rd offset_y=-$(SEAL_RING_INSET) > sealring.log 2>&1 \
-	  || { tail -5 sealring.log; exit 1; }
+$(TOP_CLOCK_SHAPES): $(TOP_PNR)/final.odb flow/common/clock_shapes.tcl
+	$(call clock_shapes,$(TOP_PNR),$<,$(TOP_PNR)/7_finish.htree.rpt,$@)
+	@grep -h -E '^(clock nets|.*nets, all traced|[0-9]+ wire)' $(TOP_PNR)/clock_shapes.log
 
-# Metal and top metal fill, Activ and GatPoly only with FILL_ACTIV=1
-	cd $(FILL_OUT) && env $(KIT_FILL_ENV) /usr/bin/time -f "fill: %e s, %M kB" timeout $(FILL_TIMEOUT) \
-	  klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=filled_ring.gds \
-	  $(if $(filter 1,$(FILL_ACTIV)),,-rd no_activ) ring.gds > filler.log 2>&1 \
-	  || { tail -5 filler.log; echo "fill failed or timed out, see $(FILL_OUT)/filler.log"; exit 1; }
-	@tail -1 $(FILL_OUT)/filler.log
+# $(call fill,INPUT,OUTPUT,LOG,OPTIONS)
+define fill
+	/usr/bin/time -f "fill: %e s, %M kB" timeout $(FILL_TIMEOUT) $(PYTHON) flow/common/fill_layout.py --gds $(1) \
+	  --map $(FILL_MAP) --threads $(FILL_THREADS) -o $(2).new $(4) > $(3) 2>&1 \
+	  || { tail -20 $(3); rm -f $(2).new; echo "fill failed, see $(3)"; exit 1; }
+	@mv $(2).new $(2)
+	@sed -n '/^layer /,$$p' $(3)
+endef
 
-# The ring only bounds the fill, so it is taken out again before the density rules, and the
-# fill must then lie within the unfilled layout's box
-	$(PYTHON) -c 'import sys, klayout.db as db; filled, plain = db.Layout(), db.Layout(); \
-	  filled.read(sys.argv[1]); plain.read(sys.argv[2]); filled.delete_cell_rec(filled.cell("sealring").cell_index()); \
-	  box = filled.top_cell().dbbox(); print("filled layout", box); \
-	  sys.exit("fill outside the outline") if box != plain.top_cell().dbbox() else filled.write(sys.argv[3])' \
-	  $(FILL_OUT)/filled_ring.gds $(FILL_OUT)/unfilled.gds $(FILL_OUT)/filled.gds
+# The partition fills Metal1 to TopMetal1, Activ and GatPoly in its own cell
+$(PART_FILLED): $(PART_FINAL)/final.gds $(PART_CLOCK_SHAPES) flow/common/fill_layout.py
+	$(call fill,$<,$@,$(PART_FINAL)/fill.log,--clock ric_part=$(PART_CLOCK_SHAPES) --macro $(SRAM) \
+	  --layers Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1)
 
-# Density rules on both copies. The runner exits 1 on markers as on a crash, so its status is
-# only printed, and the summary judges the reports.
-	@for layout in unfilled filled; do \
-	  ( cd $(FILL_OUT) && timeout $(FILL_TIMEOUT) $(PYTHON) $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$$layout.gds \
-	    --topcell=ric_top --density_only --density_thr=$(FILL_THREADS) --run_dir=density_$$layout \
-	    > density_$$layout.log 2>&1 ); \
-	  echo "density rules, $$layout: exit $$?"; \
+# The top fills TopMetal2 over the whole die and the other layers outside
+# the partitions, in the assembled GDS
+$(TOP_FILLED): $(TOP_GDS) $(TOP_CLOCK_SHAPES) $(PART_CLOCK_SHAPES) flow/common/fill_layout.py
+	$(call fill,$<,$@,$(dir $(TOP_GDS))fill.log,--clock ric_top=$(TOP_CLOCK_SHAPES) --clock ric_part=$(PART_CLOCK_SHAPES) \
+	  --block ric_part)
+
+fill-part: $(PART_FILLED)
+fill-top: $(TOP_FILLED)
+
+# The kit's density rules. Its runner exits 1 on markers as on a crash, so its
+# status is only printed, and the summary judges the reports.
+# $(call density,LAYOUT,TOP_CELL,RUN)
+define density
+	@rm -rf $(DENSITY)/$(3) && mkdir -p $(DENSITY)
+	@cd $(DENSITY) && /usr/bin/time -f "density rules, $(3): %e s, %M kB" timeout $(FILL_TIMEOUT) \
+	  $(PYTHON) $(KIT_DRC) --path=$(abspath $(1)) --topcell=$(2) --density_only --density_thr=$(FILL_THREADS) \
+	  --run_dir=$(3) > $(3).log 2>&1; echo "density rules, $(3): exit $$?"; tail -1 $(3).log
+endef
+
+# A partition alone can't meet the global rules (it holds no TopMetal2), so
+# its figures are reported and not judged
+density-part: $(PART_FILLED)
+	$(call density,$(PART_FINAL)/final.gds,ric_part,part_unfilled)
+	$(call density,$(PART_FILLED),ric_part,part_filled)
+	$(PYTHON) scripts/density_summary.py $(DENSITY)/part_unfilled --filled $(DENSITY)/part_filled --unfilled-layer TopMetal2 \
+	  > $(DENSITY)/part_summary.txt; status=$$?; cat $(DENSITY)/part_summary.txt; exit $$status
+
+# The assembled filled block must pass every density rule, global and window
+check-density: $(TOP_FILLED)
+	$(call density,$(TOP_FILLED),ric_top,top_filled)
+	$(PYTHON) scripts/density_summary.py $(DENSITY)/top_filled --filled $(DENSITY)/top_filled --judge $(DENSITY)/top_filled \
+	  > $(DENSITY)/top_summary.txt; status=$$?; cat $(DENSITY)/top_summary.txt; exit $$status
+
+# The same judgement on the unfilled assembled block must fail on rules,
+# not on an unread report
+check-density-bad: $(TOP_GDS)
+	$(call density,$(TOP_GDS),ric_top,top_unfilled)
+	@if $(PYTHON) scripts/density_summary.py $(DENSITY)/top_unfilled --judge $(DENSITY)/top_unfilled \
+	  > $(DENSITY)/top_unfilled_summary.txt 2>&1; then \
+	  cat $(DENSITY)/top_unfilled_summary.txt; echo "check-density-bad: the unfilled block passed"; exit 1; fi
+	@if grep -q '^FAIL run' $(DENSITY)/top_unfilled_summary.txt || ! grep -q '^FAIL rule' $(DENSITY)/top_unfilled_summary.txt; then \
+	  cat $(DENSITY)/top_unfilled_summary.txt; echo "check-density-bad: failed without a failing rule"; exit 1; fi
+	@grep '^FAIL rule' $(DENSITY)/top_unfilled_summary.txt
+	@echo "check-density-bad: the unfilled block fails $$(grep -c '^FAIL rule' $(DENSITY)/top_unfilled_summary.txt) rules, as it must"
+
+# The clock trace must fail against a tree report with more subnets than it
+# finds, and against a scripted tree's report naming a net it lacks
+FILL_BAD := $(BUILD)/fill_bad
+check-clock-shapes-bad: $(PART_FINAL)/final.odb
+	@mkdir -p $(FILL_BAD)
+	@for report in tests/cases/fill_clocks_bad/tree.rpt tests/cases/fill_clocks_bad/htree.rpt; do \
+	  name=$$(basename $$report .rpt); \
+	  if env RESULTS_DIR=$(abspath $(FILL_BAD)) PLATFORM_DIR=$(PLATFORM_DIR) IN_DB=$(abspath $<) LIBERTY="$(abspath $(SLOW_LIBS))" \
+	    CLOCK_PORT=$(CLOCK_PORT) CLOCK_REPORTS=$(abspath $$report) CLOCK_SHAPES=$(abspath $(FILL_BAD))/$$name.txt \
+	    $(PNR) -exit -no_init flow/common/clock_shapes.tcl > $(FILL_BAD)/$$name.log 2>&1; then \
+	    tail -5 $(FILL_BAD)/$$name.log; echo "check-clock-shapes-bad: $$report passed"; exit 1; fi; \
+	  grep -q "^ERROR .*$$(basename $$report)" $(FILL_BAD)/$$name.log \
+	    || { tail -5 $(FILL_BAD)/$$name.log; echo "check-clock-shapes-bad: $$report failed for another reason"; exit 1; }; \
+	  echo "check-clock-shapes-bad: $$(grep -m1 '^ERROR' $(FILL_BAD)/$$name.log | cut -c1-110), as it must"; \
 	done
-	@$(PYTHON) scripts/density_summary.py $(FILL_OUT)/density_unfilled --filled $(FILL_OUT)/density_filled \
-	  > $(FILL_OUT)/summary.txt; status=$$?; cat $(FILL_OUT)/summary.txt; exit $$status
+
+# The fill must stop on a clock shape that it can't read
+check-fill-bad: $(PART_FINAL)/final.gds
+	@mkdir -p $(FILL_BAD)
+	@if $(PYTHON) flow/common/fill_layout.py --gds $< --map $(FILL_MAP) --threads 1 -o $(FILL_BAD)/filled.gds \
+	  --clock ric_part=tests/cases/fill_layout_bad/clock_shapes.txt --macro $(SRAM) --layers Metal2 \
+	  > $(FILL_BAD)/fill.log 2>&1; then \
+	  cat $(FILL_BAD)/fill.log; echo "check-fill-bad: the fill ran"; exit 1; fi
+	@grep -q 'unreadable line' $(FILL_BAD)/fill.log \
+	  || { tail -5 $(FILL_BAD)/fill.log; echo "check-fill-bad: failed for another reason"; exit 1; }
+	@echo "check-fill-bad: $$(grep -m1 'unreadable line' $(FILL_BAD)/fill.log | cut -c1-110), as it must"

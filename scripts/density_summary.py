@@ -12,7 +12,6 @@ import xml.etree.ElementTree as ET
 LAYERS = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "LBE"]
 FILL_LAYERS = {"Activ": "activ", "GatPoly": "gatpoly", "Metal1": "metal1", "Metal2": "metal2", "Metal3": "metal3",
                "Metal4": "metal4", "Metal5": "metal5", "TopMetal1": "topmetal1", "TopMetal2": "topmetal2"}
-METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # Every rule of the deck, in its order. It writes a section into the report only for a rule with
 # markers, except the slit rules, so the log must show that each rule ran.
@@ -122,22 +121,28 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="run folders of run_drc.py --density_only")
     parser.add_argument("--filled", action="append", default=[],
-                        help="a run folder whose layout must hold metal fill (Metal1 to TopMetal2)")
+                        help="a run folder whose layout must hold fill on every fill layer")
+    parser.add_argument("--unfilled-layer", action="append", default=[], choices=list(FILL_LAYERS),
+                        help="a fill layer that the filled layouts may lack")
+    parser.add_argument("--judge", action="append", default=[],
+                        help="a run folder whose layout must pass every rule")
     args = parser.parse_args()
 
     runs = {}
     try:
-        for folder in args.runs + [folder for folder in args.filled if folder not in args.runs]:
-            runs[folder] = read_run(folder)
+        for folder in args.runs + [folder for folder in args.filled + args.judge if folder not in args.runs]:
+            if folder not in runs:
+                runs[folder] = read_run(folder)
     except (ReportError, OSError) as error:
-        print(f"FAIL {error}")
+        print(f"FAIL run {error}")
         return 1
     names = [os.path.basename(os.path.normpath(folder)) for folder in runs]
     width = max(12, *(len(name) + 2 for name in names))
 
-    empty = [(folder, layer) for folder in args.filled for layer in METALS if runs[folder].fill[layer] == 0]
+    empty = [(folder, layer) for folder in args.filled for layer in FILL_LAYERS
+             if layer not in args.unfilled_layer and runs[folder].fill[layer] == 0]
     for folder, layer in empty:
-        print(f"FAIL {folder}: no {layer} fill")
+        print(f"FAIL fill {folder}: no {layer} fill")
     if empty:
         return 1
 
@@ -161,7 +166,19 @@ def main():
         for rule in RULES:
             if run.markers[rule]:
                 print(f"{name} {rule}: {len(run.markers[rule])} markers, worst {worst(rule, run.markers[rule])}")
-    return 0
+
+    # Judged runs pass only without a marker of any rule
+    status = 0
+    for folder in args.judge:
+        run = runs[folder]
+        failed = [rule for rule in RULES if run.markers[rule]]
+        for rule in failed:
+            print(f"FAIL rule {rule}: {len(run.markers[rule])} markers, worst {worst(rule, run.markers[rule])}")
+        if failed:
+            status = 1
+        else:
+            print(f"PASS every density rule, {len(RULES)} rules run on {folder}")
+    return status
 
 
 if __name__ == "__main__":
