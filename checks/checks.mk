@@ -16,11 +16,11 @@ CHECK_TIMEOUT ?= 3600
   check-floorplan-used-spares-bad check-spare-clock-bad check-flat-spare-clock-bad
 
 checks: check-floorplan-final check-scan check-reset-x check-reset-x-layout check-clock-gates check-flat check-targets check-em check-antenna cell-count \
-  boundary-timing check-feed-points check-sram-power
+  boundary-timing check-feed-points check-sram-power density-part check-density check-flat-fill check-targets-fill power-fill
 checks-bad: check-scan-bad check-reset-x-bad check-reset-x-layout-bad check-flat-bad check-targets-bad check-em-bad check-antenna-bad cell-count-bad \
   boundary-timing-bad timing-correlation-bad check-feed-points-bad compare-views-bad \
   check-clock-gates-bad check-floorplan-used-spares-bad check-spare-clock-bad check-flat-spare-clock-bad \
-  check-sram-power-bad power-breakdown-bad
+  check-sram-power-bad power-breakdown-bad check-density-bad check-fill-bad check-clock-shapes-bad fill-parasitics-bad
 checks-placed: check-scan check-reset-x check-flat-placed check-targets-placed
 
 # Kit views

@@ -185,7 +185,7 @@ gds-part: $(PART_FINAL)/final.gds
 # The whole sign-off of the partition, every check in both modes
 SIGNOFF_THREADS ?= 6
 
-signoff-part: $(PART_FINAL)/final.gds $(PART_FINAL)/final.def
+signoff-part: $(PART_FINAL)/final_filled.gds $(PART_FINAL)/final.def
 	$(SIGNOFF) run signoff/ric_part.toml --out $(BUILD)/signoff/ric_part -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Top level
@@ -297,8 +297,8 @@ $(TOP_PNR)/final_%.summary.rpt: $(TOP_PNR)/final_%.stamp
 	  IN_DB=$(abspath $(TOP_PNR))/final.odb,final_$*)
 
 # The top's GDS with empty partition cells, then the assembled GDS with the
-# partition's own layout in its four places
-PART_GDS ?= $(BUILD)/ric_part/final.gds
+# partition's own filled layout in its four places (flow/fill.mk)
+PART_GDS ?= $(BUILD)/ric_part/final_filled.gds
 TOP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 TOP_CELL_LAYOUTS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
@@ -356,7 +356,7 @@ gds-top: $(TOP_GDS)
 
 TOP_SIGNOFF_JOBS ?= 4
 
-signoff-top: $(TOP_PNR)/final.def $(TOP_GDS) $(TOP_SYNTH)/ric_top.v
+signoff-top: $(TOP_PNR)/final.def $(dir $(TOP_GDS))final_filled.gds $(TOP_SYNTH)/ric_top.v
 	$(SIGNOFF) run signoff/ric_top.toml -D part_views=$(TOP_PART_VIEWS) --out $(BUILD)/signoff/ric_top -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Floorplan and scan targets, and the check's own failing case

@@ -133,14 +133,15 @@ else
 	@$(MAKE) --no-print-directory views-top gds-top handoff-folder
 endif
 
-handoff-folder: $(HANDOFF_PART) $(PART_FINAL)/final.gds $(HANDOFF_TOP) $(TOP_GDS)
+# Both levels are handed off filled (flow/fill.mk)
+handoff-folder: $(HANDOFF_PART) $(PART_FINAL)/final_filled.gds $(HANDOFF_TOP) $(dir $(TOP_GDS))final_filled.gds
 	@for file in $^; do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/ric_part $(HANDOFF)/ric_top
 	cp $(HANDOFF_PART) $(HANDOFF)/ric_part/
-	cp $(PART_FINAL)/final.gds $(HANDOFF)/ric_part/ric_part.gds
+	cp $(PART_FINAL)/final_filled.gds $(HANDOFF)/ric_part/ric_part.gds
 	cp $(HANDOFF_TOP) $(HANDOFF)/ric_top/
-	cp $(TOP_GDS) $(HANDOFF)/ric_top/ric_top.gds
+	cp $(dir $(TOP_GDS))final_filled.gds $(HANDOFF)/ric_top/ric_top.gds
 	@cd $(HANDOFF) && find ric_part ric_top -type f | sort | while read -r file; do \
 	  test -s $$file || { echo "handoff: $$file is empty" >&2; exit 1; }; \
 	  echo "$$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $$file"; \

@@ -5,10 +5,14 @@
 include = ["signoff/ric_part.limits.toml", "signoff/ric_part.feed.toml"]
 design = "designs/ric_part.json"
 
+# The GDS is the filled one (make fill-part). Its density is reported by
+# make density-part and judged on the assembled block only, because a
+# partition alone can't meet the kit's global rules: it holds no TopMetal2,
+# and its Activ reaches about 35% at best.
 [files]
 synth = "build/ric_part/synth/ric_part.v"
 def = "build/ric_part/final.def"
-gds = "build/ric_part/final.gds"
+gds = "build/ric_part/final_filled.gds"
 
 # The SRAM's A_DOUT limit reads as the kit's 0.064 pF here, as in the flow, so
 # the read-data pins need no [[timing.macro_pin]] entry

@@ -15,7 +15,12 @@ part_views = "build/ric_part/views"
 [files]
 synth = "build/ric_top/synth/ric_top.v"
 def = "build/ric_top/pnr/final.def"
-gds = "build/ric_top/final.gds"
+gds = "build/ric_top/final_filled.gds"
+
+# The assembled block is what the chip sees, so the kit's density rules are
+# judged here, on the filled GDS (make fill-top)
+[decks]
+density = true
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
@@ -24,7 +29,7 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 [[macro]]
 name = "ric_part"
 lef = "$part_views/ric_part.lef"
-gds = "build/ric_part/final.gds"
+gds = "build/ric_part/final_filled.gds"
 lib = { slow = "$part_views/ric_part_slow.lib", typical = "$part_views/ric_part_typ.lib", fast = "$part_views/ric_part_fast.lib" }
 
 [[mode]]
