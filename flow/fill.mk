@@ -77,8 +77,16 @@ check-density: $(TOP_FILLED)
 
 # The same judgement on the unfilled assembled block must fail on rules,
 # not on an unread report
-check-density-bad: $(TOP_GDS)
-	$(call density,$(TOP_GDS),ric_top,top_unfilled)
+# The assembled block with neither level's fill: the top's routed GDS and the
+# partition's unfilled stream
+TOP_UNFILLED := $(dir $(TOP_GDS))final_unfilled.gds
+
+$(TOP_UNFILLED): $(TOP_PNR)/ric_top.gds $(PART_FINAL)/final.gds flow/top/merge_gds.py
+	$(PYTHON) flow/top/merge_gds.py --top $(TOP_PNR)/ric_top.gds --block $(PART_FINAL)/final.gds --top-cell ric_top -o $@ \
+	  > $(TOP_PNR)/merge_unfilled.log 2>&1 || { cat $(TOP_PNR)/merge_unfilled.log; rm -f $@; exit 1; }
+
+check-density-bad: $(TOP_UNFILLED)
+	$(call density,$(TOP_UNFILLED),ric_top,top_unfilled)
 	@if $(PYTHON) scripts/density_summary.py $(DENSITY)/top_unfilled --judge $(DENSITY)/top_unfilled \
 	  > $(DENSITY)/top_unfilled_summary.txt 2>&1; then \
 	  cat $(DENSITY)/top_unfilled_summary.txt; echo "check-density-bad: the unfilled block passed"; exit 1; fi
