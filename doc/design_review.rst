@@ -468,3 +468,51 @@ release 1.3.1 were read again against the workload's activity.
      - minor
      - The derivation in the plan and the partition's SDC shows the OCV and the 0.2 ns left.
      - doc/plan.rst (Timing budgets); flat timing across the chain hops (``make check-flat``) and the boundary slack of each copy in the release run (run 041)
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with decap cells in its rows and delivered
+filled, so that the assembled block passes every density rule of the kit.
+The plan was worked through against the kit's density and fill rules, the
+SRAM and standard-cell layouts, and the 2.0 partition's GDS, DEF and SPEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - FL-1
+     - The top's TopMetal2 straps (5 um every 30 um) give 16.6% of the die, and a partition holds no TopMetal2. Fill in the spine, channels and margins alone (5.9% of the die) adds at most 1.8 points, so the block would end near 18.4% against the 25% of TM2.c. A partition that drew its own TopMetal2 fill can't see the straps and would break the fill's spacing to them along every strap in all four copies.
+     - serious
+     - The top draws TopMetal2 fill over the whole die, partitions included, in ``ric_top``, clear of its own straps.
+     - the density deck on the assembled filled GDS (``make check-density``, runs/047 and the release run)
+   * - FL-2
+     - With the sign-off's density check on at the partition, its global rules become mandatory there, and a partition can't meet them: it holds no TopMetal2 (TM2.c fails at 0%), and its Activ reaches about 35% at best.
+     - serious
+     - ``decks.density`` is on at the top and off at the partition, and the README says why. The partition's density by layer is reported by the kit's deck run by make (``make density-part``).
+     - the sign-off of both levels on the filled layouts (runs/047, release run)
+   * - FL-3
+     - Decap cells are needed in any case: the block needs about 235,000 um2 more Activ, and Activ fill where no cell lies takes about 206,000 um2 at its densest. 2.0's layouts and margins are therefore not the base of the fill decisions.
+     - serious
+     - Decaps take the row gaps in place of plain fill cells before detailed routing, tried through detailed routing and the main deck on a copy first (M1.b), then a new base layout of both levels at 10 ns on which the fill distances are chosen.
+     - runs/045 (decap trial: routing unchanged, main and extra deck clean at the partition); the new base layout's sign-off (runs/046)
+   * - Metal2
+     - The densest Metal2 fill at 0.42, 0.70 and 1.00 um from Metal2 gives 32.8%, 26.9% and 22.1% outside a partition's SRAMs, against 23.6% needed, so density caps the Metal2 fill distance before timing does.
+     - minor
+     - The signal distance on Metal2 is chosen from density first, at most about 0.8 um, and timing is checked at the distance chosen.
+     - runs/047 (density by layer); the fill's estimate in flat timing (runs/048)
+   * - Outline
+     - Partition fill drawn to its outline would sit 0.21 um from a top wire routed at minimum spacing from the abstract's edge, under the fill's spacing, and the partition's run can't see that wire.
+     - minor
+     - Partition fill stays at least the signal distance inside the outline (0.42 um on Metal1 to Metal5, 3 um on TopMetal1).
+     - the assembled block's DRC with fill in the top's sign-off (runs/047, release run)
+   * - Power
+     - The plan named decap leakage as the power term. It is about 0.06 mW, and the fill's capacitance is the real term, which the power check doesn't see for fill that is only in the GDS.
+     - minor
+     - The fill's capacitance estimate is applied to an own power run on the workload as well as to flat timing.
+     - ``make power-fill`` (runs/044 method, runs/048 on the 2.1 fill)

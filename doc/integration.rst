@@ -300,25 +300,29 @@ rules: 2 um wide at least, 2 um apart) and for its signal wires to the south
 edge pins of each copy. The partitions' halo and the block's own keep-outs
 lie inside the outline.
 
-The block is delivered without metal fill, and the chip's fill must cover
-its whole outline, the SRAMs included, once for the three copies. The chip
-then runs the kit's density rules on the whole chip. A trial with the kit's
-fill and density rules on a copy of the 1.2.1 assembled GDS
-(runs/025-fill-1.2.1.rst, after runs/013 on release 1.0) found the block
-under the global minimum of 35% on Activ (32.93%), Metal1 (34.27%), Metal2
-(30.07%), Metal3 (32.63%) and Metal5 (10.19%), and under 25% on TopMetal1
-(6.47%) and TopMetal2 (16.60%). The kit's metal fill lifted Metal1 and the
-top metals over their minimum. It left Metal2, Metal3 and Metal5 under 35%
-(31.33%, 33.84% and 31.07%), with four 800 um windows under 25% on Metal2
-and four on Metal5, all over the spine (x = 1200 to 2400 um) in the rows
-y = 400 to 1200 um and 2000 to 2800 um, where the partitions' logic bands
-meet it. The SRAMs carry 38 to 49% on Metal1 to Metal4 and take no more
-(run 013). The chip's fill therefore needs a denser pattern than the kit's
-default in the logic and the spine, and an Activ fill that finishes at this
-size, which the kit's did not within 15 minutes and 17.5 GB (run 013). No
-density maximum is approached. The block was signed off without fill, so the fill's
-capacitance on the partitions' nets and on the H-tree (Metal5, TopMetal1)
-is not in its timing.
+The block is delivered filled, and the assembled block passes every
+density rule of the kit by itself, global and in every 800 um window
+(``make check-density``). Every fill shape is drawn on the kit's fill
+datatype 22 of its layer (Activ 1/22, GatPoly 5/22, Metal1 8/22 to
+TopMetal2 134/22), as plain shapes in the top cell of its level: Metal1 to
+TopMetal1, Activ and GatPoly fill in ``ric_part``, so that each copy carries
+the same fill, and TopMetal2 fill over the whole die together with every
+other layer's fill in the spine, the column channels and the margins in
+``ric_top``. In a partition, metal fill stays at least its layer's signal
+distance (0.8 to 3 um) inside the outline, and Activ and GatPoly fill at
+least 0.42 um. No fill lies outside the block's outline: the nearest fill
+to the die's edge is Activ at 0.42 um and Metal1 at 1.0 um.
+
+The chip's fill must not add to the block's: its density is met, and its
+timing and power estimates count only its own fill (runs/048). The
+chip's fill tool should treat the block's outline as a keep-out on every
+layer, with the kit's fill spacing (0.42 um on Metal1 to Metal5, 3 um on
+the top metals) to the outline. The block's fill keeps 0.8 to 3 um from
+every signal wire of its layer and twice that from the clock wires, and
+its capacitance is in the block's timing and power as an estimate, since
+the sign-off extracts a database that holds no fill (runs/044, runs/048).
+The decap cells in the rows of both levels are the kit's ``sg13g2_decap_8``
+and ``sg13g2_decap_4`` on the block's own supplies.
 
 Views
 -----

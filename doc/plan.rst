@@ -305,6 +305,82 @@ upsizing and buffering that the faster clock brings. Corrected on its own
 layouts, 1.3.1 draws 94.263 mW (runs/037), so the goal is 113.1 mW, and the
 release draws 109.11 mW (run 041).
 
+Fill and density
+----------------
+
+The block is delivered filled, and the assembled block must pass every
+density rule of the kit on its own, because three of these blocks cover
+most of the line card chip. The 16 SRAMs cover 69.2% of the die (7.87 of
+11.36 mm2) and 73.6% of a partition, and their LEF obstructs Metal1 to
+Metal4. Over the macro's box the kit's SRAM layout carries 33.1% Activ and
+37.7%, 39.1%, 42.3% and 48.5% on Metal1 to Metal4, and nothing above. Below
+Metal5 every point that the SRAMs lack must therefore come from the other
+3.49 mm2: the logic bands, the spine, the column channels, the SRAM halos
+and the margins. For 35% over the die the rest must carry 39.4% Activ,
+28.9% Metal1, 25.8% Metal2 and 18.5% Metal3. Metal5 and the top metals are
+free over the SRAMs but for the grid straps.
+
+Activ is the hard layer, since Activ fill may only go where no cell lies.
+The row gaps therefore take decap cells in place of plain fill cells, placed
+before detailed routing. Clipped to its box, ``sg13g2_decap_8`` is 42.1%
+Activ against 28.8% for ``sg13g2_fill_8``, so an 8-site gap filled with a
+``decap_8`` and a ``fill_1`` gains about 10 points. The decaps add about
+30,000 um2 of Activ a partition and 29,000 um2 in the top (runs/045), and
+0.067 mW of leakage. They also give the block decoupling, which it had
+none of. The kit's notes warn that decaps can break rule M1.b; the trial
+and the sign-off's decks found no marker.
+
+The fill is drawn on each level's routed GDS by ``flow/common/fill_layout.py``
+(``make fill-part``, ``make fill-top``), tile by tile, as plain shapes on
+the kit's fill datatype in the level's own top cell. The partition fills
+Metal1 to TopMetal1, Activ and GatPoly inside ``ric_part``, so every copy
+carries the same fill. It keeps at least the signal distance inside the
+outline, because the top's router may run a wire at minimum spacing from
+the abstract's edge, where the partition can't see it. The top owns
+TopMetal2, whose straps the partitions can't see, so it draws TopMetal2
+fill over the whole die, partitions included, and every other layer in the
+spine, the column channels and the margins. Activ and GatPoly fill go only
+where no cell or SRAM lies and keep the kit's distances to the front-end
+layers. The clock nets are found by tracing from ``clk`` in the routed
+database (``flow/common/clock_shapes.tcl``), which takes in the H-tree's bars
+and jogs, the tap nets and the SRAM clock branches.
+
+Metal fill keeps a distance from every wire of its layer, and twice that
+from clock wires. Density sets the signal distance before timing does. On
+the 2.0 partition the densest Metal2 fill at 0.42, 0.70 and 1.00 um from
+Metal2 gives 32.8%, 26.9% and 22.1% outside the SRAMs, against the 23.6%
+that the block needs there, so Metal2's distance is at most about 0.8 um.
+The distances chosen are the largest that leave the partition about two
+points above the global minimum:
+
+==========  ==============  =============  ===========================
+Layer       Signal (um)     Clock (um)     Fill pieces
+==========  ==============  =============  ===========================
+Metal1      1.00            2.00           5 um squares, 0.42 um apart
+Metal2      0.80            1.60           5 um squares, 0.42 um apart
+Metal3      2.00            4.00           5 um squares, 0.42 um apart
+Metal4      2.00            4.00           5 um squares, 0.42 um apart
+Metal5      2.00            4.00           5 um squares, 1.5 um apart
+TopMetal1   3.00            6.00           8 um squares, 4 um apart
+TopMetal2   3.00            6.00           8 um squares, 4 um apart
+==========  ==============  =============  ===========================
+
+The sign-off extracts its database, which holds no GDS fill, and a probe
+showed that it skips fill even where the database holds it (runs/044). The
+fill's capacitance is therefore estimated by our own extraction with the
+same rules, with each level's fill as grounded shapes, and flat timing, the
+clock targets and the workload's power are run again on it (``make
+check-flat-fill``, ``check-targets-fill``, ``power-fill``). Grounded fill
+bounds the delay from above; for hold the unfilled figures remain the
+bound.
+
+The kit's global density rules are written for a chip. A partition can't
+pass them alone, since it holds no TopMetal2 and its Activ reaches about
+35% at best. The sign-off's density check is therefore on at the top and
+off at the partition. ``make density-part`` reports the partition's density
+by layer with the kit's deck, and ``make check-density`` judges the
+assembled filled block by every rule of that deck, global and window.
+
 Timing budgets
 --------------
 

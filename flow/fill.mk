@@ -62,11 +62,15 @@ define density
 endef
 
 # A partition alone can't meet the global rules (it holds no TopMetal2), so
-# its figures are reported and not judged
+# its figures are reported and not judged. DENSITY_BEFORE=1 adds the unfilled
+# partition beside it.
+DENSITY_BEFORE ?=
+
 density-part: $(PART_FILLED)
-	$(call density,$(PART_FINAL)/final.gds,ric_part,part_unfilled)
+	$(if $(DENSITY_BEFORE),$(call density,$(PART_FINAL)/final.gds,ric_part,part_unfilled))
 	$(call density,$(PART_FILLED),ric_part,part_filled)
-	$(PYTHON) scripts/density_summary.py $(DENSITY)/part_unfilled --filled $(DENSITY)/part_filled --unfilled-layer TopMetal2 \
+	$(PYTHON) scripts/density_summary.py $(if $(DENSITY_BEFORE),$(DENSITY)/part_unfilled) $(DENSITY)/part_filled \
+	  --filled $(DENSITY)/part_filled --unfilled-layer TopMetal2 \
 	  > $(DENSITY)/part_summary.txt; status=$$?; cat $(DENSITY)/part_summary.txt; exit $$status
 
 # The assembled filled block must pass every density rule, global and window

@@ -8,7 +8,7 @@ ric_part,excepted_endpoints,0
 ric_part,exceptions,2
 ric_part,hold_slack_ns,0.055894
 ric_part,period_ns,10
-ric_part,power_mw,25.3944
+ric_part,power_mw,25.4077
 ric_part,setup_slack_ns,0.225194
 ric_part,synth_cells,16740
 ric_part,timed_endpoints,15540
