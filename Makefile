@@ -57,11 +57,14 @@ ci:
 # takes the partition's routed views only if they exist when make starts, so
 # each level gets a make of its own. SIGNOFF_FLAGS passes --record or
 # --release to every sign-off run. A failed sign-off or check doesn't stop
-# the rest, and the target fails at the end.
+# the rest, and the target fails at the end. CHECKS_JOBS runs the own checks
+# side by side.
+CHECKS_JOBS ?= 1
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory views-part && { $(MAKE) --no-print-directory signoff-part || status=1; } || status=1; \
 	$(MAKE) --no-print-directory views-top && { $(MAKE) --no-print-directory signoff-top || status=1; } || status=1; \
 	$(if $(ECO_NAME),$(MAKE) --no-print-directory eco-views eco-report signoff-eco || status=1;) \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k -j$(CHECKS_JOBS) checks || status=1; \
 	exit $$status

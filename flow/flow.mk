@@ -422,6 +422,13 @@ layout-images: doc/images/ric_part_place.png doc/images/ric_top_place.png doc/im
 layout-picture: $(TOP_GDS) scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --gds $(TOP_GDS) --width 1100 -o doc/images/ric_top_layout.png
 
+# Close view of the filled block's Metal2 where an SRAM corner of the
+# south-west partition meets the west column channel and the spine
+FILL_PICTURE_WINDOW ?= 1640,1540,1760,1620
+fill-picture: $(dir $(TOP_GDS))final_filled.gds scripts/fill_picture.py
+	klayout -zz -r scripts/fill_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp \
+	  -rd out=doc/images/ric_top_fill_metal2.png -rd window=$(FILL_PICTURE_WINDOW) -rd layers=10 -rd width=900
+
 # Trial placement at release 1.0's outline, with shared ties and spares,
 # through global route at both levels, in a build folder of its own
 TRIAL_BUILD := $(BUILD)/trial

@@ -23,7 +23,7 @@ ric_top,exceptions,4
 ric_top,hold_slack_ns,0.10077
 ric_top,max_delays_ns,5
 ric_top,period_ns,10
-ric_top,power_mw,109.111
+ric_top,power_mw,109.178
 ric_top,setup_slack_ns,1.68393
 ric_top,synth_cells,8320
 ric_top,timed_endpoints,14626
