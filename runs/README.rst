@@ -97,6 +97,14 @@ Record  Commit   Level     Stage reached     WNS (ns)  TNS     Hold      Overflo
 041     95a532b  ric_top   release, PASS     +1.684    0       +0.101    1          0      300,697
 041     95a532b  both      own checks        +0.225    0       +0.056    n/a        n/a    n/a
                            (flat timing)
+045     42c3842  ric_part  routing, decaps   +0.225    0       +0.056    4          0      398,945
+045     42c3842  ric_top   routing, decaps   +1.684    0       +0.101    1          n/a    300,697
+046     e1688e8  ric_part  sign-off, PASS    +0.225    0       +0.056    4          0      398,945
+046     e1688e8  ric_top   sign-off, PASS    +1.684    0       +0.101    1          0      300,697
+046     e1688e8  both      own checks        +0.225    0       +0.056    n/a        n/a    n/a
+                           (flat timing)
+048     e1688e8  both      fill estimate     +0.233    0       +0.077    n/a        n/a    n/a
+                           (flat timing)
 ======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
 
 Synthesis "met" is the synthesis tool's own layout estimate. Run 010 timed
@@ -171,4 +179,13 @@ Record                                 What it decided
                                        spread, the 2.0 base layout
 041-release-2.0.rst                    the release run of 2.0
 042-fill-2.0.rst                       the kit's fill and density rules on 2.0
+043-fill-2.0-trial.rst                 the fill stage tried on the 2.0 layouts
+044-fill-parasitics.rst                the sign-off's extraction and fill, the
+                                       estimate's method on stand-in fills
+045-decap-trial.rst                    decap cells in the rows of both levels
+046-base-layout-2.1.rst                the 2.1 base layout and its recorded
+                                       sign-off on the filled GDS
+047-fill-2.1.rst                       the 2.1 fill, density by layer before
+                                       and after, run time and memory
+048-fill-parasitics-2.1.rst            the 2.1 fill in timing and power
 =====================================  ==============================================
