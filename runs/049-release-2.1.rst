@@ -33,7 +33,7 @@ marker. The top's figures::
       wire_length_um=9.577e+05 power_mw=109.18 period_ns=10 setup_slack_ns=1.6839 hold_slack_ns=0.10077
       timed_endpoints=14626 exceptions=4 excepted_endpoints=8 max_delays_ns=5
 
-CHECKS_RESULT
+The own checks of ``make checks`` follow the two sign-off runs.
 
 Partition
 ---------
