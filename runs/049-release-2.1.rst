@@ -10,9 +10,10 @@ lock is compared, with an empty build folder and an empty ``HOME``::
     make compare-views
     make power-breakdown
 
-It started at 11:14. ``make handoff`` was also run on its own once both
-levels' layouts and fill existed (7 s, exit 0, 22 files in
-``MANIFEST.txt``, the filled GDS of both levels among them).
+The four commands took 86 min 30 s together (``make signoff`` 86 min
+16 s), and each exited 0. ``make handoff`` wrote 22 files in
+``MANIFEST.txt``, the filled GDS of both levels among them, ``make
+compare-views`` passed 87 of 87 and ``make power-breakdown`` 6 of 6.
 
 Both levels ended in SIGNOFF PASS under ``--release`` at 10.000 ns on the
 filled layouts, and ``signoff/pending`` is empty::
@@ -33,7 +34,13 @@ marker. The top's figures::
       wire_length_um=9.577e+05 power_mw=109.18 period_ns=10 setup_slack_ns=1.6839 hold_slack_ns=0.10077
       timed_endpoints=14626 exceptions=4 excepted_endpoints=8 max_delays_ns=5
 
-The own checks of ``make checks`` follow the two sign-off runs.
+Every own check of ``make checks`` passed (no FAIL line in the log, 374
+PASS lines), among them the density of the assembled filled block (37 of
+37 rules), the partition's density report, the fill's estimate in flat
+timing (setup +0.233 ns, hold +0.077 ns), in the clock targets (insertion
+2.628 ns, taps 2 ps, skew 0.625 ns) and in power (109.715 mW against
+113.1 mW), and the antenna ratios of the filled assembled GDS (0 markers
+in 31 rules).
 
 Partition
 ---------

@@ -105,6 +105,10 @@ Record  Commit   Level     Stage reached     WNS (ns)  TNS     Hold      Overflo
                            (flat timing)
 048     e1688e8  both      fill estimate     +0.233    0       +0.077    n/a        n/a    n/a
                            (flat timing)
+049     e1688e8  ric_part  release, PASS     +0.225    0       +0.056    4          0      398,945
+049     e1688e8  ric_top   release, PASS     +1.684    0       +0.101    1          0      300,697
+049     e1688e8  both      own checks        +0.225    0       +0.056    n/a        n/a    n/a
+                           (flat timing)
 ======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
 
 Synthesis "met" is the synthesis tool's own layout estimate. Run 010 timed
@@ -188,4 +192,5 @@ Record                                 What it decided
 047-fill-2.1.rst                       the 2.1 fill, density by layer before
                                        and after, run time and memory
 048-fill-parasitics-2.1.rst            the 2.1 fill in timing and power
+049-release-2.1.rst                    the release run of 2.1
 =====================================  ==============================================
