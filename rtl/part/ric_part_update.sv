@@ -215,7 +215,9 @@ module ric_part_update (
 `ifndef SYNTHESIS
   // Ring checks
   // Each ring must give what a shift register of its depth gives, from the cycle in which
-  // every slot has been written since reset. Case equality lets unknown operands match.
+  // every slot has been written since reset or since shift mode ended: in shift, scan_en
+  // opens every slot's clock gate, so the rings follow no model until they have been
+  // refilled. Case equality lets unknown operands match.
   logic [31:0] coef_model_q [COEF_SLOTS];
   logic [23:0] ref_model_q [REF_SLOTS];
   logic [3:0]  model_fill_q = '0;
@@ -229,7 +231,7 @@ module ric_part_update (
     for (int stage = 1; stage < REF_SLOTS; stage++) begin
       ref_model_q[stage] <= ref_model_q[stage - 1];
     end
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || scan_en !== 1'b0) begin
       model_fill_q <= '0;
     end else if (model_fill_q != 4'(COEF_SLOTS)) begin
       model_fill_q <= model_fill_q + 1'b1;
