@@ -75,7 +75,7 @@ Reset and scan
 ``rst_n`` is asynchronous and synchronized inside the block. Every path from
 ``rst_n`` is bounded at 5 ns, and the chip must hold it for at least four
 rising edges of ``clk``. The decoder must ignore the first output sample
-after a fall, and the block accepts words from the third edge after the
+after a fall, and the block accepts words from the second edge after the
 edge that first samples ``rst_n`` high (doc/interface.rst, Reset). In shift
 mode the tester holds ``rst_n`` high.
 

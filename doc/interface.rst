@@ -69,8 +69,8 @@ between words. Their data are read only where the registered valid is high.
 A gate's clock arrives about 1.4 ns before the partition's registers, so
 these two ports see a latch setup check that ends that much earlier than a
 register's. With the input budgets of ``constraints/ric_part.sdc`` (50% of
-the period outside on the spine, 55% on the chain) about 4.1 ns is left
-inside for ``sp_in_valid`` and 3.2 ns for ``ch_in_valid``, for the input
+the period outside on the spine, 55% on the chain) about 3.25 ns is left
+inside for ``sp_in_valid`` and 2.75 ns for ``ch_in_valid``, for the input
 buffer, the wire to the gate and the latch setup. The gates are placed beside
 their ports. Hold at these gates gains the same 1.4 ns, so the chain inputs'
 -0.25 ns minimum input delay is covered there without padding. The partition passes a ``ch_in``
@@ -228,7 +228,8 @@ NREF, the number of references held per line, is 8 in this release (package
 ``ric_pkg``). It can be set from 6 to 8 at build time. The plan allowed up to
 12, but the stream carries at most 8 references a symbol and the ninth is
 always a surplus error, so slots beyond the eighth could never be filled. A word that passes unchanged leaves the coefficients and
-the high-water mark of its line as they are. The counts and the surplus errors
+the high-water mark of its line as they are, but a restart request that such
+a word takes still clears the mark. The counts and the surplus errors
 advance in the pass state as well, so a reference in the pass state counts in
 REFCOUNT but is neither stored nor added to the reference power.
 
@@ -396,9 +397,8 @@ Addr   Name       Access  Reset    Contents
 0x1    RESTART    RW      0x0000   any write sets the restart request; bit 0 reads
                                    it; it clears when the line's next accepted
                                    tone word takes it to the partition
-0x2    ERRORS     RW      0x0000   error count, saturating at 0xFFFF. In release
-                                   1.2.1 any access clears it, a read as well as
-                                   a write. In release 1.2 only a write clears it.
+0x2    ERRORS     RW      0x0000   error count, saturating at 0xFFFF; any
+                                   access, a read or a write, clears it
 0x3    REFCOUNT   RO      0x0000   reference count of the current symbol
 0x4    RECIPM     RO      0x0000   reciprocal mantissa R
 0x5    RECIPE     RO      0x0000   reciprocal exponent X in bits 4:0
@@ -443,23 +443,23 @@ Where requests meet
    * - read of ERRORS in the cycle after a dropped word
      - includes that word's error
    * - read of ERRORS, then an error of the line in the next cycle
-     - in release 1.2.1 the read returns the count and clears it, and the error counts from zero, so the next read returns 1. In release 1.2 the error adds to the count
+     - the read returns the count and clears it, and the error counts from zero, so the next read returns 1
    * - two reads of the line's ERRORS with no error between
-     - the count, then 0 in release 1.2.1, and the count twice in release 1.2
+     - the count, then 0
    * - write to ERRORS
-     - the response carries the count, and the count clears, in both releases
+     - the response carries the count, and the count clears
    * - reads and writes of the line's other registers, and accesses to another line's ERRORS
      - the count stays as it is
    * - read of ERRORS at 0xFFFF
-     - returns 0xFFFF. Release 1.2.1 then counts from zero, and release 1.2 stays at 0xFFFF
+     - returns 0xFFFF, and the count starts again from zero
    * - read of ERRORS in mid-symbol
      - CTRL, a pending restart request and the reference power keep their values, so the rest of the symbol is treated as if there were no read
    * - read of ERRORS from the first cycle in which a word can be accepted after reset
      - 0
    * - access to ERRORS and an error in the same cycle
      - cannot happen, since one word enters a cycle
-   * - read of RECIPM or RECIPE within 16 cycles after a stored reference of the line
-     - returns the value before or after that reference (before a reference that starts a symbol, the previous symbol's value or zero); the order is free. A symbol start of the line, by any word including a dropped one, ends that window, and later reads return the new symbol's value
+   * - read of RECIPM or RECIPE sampled on edge n + 1 to n + 16, after a stored reference of the line sampled on edge n
+     - returns the value before or after that reference (before a reference that starts a symbol, the previous symbol's value or zero); the order is free. RECIPM and RECIPE switch on the same edge. A symbol start of the line, by any word including a dropped one, ends that window, and later reads return the new symbol's value
    * - read of REFCOUNT after a reference
      - includes that reference
    * - read of DATACOUNT after a data tone of the line
@@ -479,38 +479,26 @@ Where requests meet
    * - two partitions' outputs and a response at the output merge
      - at most one is valid in a cycle, by the fixed latency, so there is no arbitration
 
-Release 1.2.1 is release 1.2 with the metal-only ECO ``eco/read_clear`` on
-the top, and in it every access to a line's ERRORS clears the count, a read
-as well as a write. The response still carries the count as of the packet's
-entry, so a read returns the errors counted since the line's last ERRORS
-access or reset and starts a new count from zero. Software no longer loses
-the errors that a line counts between a read and the write that clears it.
-Reads and writes of the line's other registers, and accesses to other lines'
-ERRORS, leave the count as it is. The tree's RTL, model and vectors are
-release 1.2, where ERRORS is cleared only by a write and a read leaves it as
-it is. The ECO's test patch gives its copy of the model, the testbench and the
-vectors the 1.2.1 rule.
-
 For example, line 3 has an ERRORS count of 0, takes a tone word on edge n
 and then sees the words below. Rule 2 drops its tone words up to edge n + 15, and each response leaves
 20 edges after its packet.
 
-=======  =======================================  ===============  =============
-Edge     Word                                     Response, 1.2.1  Response, 1.2
-=======  =======================================  ===============  =============
-n + 1    tone word of line 3, dropped             none             none
-n + 2    tone word of line 3, dropped             none             none
-n + 3    read ERRORS of line 3                    2                2
-n + 4    tone word of line 3, dropped             none             none
-n + 5    read ERRORS of line 3                    1                3
-n + 6    read ERRORS of line 3                    0                3
-n + 7    tone word of line 3, dropped             none             none
-n + 8    read CTRL of line 3                      CTRL             CTRL
-n + 9    write DATACOUNT of line 3                DATACOUNT        DATACOUNT
-n + 10   read ERRORS of line 4                    line 4's count   line 4's count
-n + 11   write ERRORS of line 3                   1                4
-n + 12   read ERRORS of line 3                    0                0
-=======  =======================================  ===============  =============
+=======  =======================================  ==============
+Edge     Word                                     Response
+=======  =======================================  ==============
+n + 1    tone word of line 3, dropped             none
+n + 2    tone word of line 3, dropped             none
+n + 3    read ERRORS of line 3                    2
+n + 4    tone word of line 3, dropped             none
+n + 5    read ERRORS of line 3                    1
+n + 6    read ERRORS of line 3                    0
+n + 7    tone word of line 3, dropped             none
+n + 8    read CTRL of line 3                      CTRL
+n + 9    write DATACOUNT of line 3                DATACOUNT
+n + 10   read ERRORS of line 4                    line 4's count
+n + 11   write ERRORS of line 3                   1
+n + 12   read ERRORS of line 3                    0
+=======  =======================================  ==============
 
 Reset
 -----
@@ -554,6 +542,7 @@ Scan
 Full scan with muxed scan flops. Partition k carries chains 4k to 4k+3 on
 ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``, and the top carries chains 16
 and 17. ``scan_en`` high selects shift; clock gates are transparent then.
+After shift, a reset must come before the block takes words.
 
 Size
 ----
@@ -593,31 +582,6 @@ branch coverage of the testbench above 90% at both levels. A later change to
 test, named in its commit message, and then repeats synthesis, layout and
 the whole sign-off of every level that it touches.
 
-Release 1.1 added the register DATACOUNT, so that lost tones per line can
-be seen without summing ERRORS over time. The change is confined to
-``ric_top`` (the classify stage and the line registers). It was made as an
-ECO on the released layout of ``ric_top``, and release 1.1.1 (commit
-22d4c86) keeps it in that form: the tree holds release 1.0's RTL and
-``eco/datacount`` the RTL and test patches, which that commit's ``make``
-applies to a copy and builds without git history.
-
-From release 1.2 on, the tree's ``rtl/`` holds DATACOUNT. Its reason is the
-released ECO, and the two patches of ``eco/datacount`` were applied to the
-RTL, the testbench, the model, the vector generator, the vectors and the run
-list unchanged, apart from the bench's vector folder, which is
-``tests/cases/`` again. This is the only RTL change since the freeze.
-``ric_part`` is unchanged. Ports, latency, the tone path and every other
-register are as in release 1.0.
-
-Release 1.2.1 makes ERRORS clear on read (see Where requests meet). It is
-made as a metal-only ECO on the routed 1.2 top, ``eco/read_clear``, whose RTL
-and test patches ``make`` applies to a copy, so the tree's ``rtl/`` stays at
-release 1.2. Ports, latency, the tone path, every other register and the
-throughput are unchanged.
-
-Release 2.0 runs the same RTL at 100 MHz. Its only RTL change is an
-assertion in the SRAM wrapper, which synthesis leaves out: after reset the
-read and write enables are never high together, and each comes with the
-memory enable. The wrapper has an ``rst_n`` input for it. Ports, latency,
-the tone path, every register and the cycle-by-cycle behaviour are those
-of release 1.3.1, which stays the 85 MHz grade (11.764 ns).
+Since the freeze, ``rtl/`` has gained the register DATACOUNT, ERRORS
+clear-on-access, the partition's clock gating and checks that synthesis
+leaves out. The README gives the release of each change.
