@@ -35,6 +35,7 @@ class Trace:
     def __init__(self, name):
         self.name = name
         self.rst_n = []
+        self.scan_en = []
         self.valid = []
         self.data = []
         self.clean = {}
@@ -45,6 +46,7 @@ class Trace:
     def extend(self, edge):
         while len(self.data) <= edge:
             self.rst_n.append(1)
+            self.scan_en.append(0)
             self.valid.append(0)
             self.data.append(0)
 
@@ -74,12 +76,35 @@ class Trace:
         last = first + edges - 1
         self.extend(last + 1)
         for edge in range(first, first + edges):
+            assert not self.scan_en[edge], f"{self.name}: rst_n low in shift on edge {edge}"
             self.rst_n[edge] = 0
         if fall_ps is not None:
             self.timed[first] = fall_ps
         if rise_ps is not None:
             self.timed[last + 1] = rise_ps
         return last
+
+    def shift(self, first, edges):
+        """Hold scan_en high on edges first .. first + edges - 1; return the last of them."""
+        last = first + edges - 1
+        self.extend(last)
+        for edge in range(first, last + 1):
+            assert self.rst_n[edge], f"{self.name}: rst_n low in shift on edge {edge}"
+            self.scan_en[edge] = 1
+        return last
+
+    def shift_to_reset(self):
+        """Edges from the first in shift mode to the first with rst_n low after it."""
+        edges = set()
+        inside = False
+        for edge, (scan_en, rst_n) in enumerate(zip(self.scan_en, self.rst_n)):
+            inside = inside or bool(scan_en)
+            if inside:
+                edges.add(edge)
+            if not rst_n:
+                inside = False
+        assert not inside, f"{self.name}: no reset after shift mode"
+        return edges
 
     def recip_read_allowed(self, edge, line):
         return not any(edge - 20 <= ref_edge < edge for ref_edge in self.ref_edges[line])
@@ -518,7 +543,47 @@ def reset_run(rng):
     k = trace.hold_reset(symbol_starts[4] + ROW * 3 + 9, 9)
     assert trace.valid[k + 3] and trace.data[k + 3] & 3 == 2
     read_registers(trace, symbol_starts[5] - 36, range(16), [ERRORS, REFCOUNT])
+
+    # Shift mode in the data tones of symbol 7, which reads what symbol 6 wrote, so that cleaned
+    # tones are inside. Random tone words, packets and idle words go in during shift, and a
+    # minimum reset follows on the edge after it. The registers hold their reset values after
+    # it, the warm-up symbol passes, and symbols 8 and 9 write from an empty mark and read.
+    scene.next_symbol()
+    sequences = {line: symbol_sequence(REF_TONES, tones) for line in range(16)}
+    end = place_rows(trace, start, sequences, make_word)
+    shift_first = start + ROW * 40 + 7
+    for edge in range(shift_first, end):
+        trace.drop_word(edge)
+    sources = [LineSource(rng, line) for line in range(16)]
+    last = trace.shift(shift_first, 48)
+    for edge in range(shift_first, last + 1):
+        draw = rng.random()
+        if draw < 0.5:
+            trace.put(edge, sources[rng.randrange(16)].next(scene))
+        elif draw < 0.75:
+            trace.put(edge, random_packet(rng, trace, edge))
+        else:
+            trace.data[edge] = rng.randrange(1 << 48)
+    k = trace.hold_reset(last + 1, 4)
+    line = (k + 3) % ROW
+    trace.put(k + 1, tone_word(100, -100, 40, (line + 1) % ROW, 2))
+    trace.put(k + 2, packet_word(line, CTRL, 1, ctrl_value(0, 0, 9)))
+    trace.put(k + 3, packet_word(line, CTRL, 0))
+    start = warm_up(trace, k + 4, range(16))
+    short = {line: symbol_sequence(REF_TONES, tones[:30]) for line in range(16)}
+    for _ in range(2):
+        scene.next_symbol()
+        last_start = start
+        start = place_rows(trace, start, short, make_word) + 40
+    read_registers(trace, start, range(16), [ERRORS, REFCOUNT, CTRL])
     trace.finish()
+
+    # Shift finds cleaned tones inside, and symbol 9 is cleaned again after the reset
+    model, _ = simulate(trace)
+    inside = range(shift_first - LATENCY + 1, shift_first)
+    assert all(edge in model.log and model.log[edge].side.cancel and model.log[edge].ordinal < model.log[edge].mark
+               for edge in inside)
+    assert any(result.ordinal < result.mark for edge, result in model.log.items() if edge >= last_start)
     return trace
 
 
@@ -1359,15 +1424,15 @@ RUNS = {
 
 def simulate(trace):
     model = RicTop(record=True)
-    expect = [model.step(*inputs) for inputs in zip(trace.rst_n, trace.valid, trace.data)]
+    expect = [model.step(*inputs) for inputs in zip(trace.rst_n, trace.valid, trace.data, trace.scan_en)]
     return model, expect
 
 
 def write_case(root, trace, expect):
     folder = root / trace.name
     folder.mkdir(parents=True, exist_ok=True)
-    stim = [f"{rst_n << 49 | valid << 48 | data:013x}" for rst_n, valid, data in
-            zip(trace.rst_n, trace.valid, trace.data)]
+    stim = [f"{scan_en << 50 | rst_n << 49 | valid << 48 | data:013x}" for scan_en, rst_n, valid, data in
+            zip(trace.scan_en, trace.rst_n, trace.valid, trace.data)]
     # The output on the edge after a fall between edges may also be idle or a mixture (bit 50)
     falls = {edge for edge in trace.timed if not trace.rst_n[edge]}
     checked = [f"{int(known) << 51 | (edge in falls) << 50 | valid << 48 | data:013x}"
@@ -1448,7 +1513,13 @@ class Coverage:
                     count = response[1] >> 32
                     self.items["errors 0" if count == 0 else "errors 0xFFFF" if count == 0xFFFF else
                                "errors 1 to 0xFFFE"] += 1
-        self.items["open outputs"] += sum(1 for _, _, known in expect[1:] if not known)
+        # From the first edge in shift up to the reset after it nothing is checked, and every other
+        # output must be known
+        unchecked = trace.shift_to_reset()
+        if any(expect[edge][2] for edge in unchecked):
+            sys.exit(f"{trace.name}: known output between shift mode and the reset after it")
+        self.items["open outputs"] += sum(1 for edge, (_, _, known) in enumerate(expect[1:], 1)
+                                          if not known and edge not in unchecked)
 
     def required(self):
         return ([f"bit load {b}" for b in range(16)] + [f"step {k}" for k in range(16)]
@@ -1458,7 +1529,7 @@ class Coverage:
                 + ["errors 0", "errors 1 to 0xFFFE", "errors 0xFFFF"]
                 + ["tie in distance", "gain clamp", "cleaned sample saturated", "coefficient at its limit",
                    "read above the mark", "ordinal 1023", "dropped ref", "dropped data",
-                   "surplus ref", "surplus data", "restart taken", "passed in pass state"])
+                   "surplus ref", "surplus data", "restart taken", "passed in pass state", "shift edge"])
 
 
 def main():

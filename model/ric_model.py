@@ -325,6 +325,7 @@ class RicTop:
         self.clear()
 
     def clear(self):
+        self.shifted = False
         self.lines = [Line() for _ in range(LINES)]
         self.last_accepted_line = [None] * LINES
         self.last_accepted_part = [None] * 4
@@ -332,12 +333,26 @@ class RicTop:
         for partition in self.partitions:
             partition.reset()
 
-    def step(self, rst_n, in_valid, in_data):
+    def step(self, rst_n, in_valid, in_data, scan_en=0):
         """Return (out_valid, out_data, known) as sampled on this edge, then clock the block.
 
         known is False where the specification leaves the output open.
         """
         seen = self.out if self.out is not None else (0, 0, False)
+
+        # Shift mode loads every register from the scan chains, the synchronizer's included, so
+        # from its first edge on nothing is known until a reset acts again.
+        if scan_en:
+            if not rst_n:
+                raise ValueError(f"edge {self.edge}: rst_n low in shift mode")
+            if self.sync is None:
+                raise RuntimeError("clock applied before the first reset")
+            self.shifted = True
+            self.sync = [None, None]
+            self.out = (0, 0, False)
+            self.events["shift edge"] += 1
+            self.edge += 1
+            return seen[0], seen[1], False
 
         # Reset synchronizer, cleared asynchronously
         if not rst_n:
@@ -348,6 +363,8 @@ class RicTop:
         if self.sync[1] == 0:
             self.clear()
             self.out = (0, 0, True)
+        elif self.shifted:
+            self.out = (0, 0, False)
         else:
             if in_valid:
                 self.accept(in_data)
@@ -451,7 +468,8 @@ class RicTop:
 
 
 def run(stimulus, nref=NREF, record=False):
-    """Drive (rst_n, in_valid, in_data) per edge; return the model and the (valid, data, known) outputs."""
+    """Drive (rst_n, in_valid, in_data[, scan_en]) per edge; return the model and the (valid, data, known)
+    outputs."""
     model = RicTop(nref, record)
     outputs = [model.step(*inputs) for inputs in stimulus]
     return model, outputs

@@ -28,9 +28,9 @@ class Bench:
             self.clock(0)
         self.idle(2)
 
-    def clock(self, rst_n=1, word=None):
+    def clock(self, rst_n=1, word=None, scan_en=0):
         edge = self.model.edge
-        self.outputs.append(self.model.step(rst_n, word is not None, word or 0))
+        self.outputs.append(self.model.step(rst_n, word is not None, word or 0, scan_en))
         return edge
 
     def idle(self, count):
@@ -415,6 +415,38 @@ ignored = bench.put(packet_word(3, ERRORS, 0))
 first = bench.put(packet_word(3, ERRORS, 0))
 check("ERRORS read on edge k + 2 is ignored", (ignored - k, bench.output_of(ignored)), (2, (0, 0, True)))
 check("ERRORS read on edge k + 3", (first - k, bench.output_of(first)), (3, (1, packet_word(3, ERRORS, 0), True)))
+
+# Shift mode: nothing is known from its first edge until a reset acts again, whatever goes in
+# during and after shift, and the reset alone defines the state. CTRL written before shift reads
+# its reset value after the reset, and the first word after it is accepted on edge k + 3.
+
+bench = Bench()
+bench.put(packet_word(2, CTRL, 1, 0x0000))
+bench.put(tone_word(9, 9, 4000, 2, 0, ref=1))
+due = bench.put(packet_word(2, CTRL, 0))
+bench.idle(20)
+first_shift = bench.clock(1, tone_word(9, 9, 100, 3, 2), scan_en=1)
+for _ in range(29):
+    bench.clock(1, packet_word(2, CTRL, 1, 0x0000), scan_en=1)
+for _ in range(30):
+    bench.clock(1, packet_word(2, CTRL, 0))
+fall = bench.model.edge
+for _ in range(4):
+    k = bench.clock(0)
+bench.idle(2)
+first = bench.put(packet_word(2, CTRL, 0))
+check("CTRL after shift and reset", bench.output_of(first), (1, packet_word(2, CTRL, 0) | 0x0013 << 32, True))
+check("last word out before shift", (first_shift - due, bench.outputs[due + 20]),
+      (21, (1, packet_word(2, CTRL, 0), True)))
+check("shift to reset unknown", [bench.outputs[edge][2] for edge in range(first_shift, fall + 1)],
+      [False] * (fall + 1 - first_shift))
+check("idle after the reset", bench.outputs[fall + 1:first + 20], [(0, 0, True)] * (first + 19 - fall))
+check("first word after shift and reset", first - k, 3)
+try:
+    bench.clock(0, scan_en=1)
+    check("rst_n low in shift raises", False, True)
+except ValueError:
+    check("rst_n low in shift raises", True, True)
 
 passed = results.count(True)
 failed = len(results) - passed
