@@ -2,6 +2,7 @@
 module ric_sram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        mem_en,
   input  logic        write_en,
   input  logic        read_en,
@@ -33,11 +34,17 @@ module ric_sram (
 `ifndef SYNTHESIS
   // One access a cycle
   // The power figures count a read or a write for each enabled edge, so a
-  // read never comes with a write and neither comes without the enable.
+  // read never comes with a write and neither comes without the enable. The
+  // check waits for a reset after power-up and after shift mode, since shift
+  // loads the enable registers with whatever reaches them.
   logic reset_seen_q = 1'b0;
 
   always_ff @(posedge clk) begin
-    reset_seen_q <= reset_seen_q | (rst_n === 1'b0);
+    if (scan_en !== 1'b0) begin
+      reset_seen_q <= 1'b0;
+    end else begin
+      reset_seen_q <= reset_seen_q | (rst_n === 1'b0);
+    end
   end
 
   access_check: assert property (@(posedge clk)

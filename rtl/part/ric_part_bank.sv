@@ -97,6 +97,7 @@ module ric_part_bank (
   ric_sram u_sram (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .mem_en   (mem_en_q),
     .write_en (write_en_q),
     .read_en  (read_en_q),
