@@ -108,7 +108,7 @@ RESET_X_COMMAND = timeout $(CHECK_TIMEOUT) $(CHECK_PIN) $(call check_sim,$(1),re
 # $(call reset_x_run,FOLDER): the run on FOLDER/files.f and its verdict
 define reset_x_run
 	@$(call RESET_X_COMMAND,$(1)/files.f) > $(1)/run.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL) |^[0-9]+ stimulus lines' $(1)/run.log; \
+	grep -E '^(PASS|FAIL) |^[0-9]+ stimulus lines|^[0-9]+ edges in shift' $(1)/run.log; \
 	result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1)/run.log | tail -1); \
 	echo "$${result:-no result}"; test $$status -eq 0 && echo "$$result" | grep -qE '^[0-9]+ passed, 0 failed$$' \
 	  || { grep -m5 -E 'ERROR|error' $(1)/run.log; echo "$@ failed (exit $$status)"; exit 1; }

@@ -69,8 +69,10 @@ module reset_x_tb;
     end
   end
 
-  // Stimulus, one line per rising edge: bit 49 rst_n, bit 48 in_valid, bits 47:0 in_data
-  logic [49:0] stim [MAX_EDGES];
+  // Stimulus, one line per rising edge: bit 50 scan_en, bit 49 rst_n, bit 48 in_valid,
+  // bits 47:0 in_data
+  logic [51:0] stim [MAX_EDGES];
+  logic judged [MAX_EDGES];
   int lines;
   int edge_number;
   int check_from [ITEMS];
@@ -84,7 +86,7 @@ module reset_x_tb;
     if (out_valid === 1'b1)
       words++;
     for (int item = 0; item < ITEMS; item++) begin
-      if (check_from[item] >= 0 && edge_number >= check_from[item]) begin
+      if (check_from[item] >= 0 && edge_number >= check_from[item] && judged[edge_number]) begin
         checked[item]++;
         if ($isunknown(watched[item])) begin
           if (unknown_count[item] == 0)
@@ -102,6 +104,9 @@ module reset_x_tb;
     int last_low;
     int passed;
     int failed;
+    int unjudged;
+    logic shifted;
+    logic reset_after_shift;
 
     if (!$value$plusargs("stim=%s", path))
       path = "tests/cases/reset/stim.hex";
@@ -117,6 +122,12 @@ module reset_x_tb;
     if (lines == 0 || stim[0][49] !== 1'b0) begin
       $error("%s: no lines, or rst_n not low on its first line", path);
       $finish;
+    end
+    for (int line = 0; line < lines; line++) begin
+      if (stim[line][51] !== 1'b0 || (stim[line][50] === 1'b1 && stim[line][49] !== 1'b1)) begin
+        $error("%s line %0d: bit 51 set, or rst_n low in shift mode", path, line);
+        $finish;
+      end
     end
     last_low = 0;
     while (last_low + 1 < lines && stim[last_low + 1][49] === 1'b0)
@@ -135,6 +146,26 @@ module reset_x_tb;
       checked[item] = 0;
     end
     check_from[0] = 1;
+
+    // Shift mode leaves every register undefined, so nothing is judged from the first edge in
+    // shift until rst_n has risen again after it
+    shifted = 1'b0;
+    reset_after_shift = 1'b0;
+    unjudged = 0;
+    for (int line = 0; line < lines + DRAIN; line++) begin
+      if (line < lines && stim[line][50]) begin
+        shifted = 1'b1;
+        reset_after_shift = 1'b0;
+      end else if (shifted && line < lines && !stim[line][49]) begin
+        reset_after_shift = 1'b1;
+      end else if (reset_after_shift) begin
+        shifted = 1'b0;
+        reset_after_shift = 1'b0;
+      end
+      judged[line] = !shifted;
+      if (shifted)
+        unjudged++;
+    end
     edge_number = 0;
     words = 0;
 
@@ -144,11 +175,12 @@ module reset_x_tb;
     release_edge = -1;
     #(PERIOD / 4);
     for (int line = 0; line < lines + DRAIN; line++) begin
-      logic [49:0] word;
-      word = line < lines ? stim[line] : 50'h2_0000_0000_0000;
+      logic [51:0] word;
+      word = line < lines ? stim[line] : 52'h2_0000_0000_0000;
       if (line > 0)
         @(negedge clk);
       rst_n = word[49];
+      scan_en = word[50];
       if (!word[49])
         release_edge = -1;
       else if (release_edge < 0)
@@ -183,6 +215,7 @@ module reset_x_tb;
       failed++;
     end
     $display("%0d stimulus lines from %s, starting from unknown registers and SRAM contents", lines, path);
+    $display("%0d edges in shift mode or in the reset after it, not judged", unjudged);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $error("control outputs unknown after reset");
