@@ -542,7 +542,8 @@ Scan
 Full scan with muxed scan flops. Partition k carries chains 4k to 4k+3 on
 ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``, and the top carries chains 16
 and 17. ``scan_en`` high selects shift; clock gates are transparent then.
-After shift, a reset must come before the block takes words.
+After shift, a reset must come before the block takes words, and ``out_valid``
+and ``out_data`` are undefined from the first edge in shift until that reset.
 
 Size
 ----
