@@ -2,8 +2,8 @@
 =================
 
 The release run was made on a clean shallow clone of commit ab1d7e4
-(``git clone --depth 1``), beside the project's shared folder so that the
-lock is compared, with an empty build folder and an empty ``HOME``::
+(``git clone --depth 1``), placed where the sign-off finds the lock that it
+compares, with an empty build folder and an empty ``HOME``::
 
     make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6 TOP_SIGNOFF_JOBS=8
     make handoff

@@ -109,6 +109,11 @@ Record  Commit   Level     Stage reached     WNS (ns)  TNS     Hold      Overflo
 049     e1688e8  ric_top   release, PASS     +1.684    0       +0.101    1          0      300,697
 049     e1688e8  both      own checks        +0.225    0       +0.056    n/a        n/a    n/a
                            (flat timing)
+050     59606f0  both      RTL runs, shift   n/a       n/a     n/a       n/a        n/a    n/a
+051     59606f0  ric_part  release, PASS     +0.225    0       +0.056    4          0      398,945
+051     59606f0  ric_top   release, PASS     +1.684    0       +0.101    1          0      300,697
+051     59606f0  both      own checks        +0.225    0       +0.056    n/a        n/a    n/a
+                           (flat timing)
 ======  =======  ========  ================  ========  ======  ========  =========  =====  ===============
 
 Synthesis "met" is the synthesis tool's own layout estimate. Run 010 timed
@@ -193,4 +198,7 @@ Record                                 What it decided
                                        and after, run time and memory
 048-fill-parasitics-2.1.rst            the 2.1 fill in timing and power
 049-release-2.1.rst                    the release run of 2.1
+050-shift-mode.rst                     the RTL's checks in shift mode, the reset
+                                       run's shift stretch
+051-release-2.1.1.rst                  the release run of 2.1.1
 =====================================  ==============================================
